@@ -1,0 +1,284 @@
+Unit interfaces
+===============
+
+This chapter fixes the signals between the units of Lumbyn-GFP, so that each
+unit can be written and tested on its own. The top level ``lumbyn_gfp`` only
+wires these units together. Every unit sits in ``rtl/<module>.sv``, one module
+per file, and imports ``lumbyn_pkg``.
+
+Conventions
+-----------
+
+* Byte order. Inside the block a 64-bit word carries byte 0, the first byte on
+  the line, in bits 63:56, and byte 7 in bits 7:0. Bits of a byte go MSB first,
+  as on the OTN line. The parser converts from the client's lane order and the
+  encoder converts back.
+* Resets. Each domain has one active-high reset (``rst``), asserted
+  asynchronously by ``rst_sync`` and released on a clock edge. Flip-flops use it
+  as a synchronous reset. Only the OCC and ``rst_sync`` hold flip-flops with an
+  asynchronous clear.
+* Handshakes. ``valid`` and ``ready`` transfer in a cycle in which both are
+  high. A ``pop`` or ``en`` strobe transfers in the cycle it is high.
+* Clients. Vectors indexed by client are ``[3:0]`` and arrays are ``[4]``.
+
+Package ``lumbyn_pkg``
+----------------------
+
+============================  ==========  ============================================
+Name                          Value       Meaning
+============================  ==========  ============================================
+``CLIENTS``                   4           Clients per slice
+``FIFO_DEPTH``                8           Entries per crossing FIFO, any even 6 to 16
+``STORE_WORDS``               256         Words per store
+``DESC_DEPTH``                32          Descriptors per client and direction
+``MAX_PAYLOAD_BYTES``         2008        Largest client payload (2,000 + 8 preamble)
+``OS_SPACING``                8           Client blocks between forwarded ordered sets
+``UPI_DATA``                  8'h13       Frame-mapped Ethernet with preamble
+``UPI_OS``                    8'h14       Ordered set frame
+``CORE_XOR``                  32'hB6AB31E0  Core header mask (barker-like)
+``START_WORDS``               16          Egress cut-through threshold in words
+``SNAPSHOT_TIMEOUT``          64          clk_ring cycles before a counter read gives up
+============================  ==========  ============================================
+
+``blk_entry_t`` is the 72-bit entry of both crossing FIFOs::
+
+    typedef struct packed {
+      logic        os;      // ordered set frame (4 bytes)
+      logic        err;     // frame is errored, drop it (ingress) or end with /E/ (egress)
+      logic        eof;     // last entry of the frame
+      logic        sof;     // first entry of the frame
+      logic [3:0]  nbytes;  // 0 to 8 valid bytes, from byte 0
+      logic [63:0] data;    // byte 0 in 63:56
+    } blk_entry_t;
+
+A data frame's payload is the client frame with its preamble and SFD in front
+(8 bytes). The /S/ character stands in the first preamble byte and is carried
+as 8'h55. An ordered set frame has 4 payload bytes: the control character
+(8'h9C for a sequence ordered set, 8'h5C for a signal ordered set) and the
+three data bytes D1 to D3.
+
+GFP framing
+-----------
+
+Each GFP frame is a core header (PLI and cHEC), a type header (type and tHEC)
+and the payload. PLI counts the type header and payload, so PLI = 4 + payload
+bytes. cHEC and tHEC are the CRC-16 with generator x^16 + x^12 + x^5 + 1, start
+value 0, over the two bytes before them, MSB first. The 4-byte core header is
+XORed with ``CORE_XOR``. The type field is ``{3'b000, 1'b0, 4'b0000, UPI}``,
+that is client data, no payload FCS and a null extension header. An idle frame
+is a core header with PLI 0 (4'h0000_0000 before the mask, B6AB31E0 after).
+The payload area (type header and payload) is scrambled by x^43 + 1, a
+self-synchronous scrambler whose state continues across frames and skips the
+core headers. A byte ``b`` is scrambled with state ``s[42:0]`` as
+``out = b ^ s[42:35]`` and then ``s = {s[34:0], out}``; descrambling uses the
+received byte in place of ``out``. Scrambler state is per client and starts
+at zero after reset.
+
+Client ports and 66b blocks
+---------------------------
+
+``cli_rx_block[1:0]`` and ``cli_tx_block[1:0]`` carry the sync header, bit 0
+first on the wire: 2'b10 is a data block and 2'b01 a control block. Octet k of
+the payload is ``block[9+8k:2+8k]`` with its LSB first on the wire. In a data
+block octet k is Dk. In a control block octet 0 is the block type field and the
+rest follow IEEE 802.3 clause 49 (7-bit control codes, 4-bit O codes). Block
+types handled:
+
+=========  ======================================  =============================
+Type       Lanes                                   Parser action
+=========  ======================================  =============================
+8'h1E      C0..C7                                  Idle (all 7'h00) deleted; any
+                                                   other code is an error
+8'h78      S0 D1..D7                               Start in lane 0, 8 bytes
+8'h33      C0..C3 S4 D5..D7                        Start in lane 4, 4 bytes
+8'h4B      O0 D1..D3 C4..C7                        Ordered set in lane 0
+8'h2D      C0..C3 O4 D5..D7                        Ordered set in lane 4
+8'h87 ..   T in lane k, D0..Dk-1 before it         Terminate, k bytes (k = 0..7:
+8'hFF                                              87 99 AA B4 CC D2 E1 FF)
+others     (8'h66, 8'h55 and unknown)              Block error
+=========  ======================================  =============================
+
+The encoder emits 8'h1E, 8'h78, 8'h33, 8'h4B and the terminate types, and
+sends an error block (8'h1E with every code 7'h1E) to end a cut frame.
+
+The client bus carries one block per clk_cli cycle. The RX side may carry any
+tag order. The TX side sends a block in every cycle with ``cli_tx_valid`` high
+and the tags in the order 0, 1, 2, 3.
+
+Line ports
+----------
+
+``line_tx_data`` and ``line_rx_data`` carry 8 bytes of one client's GFP
+stream, byte 0 in 63:56, with ``*_valid`` and ``*_tag``. A one-cycle pulse on
+``line_tx_req[c]`` gives client c one credit. Each credit is answered by
+exactly one word of that client. Up to 15 credits per client may be
+outstanding. Each cycle the packer sends at most one word: a word that holds
+core-header bytes of a frame first, then the other clients in rotation.
+
+Units
+-----
+
+``gfp_sram`` (wrapper)
+  ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``.
+  Instantiates ``fakeram_256x64`` as ``u_ram``. ``rdata`` holds the word read at
+  edge n during the cycle after edge n, and is X after a cycle without ``ce``.
+
+``gfp_store``
+  ``clk``, ``rst``; write ``wr_valid``, ``wr_addr[7:0]``, ``wr_data[63:0]``,
+  ``wr_ready``; read ``rd_valid``, ``rd_addr[7:0]``, ``rd_ready``;
+  ``rd_data[63:0]``, ``rd_data_valid``. The store holds a one-word write buffer
+  and registers the chosen access into the macro's inputs. ``rd_data_valid``
+  is high in the cycle, two cycles after the read was accepted, in which
+  ``rd_data`` (the macro output, not registered) holds the word; the user
+  captures it at the end of that cycle. A read wins the port unless the
+  buffered write has already waited one cycle.
+
+``map_parser`` (clk_cli)
+  ``clk``, ``rst``, ``rx_block[65:0]``, ``rx_valid``, ``rx_tag[1:0]`` (the
+  pins, registered inside), ``map_enable[3:0]`` (synchronized),
+  ``fifo_wr_en[3:0]`` (one-hot), ``fifo_wr_data`` (``blk_entry_t``),
+  ``fifo_wr_ready[3:0]``, ``ev_blk_err[3:0]`` (one-cycle events). A frame that
+  meets a full or clearing FIFO, a block error or a missing terminate is ended
+  with an entry that has ``err`` set (or ``err`` is set on its next entry).
+  Ordered sets: forwarded only when at least ``OS_SPACING`` blocks of that
+  client have passed since the last one forwarded; a set that comes sooner and
+  differs from the last one forwarded is held as pending (newest wins) and
+  forwarded at the client's first idle or ordered-set block after the spacing
+  ends; a repeat of the last one forwarded is deleted.
+
+``cdc_fifo`` (parameters ``WIDTH``, ``DEPTH``)
+  Write side ``wr_clk``, ``wr_rst``, ``wr_en``, ``wr_data``, ``wr_ready``;
+  read side ``rd_clk``, ``rd_rst``, ``rd_en``, ``rd_data``, ``rd_valid``
+  (show-ahead), ``rd_clear``. Gray pointers over ``2*DEPTH`` codes, each
+  synchronized by ``sync_cell``. Either side's reset clears both sides:
+  ``wr_ready`` stays low and ``rd_valid`` low while a side is clearing, and
+  ``rd_clear`` is high in the read domain during its clear so that the
+  consumer can abort a frame. Pointers restart together.
+
+``map_builder`` (clk_core, one per client)
+  ``clk``, ``rst``; FIFO read side ``fifo_valid``, ``fifo_data``,
+  ``fifo_pop``, ``fifo_clear``; store write port (``st_wr_*``); descriptor to
+  the packer ``desc_valid``, ``desc_core_hdr[31:0]`` (masked), ``desc_os``,
+  ``desc_nbytes[10:0]``, ``desc_pop``; ``word_release`` (one pulse for each
+  word the packer has read); events ``ev_frame``, ``ev_drop``. Frames start
+  at a word boundary in the store and lie back to back. A frame over
+  ``MAX_PAYLOAD_BYTES``, with ``err``, cut by ``fifo_clear``, or that finds the
+  store or the descriptor queue full is dropped: the write pointer rewinds to
+  the frame's start and ``ev_drop`` pulses.
+
+``map_packer`` (clk_core)
+  ``clk``, ``rst``, ``line_tx_req[3:0]`` (pins, registered inside),
+  ``line_tx_data[63:0]``, ``line_tx_valid``, ``line_tx_tag[1:0]`` (from
+  registers); per client the builder's descriptor signals, the store's read
+  port and ``word_release``. Request credits, a two-word read-ahead per client,
+  the bank mux over the four stores, byte repacking, idle fill, x^43
+  scrambling and one ready next word per client.
+
+``dmp_hunt`` (clk_core)
+  ``clk``, ``rst``, ``line_rx_data[63:0]``, ``line_rx_valid``,
+  ``line_rx_tag[1:0]`` (pins, registered inside), ``in_sync[3:0]``, the
+  delineated word stream to the deframer (its own choice), ``ev_hec_err[3:0]``.
+
+``dmp_deframer`` (clk_core)
+  Descrambling, tHEC and UPI checks, byte extraction, writes to the four egress
+  stores (``st_wr_*``), per client a descriptor queue to the reader
+  (``desc_valid``, ``desc_os``, ``desc_nbytes[10:0]``, ``desc_pop``), the
+  committed write pointer ``wr_ptr[8:0]`` (words written, with a wrap bit),
+  the reader's ``rd_ptr[8:0]`` back for space, events ``ev_frame``,
+  ``ev_drop``, ``ev_hec_err`` per client. A frame is accepted only if the store
+  has room for all of its words when its type header arrives; otherwise, or on
+  a tHEC error, an unknown UPI, a PLI over ``4 + MAX_PAYLOAD_BYTES`` or a data
+  frame under 8 payload bytes, it is dropped whole.
+
+``dmp_reader`` (clk_core)
+  Per client the descriptor queue and ``wr_ptr`` from the deframer, the
+  store's read port, ``rd_ptr[8:0]`` back, and the egress FIFO write side
+  (``fifo_wr_en``, ``fifo_wr_data``, ``fifo_wr_ready``). A frame starts once
+  ``min(START_WORDS, frame words)`` of it are in the store; its entries leave
+  in order with ``sof``, ``eof``, ``nbytes`` and ``os``.
+
+``dmp_encoder`` (clk_cli)
+  ``clk``, ``rst``, the four egress FIFO read sides, ``dmp_enable[3:0]``,
+  ``tx_block[65:0]``, ``tx_valid``, ``tx_tag[1:0]`` (from registers). One block
+  per cycle, tags in rotation. Starts in lane 0 or 4 with at least 5 idle
+  characters after each /T/. For every 32 blocks sent to a client it owes one
+  idle block, sent at the next gap between frames, so that each client leaves
+  at its lane rate (156.25 M blocks per second). A FIFO that runs empty or
+  clears inside a frame ends that frame with an error block.
+
+``gfp_counters`` (parameter ``COUNT``, one instance per source domain)
+  ``clk``, ``rst``, ``inc[COUNT-1:0]``; snapshot ``snap_req[1:0]`` (Gray
+  sequence from clk_ring), ``snap_sel`` (held stable by the ring node while a
+  request is open), ``snap_data[31:0]``, ``snap_ack[1:0]``. 32-bit counters
+  that wrap. When the synchronized request differs from the acknowledgement,
+  the selected counter is copied into ``snap_data`` and ``snap_ack`` takes the
+  request's value one cycle later.
+
+``ring_node`` (clk_ring)
+  ``clk``, ``rst``, ``ring_in_valid``, ``ring_in_data[15:0]``,
+  ``ring_node_id[3:0]`` (pins, registered inside), ``ring_out_valid``,
+  ``ring_out_data[15:0]`` (from registers), configuration outputs, status
+  inputs, the snapshot ports of each counter instance, and each domain's reset
+  (synchronized into clk_ring).
+
+``occ`` (one per fast clock)
+  ``clk_fast``, ``clk_shift``, ``test_mode``, ``scan_en``, ``scan_in``,
+  ``scan_out``, ``clk_out``. Two ``clk_gate`` legs and a mux. The count
+  register (one bit: one or two pulses) is clocked by clk_shift, loaded from
+  ``scan_in`` while ``scan_en`` is high, and passed on at ``scan_out``; the
+  two OCCs form the head of one scan chain.
+
+``clk_mux_test``
+  ``clk_func``, ``clk_test``, ``test_mode``, ``clk_out``: a static mux for the
+  ring domain.
+
+``rst_sync``
+  ``clk``, ``rst_n`` (pin), ``test_mode``, ``rst``: asserted asynchronously,
+  released after two edges; in test mode the pin drives ``rst`` directly.
+
+``clk_gate`` (wrapper)
+  ``clk``, ``en``, ``test_en``, ``gclk``: ``ICGx1_ASAP7_75t_R`` as ``u_icg``.
+
+``sync_cell`` (wrapper)
+  ``clk``, ``d``, ``q``: two flip-flops.
+
+Ring protocol
+-------------
+
+A ring packet is three words on consecutive clk_ring cycles with
+``ring_in_valid`` high. Word 0 is the header, words 1 and 2 the data
+(bits 31:16, then 15:0).
+
+=========  ================================================================
+Bits       Header field
+=========  ================================================================
+15         Read (1) or write (0)
+14         Response: set by the addressed node
+13         Status: set when the access could not be served
+12:9       Node id
+8:0        Register address
+=========  ================================================================
+
+A node forwards a packet whose node id differs from ``ring_node_id``, or whose
+response bit is set, two cycles after it arrives. It answers its own requests
+by forwarding them with the response bit set: a write updates the register, a
+read replaces the data words. One request is on the ring at a time; the ring
+master waits for the response before it sends the next. A read of a counter
+whose domain is in reset, or whose snapshot is not acknowledged within
+``SNAPSHOT_TIMEOUT`` cycles, returns data 0 with the status bit set. An access
+to an unmapped address or a write to a read-only register also sets status.
+
+=======================  ======  ==============================================
+Address                  Access  Register
+=======================  ======  ==============================================
+9'h000                   RO      ID, 32'h4C47_4650
+9'h001                   RW      Scratch, reset 0
+9'h002                   RW      Control: map_enable [3:0], dmp_enable [7:4];
+                                 reset 32'h0000_00FF
+9'h003                   RO      Status: in_sync [3:0], clk_core domain in
+                                 reset [8], clk_cli domain in reset [9]
+9'h100 + 8c + k          RO      Counter k of client c: 0 map_frames,
+                                 1 map_drops, 2 dmp_frames, 3 dmp_drops,
+                                 4 hec_errors (all clk_core), 5 blk_errors
+                                 (clk_cli)
+=======================  ======  ==============================================
