@@ -24,21 +24,21 @@ Conventions
 Package ``lumbyn_pkg``
 ----------------------
 
-============================  ==========  ============================================
-Name                          Value       Meaning
-============================  ==========  ============================================
-``CLIENTS``                   4           Clients per slice
-``FIFO_DEPTH``                8           Entries per crossing FIFO, any even 6 to 16
-``STORE_WORDS``               256         Words per store
-``DESC_DEPTH``                32          Descriptors per client and direction
-``MAX_PAYLOAD_BYTES``         2008        Largest client payload (2,000 + 8 preamble)
-``OS_SPACING``                8           Client blocks between forwarded ordered sets
-``UPI_DATA``                  8'h13       Frame-mapped Ethernet with preamble
-``UPI_OS``                    8'h14       Ordered set frame
+============================  ============  ============================================
+Name                          Value         Meaning
+============================  ============  ============================================
+``CLIENTS``                   4             Clients per slice
+``FIFO_DEPTH``                8             Entries per crossing FIFO, any even 6 to 16
+``STORE_WORDS``               256           Words per store
+``DESC_DEPTH``                32            Descriptors per client and direction
+``MAX_PAYLOAD_BYTES``         2008          Largest client payload (2,000 + 8 preamble)
+``OS_SPACING``                8             Client blocks between forwarded ordered sets
+``UPI_DATA``                  8'h13         Frame-mapped Ethernet with preamble
+``UPI_OS``                    8'h14         Ordered set frame
 ``CORE_XOR``                  32'hB6AB31E0  Core header mask (barker-like)
-``START_WORDS``               16          Egress cut-through threshold in words
-``SNAPSHOT_TIMEOUT``          64          clk_ring cycles before a counter read gives up
-============================  ==========  ============================================
+``START_WORDS``               16            Egress cut-through threshold in words
+``SNAPSHOT_TIMEOUT``          64            clk_ring cycles before a counter read gives up
+============================  ============  ============================================
 
 ``blk_entry_t`` is the 72-bit entry of both crossing FIFOs::
 
@@ -66,7 +66,7 @@ bytes. cHEC and tHEC are the CRC-16 with generator x^16 + x^12 + x^5 + 1, start
 value 0, over the two bytes before them, MSB first. The 4-byte core header is
 XORed with ``CORE_XOR``. The type field is ``{3'b000, 1'b0, 4'b0000, UPI}``,
 that is client data, no payload FCS and a null extension header. An idle frame
-is a core header with PLI 0 (4'h0000_0000 before the mask, B6AB31E0 after).
+is a core header with PLI 0 (32'h0000_0000 before the mask, 32'hB6AB_31E0 after).
 The payload area (type header and payload) is scrambled by x^43 + 1, a
 self-synchronous scrambler whose state continues across frames and skips the
 core headers. A byte ``b`` is scrambled with state ``s[42:0]`` as
@@ -114,6 +114,7 @@ stream, byte 0 in 63:56, with ``*_valid`` and ``*_tag``. A one-cycle pulse on
 exactly one word of that client. Up to 15 credits per client may be
 outstanding. Each cycle the packer sends at most one word: a word that holds
 core-header bytes of a frame first, then the other clients in rotation.
+*Interface*, *Line TX*, gives the rotation's start and the latency bounds.
 
 Units
 -----
@@ -144,7 +145,7 @@ Units
   client have passed since the last one forwarded; a set that comes sooner and
   differs from the last one forwarded is held as pending (newest wins) and
   forwarded at the client's first idle or ordered-set block after the spacing
-  ends; a repeat of the last one forwarded is deleted.
+  ends; a repeat of the last one forwarded that comes sooner is deleted.
 
 ``cdc_fifo`` (parameters ``WIDTH``, ``DEPTH``)
   Write side ``wr_clk``, ``wr_rst``, ``wr_en``, ``wr_data``, ``wr_ready``;
@@ -267,6 +268,8 @@ master waits for the response before it sends the next. A read of a counter
 whose domain is in reset, or whose snapshot is not acknowledged within
 ``SNAPSHOT_TIMEOUT`` cycles, returns data 0 with the status bit set. An access
 to an unmapped address or a write to a read-only register also sets status.
+Response timing and the snapshot handshake's rules are in *Interface*,
+*Register ring*.
 
 =======================  ======  ==============================================
 Address                  Access  Register

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was given, with the requirements alone, to reviewers who had no part
+in it. They worked concrete cases through it, recomputed its budgets and
+reported only faults they could show, each with its failing case. Findings 1
+to 9 came from that review, and cases A to D are later review cases that the
+project adopted. Every fix is in the specification and in *Interface*, and
+each row names the testbench run or netlist run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 38 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Item 7 latency went over 16 ns. With a fixed-latency request, a header
+       formed one cycle after client 2's request passed waited for the next
+       one (16.87 ns), and the budget left out both pin segments and the
+       common builder's turn.
+     - high
+     - The budget is counted pin to pin, 11.37 ns with one lost cycle and
+       13.25 ns at worst. The parser writes the FIFO directly, each client has
+       its own builder, the packer keeps every client's next word ready, a
+       header word wins the grant, and requests became credits.
+     - workload (latency figure), term_lanes, the latency measured on the
+       netlist under full load
+   * - 2
+     - ``line_tx_req`` = 4'b0101 owed two words in one later cycle on one bus,
+       and ``req[0]`` on four cycles in a row pushed a store access off its
+       slot.
+     - high
+     - Credits per client, one word per cycle with its tag, header words first
+       and then rotation, a two-word read-ahead per client and a one-word
+       write buffer. *Interface* states the order and the bound under
+       collisions.
+     - collisions
+   * - 3
+     - The kit's SRAM model ORs each write into the old word and starts at X,
+       so the preamble word reads back with X in its zero bits and a reused
+       address returns the OR of two frames.
+     - high
+     - Our own model with the LEF's ports, a plain write and X after an idle
+       cycle, used in every simulation and at sign-off. Read data is captured
+       in the cycle after the read.
+     - store_wrap, and every netlist run through the same model
+   * - 4
+     - The OCC pulse counter ran on clk_shift, so a count of one passed 10 or
+       11 clk_core pulses, and with clk_shift stopped the gate never closed.
+     - high
+     - A 2-bit counter on the ungated fast clock, loaded from the count
+       register when the synchronized scan_en falls. Only the count register
+       is on a chain.
+     - the OCC netlist simulation, occ
+   * - 5
+     - The clock multiplexer's handover register on clk_shift had no reset.
+       Powered up at 1 with clk_shift held low, it kept the fast leg closed,
+       so no clk_core edge reached the tree and the reset never acted. In
+       capture the ring domain took every clk_shift pulse.
+     - high
+     - Each leg has a library clock gate, the fast leg is enabled by the
+       inverse of test_mode, the OCC's state is cleared asynchronously while
+       test_mode is low, and the tester follows a stated clk_shift protocol.
+     - occ (functional start with clk_shift low), the four-state reset
+       simulation
+   * - 6
+     - A 1,522-byte 802.1Q frame is 192 words with its preamble, over the
+       191-word limit, and was dropped.
+     - medium
+     - Frames of up to 2,000 bytes (251 words) are carried, and longer ones
+       are dropped and counted. Back-to-back frames of that size peak at 251
+       words, planned as 254.
+     - big_frames
+   * - 7
+     - ``rst_cli_n`` alone left the builder holding frame F's length, so frame
+       G was appended to F with a valid cHEC. ``rst_core_n`` alone left the
+       encoder in a frame with no terminate, and a counter read of a domain in
+       reset waited forever.
+     - medium
+     - A FIFO clear aborts the frame at the consumer (pointer rewound, drop
+       counted, entries discarded until the next start). The encoder ends a
+       cut frame with an error block. The ring node answers a counter read of
+       a domain in reset at once with the status bit.
+     - resets
+   * - 8
+     - A client in remote fault sends an ordered set in every block, and each
+       became a 12-byte frame, 1.5 to 3 times the client's rate.
+     - medium
+     - A client's sets are forwarded at most once per 8 of its blocks. Case D
+       closed the remaining gap.
+     - os_flood
+   * - 9
+     - Client TX with a block in every cycle gives each client 161.13 M
+       blocks/s against the lane's 156.25 M.
+     - high
+     - First left unchanged, because the requirements, item 3, set one block
+       per client-clock cycle and the client PCS was to absorb the surplus
+       idles. Now fixed by case B.
+     - egress_burst, workload
+   * - A
+     - One 2,000-byte frame, then 64-byte frames at minimum gap. The far
+       mapper sends the queued short frames at the line rate for about 31 us,
+       one per 64.0 ns against one per 67.2 ns at the client. With frames
+       leaving only when complete, the egress store needs about 423 words.
+     - high
+     - Cut-through. A frame starts to the client once min(16, its words) are
+       in the store (``START_WORDS``), and a starved frame ends with an error
+       block. The peak is now 222 words of 256.
+     - egress_burst
+   * - B
+     - A queue of 64-byte frames at minimum gap fills every slot at 161.13 M
+       blocks/s against the lane's 156.25 M, and leaves the client PCS no
+       surplus idles to delete.
+     - high
+     - For every 32 blocks sent to a client the encoder owes one idle block
+       and sends owed idles at the next gap, so each client leaves at its lane
+       rate, as the requirements, item 2, ask. The client PCS needs a buffer
+       of 9 blocks.
+     - egress_burst, workload
+   * - C
+     - clk_cli stops while ``rst_cli_n`` stays high, and a read of a clk_cli
+       counter waits forever for its snapshot, which hangs the ring.
+     - high
+     - The wait is limited to ``SNAPSHOT_TIMEOUT`` clk_ring cycles and then
+       answered with the status bit. The request is a 2-bit Gray sequence, and
+       no new request is made until the last one is acknowledged, so a late
+       acknowledgement never completes a later read.
+     - ring_regs
+   * - D
+     - Local and Remote Fault in turn, each differing from the last, passed
+       the rate limit at 150% of the client's rate, and the store filled in
+       about 5 us.
+     - medium
+     - The 8-block spacing applies to changed sets too. The newest changed
+       set is held as pending and forwarded when the spacing ends.
+     - os_flood

@@ -1,0 +1,481 @@
+Interface
+=========
+
+Lumbyn-GFP meets the client PCS on its west edge and the ODTU multiplexer on
+its east edge. The register ring enters on the north edge and leaves on the
+south edge, where the tester's scan ports also sit. Every functional input is
+registered at the pin and every functional output leaves a register. The
+formats of blocks, words, entries and ring packets are fixed in *Unit
+interfaces*, and this document says what is seen at the ports.
+
+Ports
+-----
+
+Budgets are the input and output delays at the pins, relative to the port's
+clock. In shift mode every port is held to the scan budget of 5 ns.
+
+================  =====  =======  ==============  ==================  ========
+Port              Dir    Width    Clock           Edge                Budget
+================  =====  =======  ==============  ==================  ========
+cli_rx_block      in     66       clk_cli         west, north half    620 ps
+cli_rx_valid      in     1        clk_cli         west, north half    620 ps
+cli_rx_tag        in     2        clk_cli         west, north half    620 ps
+cli_tx_block      out    66       clk_cli         west, south half    620 ps
+cli_tx_valid      out    1        clk_cli         west, south half    620 ps
+cli_tx_tag        out    2        clk_cli         west, south half    620 ps
+line_tx_data      out    64       clk_core        east, north half    425 ps
+line_tx_valid     out    1        clk_core        east, north half    425 ps
+line_tx_tag       out    2        clk_core        east, north half    425 ps
+line_tx_req       in     4        clk_core        east, north half    425 ps
+line_rx_data      in     64       clk_core        east, south half    425 ps
+line_rx_valid     in     1        clk_core        east, south half    425 ps
+line_rx_tag       in     2        clk_core        east, south half    425 ps
+ring_in_valid     in     1        clk_ring        north               3.6 ns
+ring_in_data      in     16       clk_ring        north               3.6 ns
+ring_node_id      in     4        clk_ring        north               3.6 ns
+ring_out_valid    out    1        clk_ring        south               3.6 ns
+ring_out_data     out    16       clk_ring        south               3.6 ns
+scan_in           in     16       clk_shift       south               5 ns
+scan_out          out    16       clk_shift       south               5 ns
+scan_en           in     1        clk_shift       south               5 ns
+test_mode         in     1        static          south               5 ns
+clk_core          in     1                        east, middle
+clk_cli           in     1                        west, middle
+clk_ring          in     1                        north
+clk_shift         in     1                        south
+rst_core_n        in     1        asynchronous    east
+rst_cli_n         in     1        asynchronous    west
+rst_ring_n        in     1        asynchronous    north
+================  =====  =======  ==============  ==================  ========
+
+Pins on each edge follow the bit order of each bus. The clock periods and
+modes are in the specification, *Clocks, resets and modes*.
+
+Client RX
+---------
+
+The client PCS sends one 66b block per clk_cli cycle at most, with
+``cli_rx_valid`` high and the client in ``cli_rx_tag``. A cycle with
+``cli_rx_valid`` low carries nothing. The tags may come in any order, but a
+client may run at most two blocks ahead of rotation, that is, in any 4n
+consecutive cycles it has at most n + 2 blocks. A PCS at the lane rate fills
+the slots that its lane leaves over (one in 33) with idle blocks or leaves them
+empty.
+
+Frames and idles
+~~~~~~~~~~~~~~~~
+
+The block types accepted and their layout are listed in *Unit interfaces*,
+*Client ports and 66b blocks*. A frame starts with a start block in lane 0 or
+lane 4 and ends with a terminate block with 0 to 7 data bytes. Its payload is
+everything from the /S/ character, which is carried as 8'h55, to the last byte
+before /T/. A frame of 8 to 2,008 payload bytes (a client frame of up to 2,000
+bytes) is carried. A longer one is dropped and counted in ``map_drops``. Frames
+shorter than 8 payload bytes are carried, and the far demapper drops them.
+
+Idle blocks are deleted and write nothing, and so are the idle characters
+around /S/ and after /T/. Nothing of the client's gaps reaches the line.
+
+A client's frames reach the line without loss as long as, over any stretch
+longer than its store can absorb, its payload bytes plus 8 bytes per frame
+average at most the line rate of 9.995 Gb/s. A client at the lane rate with
+the standard average gap of 12 bytes always meets this. Frames that do not fit
+find the store or the descriptor queue full and are dropped and counted in
+``map_drops``.
+
+Ordered sets
+~~~~~~~~~~~~
+
+An ordered set (block type 8'h4B, or 8'h2D with idles in lanes 0 to 3) between
+frames becomes a 4-byte frame with UPI 8'h14. Its payload is the control
+character (8'h9C for O code 0, a sequence ordered set, and 8'h5C for O code
+4'hF, a signal ordered set) and the three data bytes D1 to D3. The parser
+limits the rate per client.
+
+* A set is forwarded when at least ``OS_SPACING`` (8) blocks of that client,
+  of any type, have passed since the last set forwarded.
+* A set that comes sooner and differs from the last one forwarded is held as
+  pending. A newer one replaces it. The pending set is forwarded at the
+  client's first idle or ordered-set block after the spacing ends.
+* A set that comes sooner and equals the last one forwarded is deleted.
+
+A client in continuous fault therefore gives one ordered-set frame per 8
+blocks, or 19% of its line rate. The far end then sees a set every 16
+columns, well within the four per 128 columns that its reconciliation sublayer
+needs to hold a fault. A client that alternates Local and Remote Fault in every
+block gets the same rate, and the set forwarded at each spacing end is the
+newest.
+
+Errors
+~~~~~~
+
+Each of the following counts one in the client's ``blk_errors`` counter.
+
+* A sync header of 2'b00 or 2'b11.
+* A block type not in the table, including 8'h66 and 8'h55.
+* A control code other than idle (7'h00) where the block type puts one.
+* A start block inside a frame, or a terminate block outside one.
+* An idle or ordered-set block inside a frame (the terminate is missing).
+
+An error inside a frame ends that frame as errored, and the builder drops it
+and counts it in ``map_drops``. A start block inside a frame ends the old frame
+as errored, and whether it begins a new frame is free. An error outside a frame
+affects nothing else.
+
+A client whose ``map_enable`` bit is clear has its blocks ignored, and its
+errors are not counted. A reset of clk_cli or clk_core alone loses the
+client's frame in progress, as *Resets* describes.
+
+Client TX
+---------
+
+The encoder sends a block in every clk_cli cycle with ``cli_tx_valid`` high and
+the tags in the order 0, 1, 2, 3. After reset the first block carries tag 0.
+The blocks are of the types listed in *Unit interfaces*, *Client ports and 66b
+blocks*.
+
+* A frame starts in lane 0 (8'h78) or lane 4 (8'h33), with at least 5 idle
+  characters after the previous /T/. A frame that waits behind another thus
+  follows it after 6 to 9 characters, counting /T/, unless owed idle blocks
+  come between them.
+* A frame ends with the terminate type for the bytes in its last block.
+* An ordered-set frame is sent once, as an 8'h4B block between frames, with
+  O code 0 for 8'h9C and 4'hF for 8'h5C.
+* Idle blocks (8'h1E, every code 7'h00) fill the rest.
+
+Lane rate
+~~~~~~~~~
+
+The bus gives each client 33 slots for every 32 blocks of its lane. For every
+32 blocks it sends to a client, the encoder owes that client one whole idle
+block and sends the owed idles at the next gap between frames. The largest
+debt is 8 blocks, after up to 31 blocks since the last payment and then a
+2,008-byte frame of 252 blocks. In any window of a client's slots at least
+1/33 of them, less 9, carry whole idle blocks.
+
+The client PCS must delete idle blocks to go from 161.13 M blocks/s on the bus
+to 156.25 M blocks/s on its lane, which is at least one whole idle block in 33.
+It must also buffer the blocks that arrive faster than its lane sends them
+while no idle block comes, which is 283/33 = 8.6 blocks in the worst case
+above. The PCS therefore needs a buffer of 9 blocks per client.
+
+Error blocks
+~~~~~~~~~~~~
+
+The encoder ends a frame with an error block (8'h1E, every code 7'h1E) in the
+following cases, and then discards the client's entries up to and including
+the frame's last one.
+
+* The egress FIFO has no entry when the frame needs its next bytes. This is a
+  starved frame, for example one whose line words pause for longer than the
+  cut-through head start (see *Line RX*).
+* The egress FIFO is cleared by a reset while the frame is in progress.
+* An entry of the frame has its ``err`` bit set.
+* ``dmp_enable`` of the client falls during the frame.
+
+A frame ended this way has already been counted in ``dmp_frames``, and no
+counter records the cut.
+
+Line TX
+-------
+
+Each word on ``line_tx_data`` carries the next 8 bytes of one client's GFP
+stream, byte 0 in bits 63:56, with ``line_tx_valid`` high and the client in
+``line_tx_tag``. In a cycle with ``line_tx_valid`` low the data and tag mean
+nothing. The stream is made as *Unit interfaces*, *GFP framing* says.
+
+====================================  ==========================================
+Part                                  Bytes on the line
+====================================  ==========================================
+Idle frame                            B6 AB 31 E0, never scrambled
+Core header of a 64-byte frame        B6 E7 B8 A8 (PLI 004C, cHEC 8948, masked)
+Type header of a data frame           00 13 22 52 before scrambling
+Type header of an ordered-set frame   00 14 52 B5 before scrambling
+====================================  ==========================================
+
+Frames are packed bytewise, and a frame's core header always starts after a
+complete idle frame or right after the previous frame. The scrambler state of
+a client starts at zero after reset and runs on across frames, skipping core
+headers and idle frames.
+
+Credits
+~~~~~~~
+
+A one-cycle pulse on ``line_tx_req[c]`` gives client c one credit. Several
+bits may pulse in one cycle, and one client may pulse in consecutive cycles.
+A client may have up to 15 credits outstanding, and a request beyond that is a
+protocol error with an undefined outcome. Each credit is answered by exactly
+one word of that client, carrying idle frames if no frame is ready, and a
+client's words leave in the order of its stream.
+
+Each cycle at most one word leaves. It goes to a client that holds a credit
+and has its next word ready. A word that holds core-header bytes is chosen
+first, and otherwise the clients are taken in rotation, starting after the
+client of the last word sent. Several header words in one cycle are also
+taken in that rotation. A word leaves in every cycle in which some client
+holds a credit and has its next word ready.
+
+A client's next word is built ahead of its request. After one of its words
+leaves, the next one is ready again within R cycles, so credits that come
+faster than that wait for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Case
+     - Cycles
+     - Note
+   * - Lone request L, from the cycle the pulse is at the pin to the cycle
+       its word is at the pin, with the next word ready and no other credit
+       outstanding
+     - to be measured
+     - at least 2, set by the input and output registers
+   * - Rebuild time R, the longest time from a client's word leaving to its
+       next word being ready, with all four clients rebuilding
+     - to be measured
+     - at least 3 (grant and two build stages)
+   * - Bound under collisions
+     - L + 3 + H + nR
+     - n credits of the same client outstanding ahead of it, H header words
+       of other clients sent in between
+
+The RTL engineer fills in L and R from the packer's measurement, and the
+testbench checks every credit against the bound. When all four clients
+request in one cycle with their next words ready and no header word pending,
+the four words leave in four consecutive cycles starting L cycles later. When
+a client's requests come at least R cycles apart, its words never wait for a
+rebuild.
+
+Line RX
+-------
+
+Words arrive on ``line_rx_data`` with ``line_rx_valid`` high and the client in
+``line_rx_tag``, at up to one per cycle, in any tag order and with gaps. Each
+client's words form its own GFP byte stream.
+
+Delineation
+~~~~~~~~~~~
+
+Each client is delineated on its own. In HUNT the cHEC is checked at all eight
+byte alignments of each word, across the boundary with the client's previous
+word, after the core header mask is removed. A correct header moves the client
+to PRESYNC. If the next header, found by the PLI, is also correct the client
+goes to SYNC, and frames are delivered from that header on. A cHEC error in
+PRESYNC or SYNC returns the client to HUNT and counts one in ``hec_errors``.
+No single-error correction is done. A client in SYNC shows in ``in_sync`` of
+the status register.
+
+Checks and drops
+~~~~~~~~~~~~~~~~
+
+The payload area is descrambled with x^43 + 1, whose state is per client and
+skips core headers. A frame is then checked and is either accepted whole or
+dropped whole. Idle frames (PLI 0) and the reserved control frames (PLI 1 to
+3) are skipped, write nothing and are not counted.
+
+=========================================================  =====================
+Condition at the type header                               Outcome
+=========================================================  =====================
+tHEC error                                                 drop, ``dmp_drops``
+                                                           and ``hec_errors``
+UPI other than 8'h13 or 8'h14, or a type field other than  drop, ``dmp_drops``
+its constant
+PLI over 4 + 2,008                                         drop, ``dmp_drops``
+Data frame under 8 payload bytes                           drop, ``dmp_drops``
+Ordered-set frame whose payload is not 4 bytes             drop, ``dmp_drops``
+No room in the store for the whole frame                   drop, ``dmp_drops``
+Descriptor queue full                                      drop, ``dmp_drops``
+Otherwise                                                  accept, ``dmp_frames``
+=========================================================  =====================
+
+An accepted frame goes to the client once ``min(START_WORDS, its words)`` of
+it are in the store. A frame of up to 16 words therefore leaves whole. A
+longer frame cuts through, and at 9.995 Gb/s the line keeps a head start of at
+least 47 ns (7 line words) over the encoder. A pause of the client's line words
+inside the frame that is longer than the head start starves it (see *Client
+TX*). The specification derives the head start and the store's peak
+occupancy.
+
+Register ring
+-------------
+
+The packet format, the header fields and the register map are those of *Unit
+interfaces*, *Ring protocol*. A packet is three words in consecutive cycles,
+and a gap in ``ring_in_valid`` inside a packet is a protocol error. The ring
+master sends one request at a time and waits for its response. Words that
+arrive while a counter read is waiting for its snapshot are dropped. The node
+reads ``ring_node_id`` as a static strap.
+
+Timing
+~~~~~~
+
+============================================  ===================================
+Packet                                        Words on ``ring_out``
+============================================  ===================================
+For another node, or with the response bit    each word exactly 2 cycles after it
+set                                           was on ``ring_in``
+Write, or read of ID, scratch, control or     same, with the response bit set
+status
+Read of a counter whose domain is in reset,   same, data 0 and the status bit set
+or whose last request is still open
+Read of a counter                             three consecutive words, the header
+                                              2 to ``SNAPSHOT_TIMEOUT`` + 4 cycles
+                                              after the request's header
+============================================  ===================================
+
+Registers
+~~~~~~~~~
+
+Unused bits of the control and status registers read 0 and ignore writes. A
+write to a read-only register or an unmapped address leaves everything
+unchanged and returns the status bit. A read of an unmapped address returns
+data 0 with the status bit. The six counters of each client count as follows,
+all 32 bits wide, wrapping, and cleared by their own domain's reset.
+
+===  ============  =========  ====================================================
+k    Name          Domain     Counts
+===  ============  =========  ====================================================
+0    map_frames    clk_core   frames the builder passes to the packer
+1    map_drops     clk_core   frames the builder drops (errored, too long, store
+                              or queue full, cut by a FIFO clear)
+2    dmp_frames    clk_core   frames the deframer accepts
+3    dmp_drops     clk_core   frames the deframer drops
+4    hec_errors    clk_core   cHEC errors in PRESYNC or SYNC, and tHEC errors
+5    blk_errors    clk_cli    block errors at the parser
+===  ============  =========  ====================================================
+
+Counters 6 and 7 of each client are unmapped.
+
+Counter snapshots
+~~~~~~~~~~~~~~~~~
+
+A counter is read by a snapshot in its own domain. The node moves a 2-bit
+request to its next Gray code, and the domain copies the selected counter and
+answers with the same code. The wait is limited to ``SNAPSHOT_TIMEOUT`` (64)
+clk_ring cycles, 512 ns, after which the read is answered with data 0 and the
+status bit.
+
+The request stays open until its acknowledgement comes back, even after the
+limit has run out. A counter read of a domain whose request is still open is
+answered at once with data 0 and the status bit, and makes no new request. A
+late acknowledgement therefore never completes a later read. If a domain's
+clock stops without a reset, every read of its counters gets the status bit,
+and once the clock runs again the domain acknowledges the open request and the
+next read gets a fresh snapshot.
+
+After a reset of the ring domain alone the request starts again from code 0,
+and each domain answers it within a few cycles of both clocks. A counter read
+in that time is answered at once with the status bit, and a later one returns
+a fresh snapshot. No read ever returns a value copied before the ring reset.
+
+Scan and test
+-------------
+
+``test_mode`` is high for every test and changes only while ``scan_en`` is low.
+``scan_en`` is high while the chains shift. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and chain 15 starts with the two OCC count registers, clk_core's
+first. ``scan_out`` is held low while ``test_mode`` is low. In test mode each
+reset pin drives its domain's reset directly, so the tester holds the reset
+pins high unless it tests them. The other outputs carry whatever the scan data
+makes of them in test mode. The programming of the OCCs and the tester's
+sequence are in the specification, *On-chip clock controllers*.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Situation
+     - Outcome
+   * - Line requests of two or more clients in one cycle
+     - Each becomes a credit. Their words leave in later cycles, one per cycle,
+       in the order of *Credits*, and none is lost.
+   * - Requests of one client in consecutive cycles
+     - The credits add up, to 15 at most. The words leave in stream order, each
+       within R cycles of the one before while credits remain.
+   * - A store write and read in one cycle
+     - The read goes first unless the buffered write has already waited one
+       cycle, so a write waits one cycle at most. The store does not forward
+       from its write buffer. A writer therefore makes a word visible to its
+       reader (by descriptor or write pointer) so that no read of it is
+       requested in the cycle right after its write was accepted. From the
+       cycle after that the write has either been done or has waited and wins
+       the port, so a read always returns the newest word.
+   * - A ring access to a domain in reset
+     - A counter read is answered at once with data 0 and the status bit. The
+       configuration registers live in clk_ring and are served normally. A
+       control write takes effect when the domain leaves reset.
+   * - A counter read while the counter counts
+     - The snapshot is taken at one clock edge of the counter's domain. An
+       increment in that cycle is either in the snapshot or not, and the order
+       is free. The next read includes it.
+   * - A control write while traffic runs
+     - It takes effect at once in each domain, a few cycles of its clock after
+       the response leaves, whatever the traffic is doing. Clearing a
+       ``map_enable`` bit ends the client's frame in progress as errored
+       (counted in ``map_drops``), and then nothing of the client is written.
+       Setting it starts the client at its next start block, and the rest of a
+       frame in progress is discarded without an error.
+       Clearing a ``dmp_enable`` bit ends the client's frame in progress with
+       an error block and discards its entries, and the client then sends
+       idles. Setting it starts the client at its next frame. Which block is
+       the first affected is free.
+   * - A FIFO entry written in the cycle a reset clears the FIFO
+     - The entry is lost and the consumer aborts the frame, as under *Resets*.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously. Its domain leaves reset at the
+second rising edge of its clock after the pin rises, and a transfer sampled at
+that domain's pins from the third edge on is accepted. A pin that rises close
+to an edge can add one cycle. While a domain is in reset, its valid outputs are
+low and its inputs are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - Inside the domain
+     - What the other domains see
+   * - rst_cli_n
+     - The parser and encoder stop, ``cli_tx_valid`` is low and ``cli_rx`` is
+       ignored. ``blk_errors`` is cleared. Both crossing FIFOs of every client
+       are cleared.
+     - Each builder drops its frame in progress (``map_drops``) and discards
+       entries until the next start. The reader's frame in progress is lost,
+       and the encoder discards its remaining entries. A read of
+       ``blk_errors`` is answered at once with the status bit, and status bit
+       9 is set.
+   * - rst_core_n
+     - The builders, stores, packer, hunt, deframer and reader restart empty.
+       Credits and stored frames are lost, ``line_tx_valid`` is low and
+       ``line_tx_req`` and ``line_rx`` are ignored. Scrambler states return
+       to zero and every client returns to HUNT. The five core counters are
+       cleared.
+     - The parser ends a frame that meets the clearing FIFO as errored. The
+       encoder ends its frame in progress with an error block and sends idles
+       until frames arrive. Reads of the core counters are answered at once
+       with the status bit, and status bit 8 is set.
+   * - rst_ring_n
+     - The node drops any packet in flight. ``ring_out_valid`` is low and
+       ``ring_in`` is ignored. Scratch returns to 0 and control to
+       32'h0000_00FF, which enables every client.
+     - Traffic runs on, except that a client that was disabled is enabled
+       again. The counters keep their values.
+
+The first access after each reset behaves as follows.
+
+* After ``rst_cli_n``, a block sampled at the third clk_cli edge is accepted.
+  A start block there begins a frame that is carried. The encoder's first block
+  is an idle with tag 0, and its debt of idles starts at zero.
+* After ``rst_core_n``, a request sampled at the third clk_core edge is a
+  credit and is answered with idle frames, and a word sampled there enters the
+  hunt in HUNT.
+* After ``rst_ring_n``, a packet whose header is sampled at the third clk_ring
+  edge is served. A counter read in it returns a fresh snapshot or, while
+  the handshake settles, the status bit.

@@ -1,0 +1,548 @@
+Lumbyn-GFP specification
+========================
+
+Lumbyn-GFP maps four 10GBASE-R clients into GFP-F frames for ODU2 and
+recovers them in the other direction. Each client's preamble and SFD travel as
+payload, and its sequence ordered sets travel in GFP frames of their own, so
+the far end gets the client's stream back as it was sent, less the idles. The
+block is one of ten slices of a 400G muxponder that carries forty 10GbE
+clients. Its outline, pin order and clock insertion therefore have to match
+the neighbouring slices.
+
+We build it flat on ASAP7 as one level, ``lumbyn_gfp``, with eight
+``fakeram_256x64`` stores, for 1.0625 GHz at the slow corner (SS, 0.63 V,
+100 C). The signals between the units are fixed in *Unit interfaces*, and what
+is seen at the pins and registers is specified in *Interface*.
+
+Normal operation
+----------------
+
+Both directions are time-multiplexed. Apart from the frame builders, of which
+there is one per client, each unit has a single datapath that serves the four
+clients in turn and keeps every client's state (residual bytes, scrambler
+state, frame counts) in per-client registers selected by the tag.
+
+Mapper
+~~~~~~
+
+The client PCS delivers 66b blocks on the west edge, one per clk_cli cycle,
+each tagged with its client. The parser checks the sync header and block type,
+deletes idle blocks and turns the start, data and terminate blocks into
+entries of up to 8 bytes. The /S/ character becomes the first preamble byte
+(8'h55), so the payload of a data frame is the client frame with its 8 bytes
+of preamble and SFD in front. Sequence and signal ordered sets become 4-byte
+frames of their own. Entries go into the client's crossing FIFO, which brings
+them to clk_core.
+
+The client's builder packs the bytes into 64-bit words in its 256-word
+ingress store and counts the length. When the terminate entry arrives it
+pushes a descriptor with the masked core header (PLI and cHEC) for the
+packer. The packer keeps the next line word of every client ready ahead of
+the request. That word holds idle frames while no descriptor waits, and
+otherwise the core header, the type header and then the payload from a
+two-word read-ahead. The type header and payload are scrambled with x^43 + 1.
+Frames are packed bytewise, so one word can hold the tail of one frame, an
+idle frame and the head of the next. The ODTU multiplexer asks for words with
+a credit pulse per word, and the packer sends one word per cycle at most, a
+word with core-header bytes first and the others in rotation.
+
+For example, a 64-byte client frame starting in lane 0 reaches the parser as
+a start block, eight data blocks and a terminate block. It becomes 72 payload
+bytes in 9 store words, with PLI = 76, and leaves as an 80-byte GFP frame of 10
+line words.
+
+Demapper
+~~~~~~~~
+
+Line words arrive on the east edge, tagged with their client, at up to one per
+clk_core cycle in any tag order. The hunt unit delineates each client's stream
+by checking the cHEC at all eight byte alignments of every word, and moves
+through HUNT, PRESYNC and SYNC as ITU-T G.7041 describes. The deframer
+descrambles the payload area, checks the tHEC and UPI, extracts the payload
+bytes at any offset and writes each frame to the client's egress store from a
+word boundary. A frame that is errored or finds no room is dropped whole.
+
+The reader starts a frame towards the client once ``min(START_WORDS, frame
+words)`` of it are in the store, so long frames cut through and short ones go
+out whole. It passes the words to the client's egress crossing FIFO, and the
+encoder rebuilds start, data, terminate and ordered-set blocks from them. The
+encoder sends one block per clk_cli cycle with the tags in rotation. It sends
+idles between frames, and for every 32 blocks it sends to a client it owes
+one extra idle block, which goes out at the next gap. Each client therefore
+leaves at its lane rate.
+
+The register ring node, on clk_ring, holds the configuration and reads the
+per-client frame, drop and error counters by snapshot from their own
+domains.
+
+Rates
+-----
+
+Three rates meet in the block. A 10GBASE-R lane carries 156.25 M blocks/s.
+The client bus gives each client a slot in every fourth clk_cli cycle, which
+is 161.13 M blocks/s, or 33 slots for every 32 lane blocks. The line gives
+each client the OPU2 payload rate of 9.995 Gb/s, one 64-bit word every
+6.403 ns (6.8 clk_core cycles).
+
+======================================  =============  ========================
+Per client                              Bytes          Time
+======================================  =============  ========================
+64-byte frame at the lane rate          84             67.2 ns
+64-byte frame on the line               80             64.0 ns
+2,000-byte frame at the lane rate       2,020          1,616 ns
+2,000-byte frame on the line            2,016          1,613.6 ns
+======================================  =============  ========================
+
+At the client a frame takes its 8 preamble bytes and an average gap of 12
+bytes, 0.8 ns a byte. On the line it takes its preamble and 8 header bytes,
+0.8004 ns a byte. The line therefore carries a client at the lane rate with
+every frame size, short frames with 5% to spare and 2,000-byte frames with
+0.15%.
+
+The client bus is faster than the lane, so the PCS fills the extra slots on
+RX with idle blocks or leaves them empty. A client whose frames run faster
+than the lane rate for longer than its store can absorb will lose frames,
+which are dropped and counted. On TX the encoder's owed idles bring each
+client back to the lane rate, as described above.
+
+Units
+-----
+
+=========================  ==============  ============  =========
+Unit                       Module          Clock         Cells
+=========================  ==============  ============  =========
+Client parser              map_parser      clk_cli       1,500
+Ingress crossing           cdc_fifo x4     both          5,200
+Frame builders             map_builder x4  clk_core      4,800
+Ingress stores             gfp_store x4    clk_core      800
+Line packer                map_packer      clk_core      6,500
+cHEC hunt                  dmp_hunt        clk_core      3,500
+Descrambler and deframer   dmp_deframer    clk_core      5,800
+Egress stores              gfp_store x4    clk_core      800
+Egress reader              dmp_reader      clk_core      2,000
+Egress crossing            cdc_fifo x4     both          5,200
+66b encoder                dmp_encoder     clk_cli       4,100
+Ring node                  ring_node       clk_ring      3,100
+Counters                   gfp_counters    source        2,500
+Clocking and test          occ x2 etc.     all           300
+Total before scan                                        46,100
+=========================  ==============  ============  =========
+
+Scan, the clock trees and repair bring this to about 50,000 placed cells. The
+line packer is the hardest unit and was written first. SRAMs, clock gates and synchronizers
+sit behind the leaf wrappers ``gfp_sram``, ``clk_gate`` and ``sync_cell``.
+
+``FIFO_DEPTH`` is the parameter that moves the size most. Each step of two
+entries adds or removes 1,152 flip-flops over the eight crossing FIFOs, about
+2,300 cells with their multiplexers. Eight is planned, and the first trial
+synthesis sets it to the even value from 6 to 16 that comes nearest 50,000
+placed cells. Throughput does not depend on it (see `Crossing FIFOs`_).
+
+Pipeline and latency
+--------------------
+
+The requirements, item 7, limit the time from a frame's terminate block at the
+west pins to its first core-header word at the east pins to 16 ns when the
+client's slot is free. We count the slot as free when the client holds a
+line credit by the time its header word is ready. The budget is counted pin
+to pin. The terminate block is at the west pins 620 ps after its launching
+clk_cli edge, and a word is at the east pins 425 ps after its launching
+clk_core edge.
+
+=========================================================  ==========  =======
+Stage                                                      Cycles      ns
+=========================================================  ==========  =======
+West pin to input register (1.5515 - 0.620)                            0.93
+Parser decode and FIFO write with its Gray pointer         1 clk_cli   1.55
+Pointer synchronizer, phase and one late capture           3 clk_core  2.82
+FIFO read register                                         1 clk_core  0.94
+Builder (length, PLI, cHEC, descriptor push)               1 clk_core  0.94
+Packer header merge, then scramble into the next word      2 clk_core  1.88
+One cycle lost to another header word, output register     2 clk_core  1.88
+Output register to east pin                                            0.43
+Total                                                                  11.37
+=========================================================  ==========  =======
+
+This leaves 4.63 ns of the 16 ns, and we keep it as margin for placement
+rather than spend it on stages. Three rules hold the pipeline to this depth.
+
+* The parser writes the terminate block's entry in the cycle after the input
+  register. A start in lane 4 gives a 4-byte first entry, so every later block
+  of the frame maps onto exactly one entry and the terminate block is the last.
+* Every client has its own builder, so a terminate entry never waits for
+  another client's frame. The builder pushes the descriptor once the store has
+  accepted the frame's last word, which the store does at once unless its
+  write buffer is still full.
+* The first line word with core-header bytes holds no payload bytes, because
+  the 8 header bytes fill it from wherever the core header starts. It needs
+  nothing from the SRAM, and the tHEC is a constant for each UPI.
+
+Terminate entries of different clients are written at least one clk_cli cycle
+apart, and the synchronizers spread them by up to two clk_core cycles, so at
+most two headers become ready in the same clk_core cycle. A run of such
+collisions can still cost one frame a cycle for each of the other three
+clients, which gives 13.25 ns in the worst case. The workload run measures the
+figure on RTL, and the netlist run measures it again under full load. Where a
+unit needs more cycles than this table gives it, the table is updated with the
+measured count and the margin shrinks accordingly.
+
+The demapper's latency has no requirement. Its depth is set by the hunt and
+deframer pipelines, the cut-through threshold and the crossing FIFO.
+
+Memories
+--------
+
+Stores
+~~~~~~
+
+Each store is one ``fakeram_256x64``: 16.72 x 42.0 um, one read or write port,
+218 ps from clock to output, and 50 ps of setup and hold on every input. Its
+Liberty view is typical only, so sign-off derates it by 10% and every figure
+that rests on it is an estimate. The read path from the macro through the 4:1
+bank multiplexer to the read-ahead registers is about 400 ps of the 941 ps
+period (240 ps access with derating, 40 ps of wire, the multiplexer and
+setup). The macro output goes straight into the read-ahead registers at the
+end of the cycle after the read. It turns X after any cycle without
+``ce_in``, so nothing may sample it later.
+
+The kit's simulation model ORs each write into the old word and starts from X,
+so it cannot hold a frame (the design review, finding 3). We use our own model
+with the LEF's ports, a plain write and X after an idle cycle, in every
+simulation and as the macro's model at sign-off. The layout views are the
+kit's.
+
+Ingress occupancy
+~~~~~~~~~~~~~~~~~
+
+Frames of up to 2,000 bytes are carried, which is 2,008 payload bytes or 251
+words with the preamble. The hardest case is a run of such frames at minimum
+gap. When a terminate arrives its store holds the whole frame, 251 words. The
+header leaves about 12 ns later and the read-ahead takes two words with it,
+while the next frame's first complete word arrives about 22 ns after the
+terminate (a 12-byte gap and one word). From then on words arrive every
+6.400 ns and leave every 6.403 ns, and the line finishes each frame 2.4 ns
+before the next terminate. The peak is 251 words, and we plan for 254 to allow
+for a lane-4 start and the write pipeline. A longer frame, or one that finds
+the store full, is dropped and counted.
+
+Egress occupancy
+~~~~~~~~~~~~~~~~
+
+The egress store must absorb the case in which the far mapper empties a
+backlog at the line rate. Take a client that sends one 2,000-byte frame and
+then 64-byte frames at minimum gap without end. While the far mapper sends
+the long frame on the line (1.61 us) about 24 short frames queue behind it.
+It then sends them at one per 64.0 ns while new ones arrive every 67.2 ns, so
+the line carries short frames back to back for about 31 us.
+
+The near encoder drains them at the lane rate, one per 67.2 ns. If a frame
+could leave only when complete, the egress store would first hold the whole
+long frame and then gain a frame every 21 frames for 31 us, reaching about
+423 words, well over 256 (the design review's case A). With cut-through the
+long frame leaves after 16 of its words have arrived, so the store only
+inherits the far mapper's backlog. A timed model of this case, with the line
+at 9.995 Gb/s and the encoder at 84 bytes a frame, gives a peak of 222 words
+(about 25 frames) of the 256. The encoder's own gaps after /T/ are 6 to 9
+bytes, which drains faster, so the real peak is lower.
+
+``START_WORDS`` is 16. With it the line keeps ahead of the encoder for a whole
+2,008-byte frame, even though the encoder sends the frame's blocks at the bus
+rate (6.206 ns a block against 6.403 ns a line word). The head start is 96 ns
+at first and shrinks by 0.2 ns a word, so 47 ns (7 line words) remain at the
+end of the largest frame. A frame whose line words pause for longer is starved, and the
+encoder ends it with an error block.
+
+Descriptor queues
+~~~~~~~~~~~~~~~~~
+
+``DESC_DEPTH`` is 32 in each direction. The shortest legal data frame takes 9
+store words (64 bytes and the preamble), so a full store holds 28 of them in
+252 words. The 4 words left hold 4 ordered-set frames of one word each, which
+gives 32 frames. A run of ordered sets behind a 2,000-byte frame reaches the
+same count, since one set per 8 blocks over the frame's 1.61 us on the line
+is 31.5 frames. A frame that finds the queue full is dropped and counted as if
+its store were full.
+
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+Each client has an ingress and an egress FIFO of ``FIFO_DEPTH`` entries of
+72 bits (``blk_entry_t``), with Gray pointers over ``2*FIFO_DEPTH`` codes. In
+rotation a client writes or reads at most one entry every 4 clk_cli cycles,
+6.2 ns.
+
+A slot that the ingress writer fills is seen as free again after a round trip.
+
+* The write pointer reaches clk_core in up to 3 cycles (2.82 ns).
+* The builder takes the entry within 2 cycles (1.88 ns).
+* The read pointer returns to clk_cli in up to 3 cycles (4.65 ns).
+
+That is 9.35 ns, or 1.5 entry times, so the writer sees at most 2 entries of a
+client in rotation in use at once. The client RX may run up to two blocks
+ahead of rotation, which brings this to 4. The egress round trip (read pointer
+to clk_core, a store read and FIFO write of about 3 cycles, write pointer back
+to clk_cli) is 10.3 ns, so 2 entries in hand keep the encoder supplied.
+Depth 6 thus leaves 2 entries spare and depth 8 leaves 4. A FIFO never fills
+in normal traffic, and every even depth from 6 to 16 gives the same throughput
+and latency, because a show-ahead FIFO's latency does not depend on its
+depth.
+
+Clocks, resets and modes
+------------------------
+
+===========  ============  ======================  ==========================
+Clock        Edge          Period                  Uncertainty (setup, hold)
+===========  ============  ======================  ==========================
+clk_core     east, middle  0.9412 ns (1.0625 GHz)  30 ps, 8 ps
+clk_cli      west, middle  1.5515 ns (644.53 MHz)  45 ps, 8 ps
+clk_ring     north         8.0 ns                  240 ps, 8 ps
+clk_shift    south         10.0 ns                 300 ps, 8 ps
+===========  ============  ======================  ==========================
+
+The four clocks are asynchronous to each other. Paths between them are
+bounded as crossings with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, never with clock groups on synchronous paths.
+Generated clocks, if any are needed, are named after their master
+(``clk_core_*``).
+
+=============  ===========  ====================================================
+Reset          Domain       Units
+=============  ===========  ====================================================
+rst_core_n     clk_core     builders, stores, packer, hunt, deframer, reader,
+                            core counters, core sides of the FIFOs
+rst_cli_n      clk_cli      parser, encoder, the block error counters,
+                            client sides of the FIFOs
+rst_ring_n     clk_ring     ring node and the configuration registers
+=============  ===========  ====================================================
+
+Each reset is asserted asynchronously and released through ``rst_sync`` after
+two edges of its clock. Flip-flops behind it use a synchronous reset, because
+ASAP7's scan flip-flops have none. In test mode the synchronizer is bypassed
+and the pin drives the domain's reset directly. A reset of one domain alone
+clears both sides of every crossing FIFO of that domain, and the consumer on
+the other side aborts its frame in progress. *Interface* gives the outcome at
+every port.
+
+=========  =========  =======  =========================================================
+Mode       test_mode  scan_en  Clocks
+=========  =========  =======  =========================================================
+func       0          0        clk_core, clk_cli, clk_ring
+shift      1          1        clk_shift everywhere, through the OCCs and the ring mux
+capture    1          0        clk_core and clk_cli through their OCCs, clk_shift for
+                               the ring domain and the OCC count registers
+=========  =========  =======  =========================================================
+
+Each mode has its own constraint file. Capture mode has no timing exception
+other than those between asynchronous clocks.
+
+On-chip clock controllers
+-------------------------
+
+This section is for the integrator of the slice.
+
+Each fast clock, clk_core and clk_cli, enters through an OCC placed next to
+its pin. The OCC has one library clock gate on the fast leg and one on the
+shift leg, with a multiplexer behind them. In functional mode (test_mode low)
+the OCC's own state is cleared asynchronously and the fast leg is open, so the
+block needs no edge of clk_shift at all, and clk_shift may be held low. The
+ring domain takes clk_shift through a static multiplexer whenever test_mode is
+high.
+
+The number of capture pulses is set by a one-bit count register in each OCC.
+A 0 gives one pulse and a 1 gives two. Both count registers sit at the head of
+scan chain 15, clocked by clk_shift.
+
+::
+
+    scan_in[15] -> core OCC count -> client OCC count -> ring domain -> scan_out[15]
+
+The last bit shifted into chain 15 therefore lands in the core OCC and the bit
+before it in the client OCC. The tester drives the following sequence.
+
+=====  ===========  =======  ==================================================
+Step   test_mode    scan_en  Tester action
+=====  ===========  =======  ==================================================
+1      rises        0        Enter test mode with scan_en low. Both fast legs
+                             close.
+2      1            1        Shift with one clk_shift pulse per flip-flop of
+                             the longest chain. No fast pulse reaches the
+                             design.
+3      1            falls    Hold clk_shift low from the last shift edge, then
+                             lower scan_en.
+4      1            0        Each OCC passes its pulses on the 4th (and 5th)
+                             rising edge of its own clock after scan_en falls,
+                             or one edge later if the fall meets an edge.
+5      1            0        Optionally pulse clk_shift once to capture the
+                             ring domain.
+6      1            rises    Raise scan_en no sooner than 20 ns after it fell,
+                             and go on from step 2.
+7      falls        0        Leave test mode with scan_en low.
+=====  ===========  =======  ==================================================
+
+Both fast clocks must run during capture, because each OCC's pulse counter
+runs on its ungated fast clock. The count register is read in the fast domain
+without a synchronizer, which is safe only because clk_shift stays low from
+the last shift edge until scan_en rises again. test_mode must change only
+while scan_en is low, since with scan_en high the multiplexer would leave the
+fast leg at an arbitrary point of its clock. The two OCCs see scan_en through
+their own synchronizers, so their pulses are not aligned with each other.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle with its long axis west to east, sized by the
+starting utilization of 54% (standard cells after scan plus macros, over the
+core area). With an estimate of 8,000 um2 of cells and 5,620 um2 of SRAM
+(8 x 16.72 x 42.0 um), the core comes out as follows.
+
+::
+
+    A = (8,000 + 5,620) / 0.54 = 25,220 um2
+    H = sqrt(A / 1.5)          = 129.7 um
+    W = 1.5 H                  = 194.5 um
+
+The first synthesis will correct the cell area, and the core is then sized
+again by the same formula. The die adds the margin that the floorplan script
+keeps around the core.
+
+::
+
+     north  ring_in, ring_node_id, clk_ring, rst_ring_n
+       +--------------------------------------------------------------+
+       |  parser   | [M0]>ch<[M1] [M2]>ch<[M3] |  packer output stage  |
+     W |  cli RX   |   ingress stores, north row |  line TX, requests   | E
+       |  FIFOs    |   builders, packer, bank mux (middle band, north)  |
+       |  FIFOs    |   reader, deframer (middle band, south)            |
+       |  encoder  | [D0]>ch<[D1] [D2]>ch<[D3] |  hunt, descrambler    |
+       |  cli TX   |   egress stores, south row  |  line RX              |
+       +--------------------------------------------------------------+
+     south  ring_out, scan, scan_en, test_mode, clk_shift
+
+The mapper flows west to east through the north half and the demapper east
+to west through the south half. The four ingress stores form a row flush with
+the north core edge, and the four egress stores a row flush with the south
+edge. Stores are placed in facing pairs (MY then R0, pins facing the channel)
+around a pin channel of about 14 um, which leaves room for about five hold
+buffers on every SRAM input. The egress row uses R180 then MX, the same pairs
+turned over, so that in both rows the read-data pins lie nearest the middle
+band.
+
+====================================  =========================================
+Check                                 Figure
+====================================  =========================================
+Pair width with 2 um halos            2 x 16.72 + 14 + 4 = 51.4 um
+Both pairs, centred                   102.9 um, leaving 45.8 um on each side
+Row height with halo                  44 um, so the middle band is 41.7 um
+Cell utilization outside the macros   8,000 / 17,930 um2 = 45%
+====================================  =========================================
+
+The clk_cli domain holds the west 45 um, which ends at the stores' halos, and
+the crossing FIFOs sit on its boundary. clk_core holds the rest. The channel
+mouths get soft placement blockages. Pins are placed by script in bus order,
+on M4 on the west and east edges and on M5 on the north and south edges, with
+the clock pins kept apart from the buses.
+
+======  ===========================================================  ====  =======
+Edge    Ports                                                        Pins  Length
+======  ===========================================================  ====  =======
+West    client RX (north half), client TX (south half), clk_cli,     140   130 um
+        rst_cli_n
+East    line TX and line_tx_req (north half), line RX (south half),  140   130 um
+        clk_core, rst_core_n
+North   ring in, ring_node_id, clk_ring, rst_ring_n                  23    195 um
+South   ring out, scan_in, scan_out, scan_en, test_mode, clk_shift   52    195 um
+======  ===========================================================  ====  =======
+
+The west and east edges carry a pin about every 0.9 um, far coarser than the
+M4 track pitch.
+
+Power
+-----
+
+Signals use M1 to M7, and power uses M8 and M9 for its mesh. VDD and VSS run
+as M1 and M2 followpins, narrow straps on M5 to M7 (those on M5 also reach the
+SRAMs' M4 supply stripes), and an M8 and M9 mesh of 1.6 um straps, joined by
+via stacks. Until the workload's
+activity is available we estimate the power as follows, at 0.7 V.
+
+=======================================================  ========
+Part                                                     mW
+=======================================================  ========
+clk_core flip-flops and tree, 9,000 x 2 fJ x 1.0625 GHz  19
+clk_cli flip-flops and tree, 3,000 x 2 fJ x 0.645 GHz    4
+Logic, 34,000 cells, 10% toggling at 2 fJ                7
+SRAMs, 8 x 1.5 mW (the requirements, item 8)             12
+Total, or 1.66 W/mm2 over the core                       42
+=======================================================  ========
+
+The IR analysis feeds each rail at bump-like points on M9 on a square grid.
+The drop scales with the current per bump, which is the power density times
+the square of the pitch. On this kit a mesh to M9 at 1.6 W/mm2, fed at single
+points 50 um apart for each rail, dropped 2.7% (the sign-off command's ASAP7
+notes). For our density the pitch for 3% follows.
+
+::
+
+    drop = 2.7% x (1.66 / 1.6) x (p / 50 um)^2
+    drop = 3%   at p = 51.8 um
+    drop = 1.8% at p = 40 um
+
+We place each rail's feed points 40 um apart, with the VDD and VSS grids
+offset by 20 um in both directions, 15 points a rail on the core. The 1.2%
+left covers the error of the power estimate and the lower layers. The M8 and
+M9 layers need ``set_layer_rc`` and the via cut pitches that the sign-off
+notes list.
+
+Clock trees
+-----------
+
+Insertion delay from each fast clock pin to its sinks, through the OCC, must
+stay within 350 ps to match the neighbouring slices, and skew within 80 ps per
+fast domain for at-speed capture.
+
+===================================  =========  ========
+Part of clk_core insertion           ps         Share
+===================================  =========  ========
+Pin to OCC                           10         3%
+OCC gate and multiplexer             60         17%
+Tree, four levels of strong buffers  250        71%
+Margin                               30         9%
+===================================  =========  ========
+
+The tree is built from the OCC output with strong LVT or SLVT buffers on M5
+to M7 under a non-default rule. clk_core has about 9,000 sinks, which four
+levels at a fanout near 10 reach. clk_cli has about 3,000 sinks in the west
+band, and three levels reach them. The SRAM clock pins are hung on the register tree
+after it is built, so that they are not clocked early. The shift clock only
+has to meet hold.
+
+Scan
+----
+
+There are 16 chains, each inside one clock domain so that no chain crosses
+trees, and none ends on a synchronizer's first stage. They are stitched by
+location after the first global placement, with SDFH flip-flops swapped in
+after the floorplan.
+
+========  ==================================  =================================
+Chains    Domain in capture                   Contents
+========  ==================================  =================================
+0 to 14   clk_core and clk_cli                split between the two domains in
+                                              proportion to their flip-flops,
+                                              about 11 and 4
+15        clk_shift                           the two OCC count registers at
+                                              its head, then the ring domain
+========  ==================================  =================================
+
+The exact split and the chain lengths come from the first stitched netlist and
+are handed over with it.
+
+Sign-off
+--------
+
+The level is ``lumbyn_gfp`` with the modes func, shift and capture and the
+kit's SS, TT and FF corners. The workload run prints the mapper and demapper
+throughput in blocks per 1,000 clk_cli cycles and the largest item 7 latency
+with the slot free. Utilization, the SLVT share (at most 28%), skew, insertion
+delay, the scan flush, the OCC pulses and the four-state reset check are
+measured by the project's own scripts.
