@@ -8,6 +8,7 @@ package lumbyn_pkg;
   localparam int MAX_PAYLOAD_BYTES = 2008;
   localparam int OS_SPACING = 8;
   localparam int START_WORDS = 16;
+  localparam int ACCEPT_WORDS = 32;
   localparam int SNAPSHOT_TIMEOUT = 64;
 
   // GFP constants

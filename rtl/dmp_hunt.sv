@@ -1,0 +1,443 @@
+// cHEC hunt and frame delineation for the line RX words.
+// Each client's GFP stream is delineated on its own (HUNT, PRESYNC, SYNC),
+// with its state in per-client registers and one datapath selected by the
+// tag. We check a client's headers one client word late, on the window of its
+// previous and current words, so the eight alignments of the previous word
+// also catch headers that run into the current word. The delayed word leaves
+// with lane masks of its payload area, its last type header byte and the
+// last byte of a frame.
+module dmp_hunt
+  import lumbyn_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // Line RX pins
+  input  logic [63:0] line_rx_data,
+  input  logic        line_rx_valid,
+  input  logic [1:0]  line_rx_tag,
+
+  output logic [3:0]  in_sync,
+
+  // Delineated words to the deframer
+  output logic        dl_valid,
+  output logic [1:0]  dl_tag,
+  output logic [63:0] dl_data,
+  output logic [7:0]  dl_area,
+  output logic [7:0]  dl_thend,
+  output logic [7:0]  dl_last,
+  output logic [15:0] dl_pli,
+  output logic        dl_keep,
+
+  output logic [3:0]  ev_hec_err
+);
+
+  // The top state bit is in_sync
+  localparam logic [1:0] HUNT = 2'b00;
+  localparam logic [1:0] PRESYNC = 2'b01;
+  localparam logic [1:0] SYNC = 2'b10;
+
+  function automatic logic [15:0] crc16(input logic [15:0] data);
+    logic [15:0] crc;
+    crc = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (crc[15] ^ data[i]) begin
+        crc = {crc[14:0], 1'b0} ^ 16'h1021;
+      end else begin
+        crc = {crc[14:0], 1'b0};
+      end
+    end
+    return crc;
+  endfunction
+
+  // Lanes [low, high) of a word, lane 0 in bit 0
+  function automatic logic [7:0] lane_range(input logic [3:0] low, input logic [3:0] high);
+    logic [7:0] mask;
+    for (int i = 0; i < 8; i++) begin
+      mask[i] = (4'(i) >= low) && (4'(i) < high);
+    end
+    return mask;
+  endfunction
+
+  // Pin registers
+  logic        in_valid;
+  logic [1:0]  in_tag;
+  logic [63:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= line_rx_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_tag <= line_rx_tag;
+    in_data <= line_rx_data;
+  end
+
+  // Previous and current word of the client
+  logic [63:0]  prev_word [4];
+  logic [3:0]   have_prev;
+  logic         win_valid;
+  logic [1:0]   win_tag;
+  logic         win_have;
+  logic [127:0] win_bytes;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      have_prev <= '0;
+      win_valid <= 1'b0;
+      win_have <= 1'b0;
+    end else begin
+      win_valid <= in_valid;
+      win_have <= in_valid && have_prev[in_tag];
+      if (in_valid) begin
+        have_prev[in_tag] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      prev_word[in_tag] <= in_data;
+    end
+    win_tag <= in_tag;
+    win_bytes <= {prev_word[in_tag], in_data};
+  end
+
+  // Header check at the eight alignments of the previous word
+  logic [7:0]  hdr_match;
+  logic [7:0]  hdr_fits;
+  logic [7:0]  hdr_short;
+  logic [7:0]  hdr_area;
+  logic [2:0]  hdr_next_pos [8];
+  logic [16:0] hdr_next_gap [8];
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [31:0] header;
+      header = win_bytes[127 - 8 * p -: 32] ^ CORE_XOR;
+      hdr_match[p] = win_have && (crc16(header[31:16]) == header[15:0]);
+
+      // In HUNT a header must also give a length that we carry. A chance cHEC
+      // match in payload could otherwise hold PRESYNC for up to 64 KB.
+      hdr_fits[p] = header[31:16] <= 16'(4 + MAX_PAYLOAD_BYTES);
+
+      // An idle or reserved header can put the next header in the same word
+      hdr_short[p] = (p < 4) && (header[31:16] < 16'(4 - p));
+      hdr_next_pos[p] = 3'(p + 4) + header[18:16];
+      hdr_next_gap[p] = {1'b0, header[31:16]} + 17'(p) - 17'd4;
+
+      // Reserved frames of PLI 1 to 3 are skipped and not descrambled
+      hdr_area[p] = header[31:16] >= 16'd4;
+    end
+  end
+
+  logic        chk_valid;
+  logic [1:0]  chk_tag;
+  logic [71:0] chk_bytes;
+  logic [7:0]  chk_match;
+  logic [7:0]  chk_fits;
+  logic [7:0]  chk_short;
+  logic [7:0]  chk_area;
+  logic [2:0]  chk_next_pos [8];
+  logic [16:0] chk_next_gap [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chk_valid <= 1'b0;
+      chk_match <= '0;
+    end else begin
+      chk_valid <= win_valid;
+      chk_match <= hdr_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chk_tag <= win_tag;
+    chk_bytes <= win_bytes[127:56];
+    chk_fits <= hdr_fits;
+    chk_short <= hdr_short;
+    chk_area <= hdr_area;
+    chk_next_pos <= hdr_next_pos;
+    chk_next_gap <= hdr_next_gap;
+  end
+
+  // Outcome per alignment, with a second header
+  logic [7:0]  out_ok2;
+  logic [7:0]  out_area;
+  logic [2:0]  out_pos [8];
+  logic [16:0] out_gap [8];
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [2:0] second;
+      second = chk_next_pos[p];
+      out_ok2[p] = chk_match[second];
+      if (chk_short[p]) begin
+        out_pos[p] = second;
+        out_gap[p] = chk_next_gap[second];
+        out_area[p] = chk_area[second];
+      end else begin
+        out_pos[p] = 3'(p);
+        out_gap[p] = chk_next_gap[p];
+        out_area[p] = chk_area[p];
+      end
+    end
+  end
+
+  logic        cand_valid;
+  logic [1:0]  cand_tag;
+  logic [71:0] cand_bytes;
+  logic [7:0]  cand_match;
+  logic [7:0]  cand_fits;
+  logic [7:0]  cand_short;
+  logic [7:0]  cand_area1;
+  logic [7:0]  cand_ok2;
+  logic [7:0]  cand_area;
+  logic [2:0]  cand_pos [8];
+  logic [16:0] cand_gap [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cand_valid <= 1'b0;
+      cand_match <= '0;
+    end else begin
+      cand_valid <= chk_valid;
+      cand_match <= chk_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_tag <= chk_tag;
+    cand_bytes <= chk_bytes;
+    cand_fits <= chk_fits;
+    cand_short <= chk_short;
+    cand_area1 <= chk_area;
+    cand_ok2 <= out_ok2;
+    cand_area <= out_area;
+    cand_pos <= out_pos;
+    cand_gap <= out_gap;
+  end
+
+  // Delineation state per client
+  logic [1:0]  state [4];
+  logic [16:0] gap [4];
+
+  logic [1:0]  cur_state;
+  logic [16:0] cur_gap;
+  logic        hunting;
+  logic [2:0]  first_pos;
+  logic        found;
+  logic [2:0]  h1;
+  logic        ok1;
+  logic        two;
+  logic        ok2;
+  logic        passed;
+
+  always_comb begin
+    cur_state = state[cand_tag];
+    cur_gap = gap[cand_tag];
+    hunting = cur_state == HUNT;
+
+    first_pos = '0;
+    for (int p = 7; p >= 0; p--) begin
+      if (cand_match[p] && cand_fits[p]) begin
+        first_pos = 3'(p);
+      end
+    end
+
+    if (hunting) begin
+      found = |(cand_match & cand_fits);
+      h1 = first_pos;
+    end else begin
+      found = cur_gap[16:3] == '0;
+      h1 = cur_gap[2:0];
+    end
+    ok1 = cand_match[h1];
+    two = cand_short[h1];
+    ok2 = cand_ok2[h1];
+    passed = ok1 && (!two || ok2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= '{default: HUNT};
+    end else if (cand_valid) begin
+      if (!found) begin
+        gap[cand_tag] <= cur_gap - 17'd8;
+      end else if (passed) begin
+        state[cand_tag] <= (hunting && !two) ? PRESYNC : SYNC;
+        gap[cand_tag] <= cand_gap[h1];
+      end else begin
+        state[cand_tag] <= HUNT;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      in_sync[c] = state[c][1];
+    end
+  end
+
+  // A failed check in PRESYNC or SYNC, or on the second header of a word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_hec_err <= '0;
+    end else begin
+      ev_hec_err <= '0;
+      if (cand_valid && found && !passed && (!hunting || ok1)) begin
+        ev_hec_err[cand_tag] <= 1'b1;
+      end
+    end
+  end
+
+  logic        dec_valid;
+  logic [1:0]  dec_tag;
+  logic [71:0] dec_bytes;
+  logic        dec_hunting;
+  logic        dec_found;
+  logic        dec_passed;
+  logic [2:0]  dec_h1;
+  logic        dec_two;
+  logic        dec_area1;
+  logic [2:0]  dec_last_pos;
+  logic        dec_last_area;
+  logic        dec_near;
+  logic [3:0]  dec_gap;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_valid <= 1'b0;
+    end else begin
+      dec_valid <= cand_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dec_tag <= cand_tag;
+    dec_bytes <= cand_bytes;
+    dec_hunting <= hunting;
+    dec_found <= found;
+    dec_passed <= passed;
+    dec_h1 <= h1;
+    dec_two <= two;
+    dec_area1 <= cand_area1[h1];
+    dec_last_pos <= cand_pos[h1];
+    dec_last_area <= cand_area[h1];
+    dec_near <= !hunting && (cur_gap[16:4] == '0) && (cur_gap[3:0] != 4'd0) && (cur_gap[3:0] <= 4'd8);
+    dec_gap <= cur_gap[3:0];
+  end
+
+  // Lane marks
+  //
+  // Per client we keep the header bytes carried over from the previous word,
+  // whether the frame in progress has a payload area, and a type header end
+  // that falls into the next word.
+  logic [1:0]  carry_hdr [4];
+  logic [3:0]  carry_area;
+  logic [3:0]  carry_thend;
+  logic [2:0]  carry_lane [4];
+  logic [15:0] carry_pli [4];
+  logic [3:0]  carry_keep;
+
+  logic [15:0] pli_first;
+  logic [15:0] pli_last;
+  logic [3:0]  area_low;
+  logic [3:0]  area_high;
+  logic        first_frame;
+  logic [7:0]  mark_area;
+  logic [7:0]  mark_thend;
+  logic [7:0]  mark_last;
+  logic [15:0] mark_pli;
+  logic        mark_keep;
+
+  always_comb begin
+    pli_first = dec_bytes[71:56] ^ CORE_XOR[31:16];
+    pli_last = dec_bytes[71 - 8 * dec_last_pos -: 16] ^ CORE_XOR[31:16];
+
+    area_low = {2'b00, carry_hdr[dec_tag]};
+    area_high = dec_found ? {1'b0, dec_h1} : 4'd8;
+    first_frame = dec_found && dec_passed && !dec_two && dec_area1;
+
+    mark_area = '0;
+    if (carry_area[dec_tag]) begin
+      mark_area = lane_range(area_low, area_high);
+    end
+    if (first_frame && !dec_h1[2]) begin
+      mark_area = mark_area | lane_range({1'b0, dec_h1} + 4'd4, 4'd8);
+    end
+
+    mark_thend = '0;
+    mark_pli = pli_first;
+    mark_keep = !dec_hunting;
+    if (carry_thend[dec_tag]) begin
+      mark_thend[carry_lane[dec_tag]] = 1'b1;
+      mark_pli = carry_pli[dec_tag];
+      mark_keep = carry_keep[dec_tag];
+    end else if (first_frame && dec_h1 == 3'd0) begin
+      mark_thend[7] = 1'b1;
+    end
+
+    mark_last = '0;
+    if (carry_area[dec_tag] && dec_near) begin
+      mark_last[3'(dec_gap - 4'd1)] = 1'b1;
+    end else if (first_frame && dec_h1 == 3'd0 && pli_first == 16'd4) begin
+      mark_last[7] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      carry_area <= '0;
+      carry_thend <= '0;
+      carry_hdr <= '{default: '0};
+    end else if (dec_valid) begin
+      if (dec_found && dec_passed) begin
+        // A header at lane 5 to 7 runs 1 to 3 bytes into the next word
+        carry_hdr[dec_tag] <= dec_last_pos[2] ? dec_last_pos[1:0] : 2'd0;
+        carry_area[dec_tag] <= dec_last_area;
+        carry_thend[dec_tag] <= dec_last_area && dec_last_pos != 3'd0;
+      end else if (dec_found) begin
+        carry_hdr[dec_tag] <= 2'd0;
+        carry_area[dec_tag] <= 1'b0;
+        carry_thend[dec_tag] <= 1'b0;
+      end else begin
+        carry_hdr[dec_tag] <= 2'd0;
+        carry_thend[dec_tag] <= 1'b0;
+      end
+    end
+  end
+
+  // Type header end carried over
+  always_ff @(posedge clk) begin
+    if (dec_valid && dec_found && dec_passed) begin
+      carry_lane[dec_tag] <= dec_last_pos - 3'd1;
+      carry_pli[dec_tag] <= pli_last;
+      carry_keep[dec_tag] <= dec_two || !dec_hunting;
+    end
+  end
+
+  // Output registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dl_valid <= 1'b0;
+    end else begin
+      dl_valid <= dec_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dl_tag <= dec_tag;
+    dl_data <= dec_bytes[71:8];
+    dl_area <= mark_area;
+    dl_thend <= mark_thend;
+    dl_last <= mark_last;
+    dl_pli <= mark_pli;
+    dl_keep <= mark_keep;
+  end
+
+endmodule
