@@ -62,7 +62,7 @@ module occ
     if (!test_mode) begin
       scan_en_last <= 1'b0;
       pulses_left <= 2'd0;
-      gate_open <= 1'b0;
+      gate_open <= 1'b1;
     end else begin
       scan_en_last <= scan_en_fast;
       pulses_left <= pulses_next;
@@ -70,9 +70,10 @@ module occ
     end
   end
 
-  // gate_open comes straight from a flop on the rising edge and test_mode is
-  // static. The enable therefore settles while the gate latch is closed.
-  assign fast_enable = gate_open || !test_mode;
+  // The enable comes straight from a flop, preset while test_mode is low, and
+  // settles while the gate latch is closed. A gate held open by logic that is
+  // constant under case analysis passes no edge in the timer.
+  assign fast_enable = gate_open;
 
   // Clock legs
   clk_gate u_fast_gate (
