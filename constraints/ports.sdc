@@ -1,0 +1,4 @@
+# Drivers and loads of every port, clocks included
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
