@@ -2,7 +2,7 @@ package lumbyn_pkg;
 
   // Sizes
   localparam int CLIENTS = 4;
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 6;
   localparam int STORE_WORDS = 256;
   localparam int DESC_DEPTH = 32;
   localparam int MAX_PAYLOAD_BYTES = 2008;
