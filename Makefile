@@ -43,4 +43,33 @@ ci-place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW) $(FLOW_RESULTS)/3_3_place_gp.odb
 	! grep -E '$(PNR_LOG_FAILURES)' $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_*.log $(FLOW_LOGS)/3_*.log
 	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def \
-	  $(PNR_BATCH) $(PROJECT_DIR)/flow/check_floorplan.tcl
+	  CHECK_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v $(PNR_BATCH) $(PROJECT_DIR)/flow/check_floorplan.tcl
+
+# Testbench, on its own and as sign-off runs it
+.PHONY: bench function
+bench:
+	tb/run_bench.sh
+
+function:
+	signoff run signoff/lumbyn_gfp.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+
+# Continuous integration, the README's test command
+.PHONY: ci ci-eqcheck ci-early
+ci-eqcheck: ci-place
+	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v
+
+ci-early: ci-place
+	signoff run signoff/lumbyn_gfp.toml --early $(FLOW_RESULTS)/3_3_place_gp.def
+
+ci: function synth ci-place ci-eqcheck ci-early
+
+# Placed timing of every mode at the slow corner
+.PHONY: placed-timing
+placed-timing:
+	for mode in func shift capture; do \
+	  TIMING_LIBS="$(SYNTH_LIBS)" TIMING_DB=$(FLOW_RESULTS)/3_place.odb TIMING_MODE=$$mode \
+	  TIMING_OUT=$(FLOW_WORK)/placed_timing_$$mode.txt PROJECT_DIR=$(PROJECT_DIR) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_BATCH) $(PROJECT_DIR)/flow/report/placed_timing.tcl > $(FLOW_WORK)/placed_timing_$$mode.log 2>&1 || exit 1; \
+	  cat $(FLOW_WORK)/placed_timing_$$mode.txt; \
+	done

@@ -24,6 +24,9 @@ foreach {name expected} {CORE_UTILIZATION 54 MAX_ROUTING_LAYER M7 SCAN_CHAINS 16
 
 read_db $::env(CHECK_DB)
 write_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_NETLIST)]} {
+  write_verilog $::env(CHECK_NETLIST)
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
