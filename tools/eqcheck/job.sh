@@ -28,6 +28,12 @@ case $form in
     sed -E -e '/^module lumbyn_gfp/,/\);/{s/^[[:space:]]*scan_out,?[[:space:]]*$//;s/,[[:space:]]*scan_out([[:space:]]*[,)])/\1/;s/\(scan_out,[[:space:]]*/(/}' \
       -e 's/^([[:space:]]*)output([[:space:]]+\[15:0\][[:space:]]+scan_out;)/\1wire\2/' \
       "$netlist" > "$job_dir/in/netlist.v"
+    # A port list that ends with scan_out loses it with the comma before it.
+    perl -0pi -e 's/,\s*scan_out\s*\);/);/' "$job_dir/in/netlist.v"
+    if grep -Eq '^[[:space:]]*scan_out\)' "$job_dir/in/netlist.v"; then
+      echo "job.sh: scan_out is still in the port list of the netlist copy" >&2
+      exit 4
+    fi
     if grep -Eq '^[[:space:]]*output.*scan_out' "$job_dir/in/netlist.v"; then
       echo "job.sh: scan_out is still a port of the netlist copy" >&2
       exit 4
