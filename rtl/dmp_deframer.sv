@@ -2,10 +2,11 @@
 // We pack each word's payload-area bytes to the low lanes and descramble them
 // with the client's x^43 history. A frame is checked and accepted where its
 // type header ends, if a descriptor and min(ACCEPT_WORDS, frame words) of the
-// store are free, so a dropped frame writes nothing. Accepted payload is
-// rotated into the client's write queue from a word boundary and drains into
-// its store. A word that finds the store full cuts the frame there, and the
-// reader ends it with an error once it has read up to cut_ptr.
+// store are free, or all of its words while a cut of the client is open, so a
+// dropped frame writes nothing. Accepted payload is rotated into the client's
+// write queue from a word boundary and drains into its store. A word that
+// finds the store full cuts the frame there, and the reader ends it with an
+// error once it has read up to cut_ptr.
 module dmp_deframer
   import lumbyn_pkg::*;
 (
@@ -299,6 +300,7 @@ module dmp_deframer
   logic [3:0]  seg_start;
   logic [3:0]  seg_end;
   logic [5:0]  need_words;
+  logic [8:0]  need_all;
 
   always_comb begin
     type_hec_ok = crc16(ds_type[31:16]) == ds_type[15:0];
@@ -316,6 +318,7 @@ module dmp_deframer
     end else begin
       need_words = 6'((ds_pli[8:0] + 9'd3) >> 3);
     end
+    need_all = 9'((ds_pli[11:0] + 12'd3) >> 3);
 
     seg_start = (|ds_thend) ? {1'b0, lane_of(ds_thend)} + 4'd1 : 4'd0;
     seg_end = (|ds_last) ? {1'b0, lane_of(ds_last)} + 4'd1 : ds_count;
@@ -333,6 +336,8 @@ module dmp_deframer
   logic [10:0] ck_nbytes;
   logic [8:0]  ck_need;
   logic [8:0]  ck_need_near;
+  logic [8:0]  ck_need_all;
+  logic [8:0]  ck_need_all_near;
   logic [2:0]  ck_seg_start;
   logic [3:0]  ck_seg_bytes;
 
@@ -356,6 +361,8 @@ module dmp_deframer
     ck_nbytes <= payload_bytes;
     ck_need <= {3'd0, need_words};
     ck_need_near <= {3'd0, need_words} + 9'd4;
+    ck_need_all <= need_all;
+    ck_need_all_near <= need_all + 9'd4;
     ck_seg_start <= seg_start[2:0];
     ck_seg_bytes <= seg_end - seg_start;
   end
@@ -366,11 +373,13 @@ module dmp_deframer
   // claimed yet. Claims land from the wq stage, so the two words behind the
   // type header can still claim up to four words. We ask for those four on top
   // when one of them belongs to the same client. Keep this margin, because it
-  // also makes sure that the frame before can't be cut after the accept, so at
-  // most one cut per client is ever open.
+  // also makes sure that the frame before can't be cut after the accept. While
+  // a cut is open we take a frame only if all of its words fit, so it can never
+  // be cut itself and at most one cut per client is ever open.
   logic [8:0] room [4];
   logic [8:0] claim_ptr [4];
   logic [3:0] cut_open;
+  logic [8:0] cut_point [4];
   logic [8:0] rd_seen [4];
   logic [3:0] rd_step;
 
@@ -389,14 +398,19 @@ module dmp_deframer
   logic       frame_new;
   logic       near;
   logic       cut_block;
+  logic [8:0] need_now;
   logic       accept;
 
   always_comb begin
     frame_new = ck_valid && ck_new && ck_keep;
     near = (ac_valid && ac_tag == ck_tag) || (wq_valid && wq_tag == ck_tag);
     cut_block = cut_open[ck_tag] || (wq_valid && wq_cut && wq_tag == ck_tag);
-    accept = frame_new && ck_good && !cut_block && (desc_count[ck_tag] != 6'(DESC_DEPTH))
-             && (room[ck_tag] >= (near ? ck_need_near : ck_need));
+    if (cut_block) begin
+      need_now = near ? ck_need_all_near : ck_need_all;
+    end else begin
+      need_now = near ? ck_need_near : ck_need;
+    end
+    accept = frame_new && ck_good && (desc_count[ck_tag] != 6'(DESC_DEPTH)) && (room[ck_tag] >= need_now);
   end
 
   always_ff @(posedge clk) begin
@@ -427,14 +441,18 @@ module dmp_deframer
     end
   end
 
-  // The reader ends a cut frame once its rd_ptr reaches cut_ptr. Nothing of
-  // the client is claimed while a cut is open, so claim_ptr stands still.
-  always_comb begin
-    cut_pending = cut_open;
+  // The reader ends a cut frame once its rd_ptr reaches cut_ptr. Frames taken
+  // while the cut is open lie behind that point.
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      cut_ptr[c] = claim_ptr[c];
+      if (wq_valid && wq_cut && wq_tag == 2'(c)) begin
+        cut_point[c] <= claim_ptr[c];
+      end
     end
   end
+
+  assign cut_pending = cut_open;
+  assign cut_ptr = cut_point;
 
   // Descriptor queues
   always_ff @(posedge clk) begin
@@ -470,17 +488,12 @@ module dmp_deframer
     end
   end
 
-  // Frame events
+  // tHEC events
   always_ff @(posedge clk) begin
     if (rst) begin
-      ev_frame <= '0;
       ev_hec_err <= '0;
     end else begin
-      ev_frame <= '0;
       ev_hec_err <= '0;
-      if (accept) begin
-        ev_frame[ck_tag] <= 1'b1;
-      end
       if (frame_new && ck_hec_bad) begin
         ev_hec_err[ck_tag] <= 1'b1;
       end
@@ -597,12 +610,19 @@ module dmp_deframer
     wq_cut <= cut;
   end
 
-  // Drops at the type header and cuts
+  // Frame events
+  // A frame counts once, as stored when its last word gets room, or as dropped
+  // at the type header or at its cut.
   always_ff @(posedge clk) begin
     if (rst) begin
+      ev_frame <= '0;
       ev_drop <= '0;
     end else begin
+      ev_frame <= '0;
       ev_drop <= '0;
+      if (ac_valid && frame_done && !cut) begin
+        ev_frame[ac_tag] <= 1'b1;
+      end
       if (ac_valid && (ac_drop || cut)) begin
         ev_drop[ac_tag] <= 1'b1;
       end

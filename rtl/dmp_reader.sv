@@ -52,7 +52,8 @@ module dmp_reader
   // The deframer accepts a frame only with min(ACCEPT_WORDS, its words) free,
   // so a cut frame always holds its start words and the wait below ends.
   // ACCEPT_WORDS must therefore stay at or above START_WORDS. A frame that
-  // sits at cut_ptr with words left is the cut one.
+  // sits at cut_ptr with words left is the cut one. Words of later frames can
+  // already lie behind cut_ptr, so no read is picked there.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_words <= '0;
@@ -83,7 +84,7 @@ module dmp_reader
 
   always_comb begin
     pick_read = ready_words[slot] && active[slot] && !busy[slot] && fifo_wr_ready[slot] && st_rd_ready[slot]
-                && !wr_backlog[slot];
+                && !wr_backlog[slot] && !at_cut[slot];
     pick_cut = at_cut[slot] && active[slot] && !busy[slot] && fifo_wr_ready[slot];
     pick = pick_read || pick_cut;
 

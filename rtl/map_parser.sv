@@ -196,7 +196,9 @@ module map_parser
                          || ((is_idle || is_os0 || is_os4) && s_in_frame));
 
     // Stream position
-    if (is_idle || is_os0 || is_os4 || is_term) begin
+    // A block with a bad sync header or an unknown type also ends the frame, so that the
+    // idle after an errored terminate is not counted as a second error.
+    if (bad || is_idle || is_os0 || is_os4 || is_term) begin
       n_in_frame = 1'b0;
     end
     if (is_s0 || is_s4) begin
