@@ -118,9 +118,10 @@ Each of the following counts one in the client's ``blk_errors`` counter.
 * An idle or ordered-set block inside a frame (the terminate is missing).
 
 An error inside a frame ends that frame as errored, and the builder drops it
-and counts it in ``map_drops``. A start block inside a frame ends the old frame
-as errored, and whether it begins a new frame is free. An error outside a frame
-affects nothing else.
+and counts it in ``map_drops``. The client is then outside a frame, so an
+errored terminate followed by an idle block counts one error, not two. A start
+block inside a frame ends the old frame as errored, and whether it begins a new
+frame is free. An error outside a frame affects nothing else.
 
 A client whose ``map_enable`` bit is clear has its blocks ignored, and its
 errors are not counted. A reset of clk_cli or clk_core alone loses the
@@ -166,15 +167,16 @@ The encoder ends a frame with an error block (8'h1E, every code 7'h1E) in the
 following cases, and then discards the client's entries up to and including
 the frame's last one.
 
+* The deframer cut the frame because its store was full (see *Line RX*).
 * The egress FIFO has no entry when the frame needs its next bytes. This is a
   starved frame, for example one whose line words pause for longer than the
   cut-through head start (see *Line RX*).
 * The egress FIFO is cleared by a reset while the frame is in progress.
-* An entry of the frame has its ``err`` bit set.
 * ``dmp_enable`` of the client falls during the frame.
 
-A frame ended this way has already been counted in ``dmp_frames``, and no
-counter records the cut.
+A frame cut by the deframer counts in ``dmp_drops`` only. A frame ended in one
+of the other cases was stored whole and has been counted in ``dmp_frames``,
+and no counter records its end.
 
 Line TX
 -------
@@ -270,9 +272,9 @@ Checks and drops
 ~~~~~~~~~~~~~~~~
 
 The payload area is descrambled with x^43 + 1, whose state is per client and
-skips core headers. A frame is then checked and is either accepted whole or
-dropped whole. Idle frames (PLI 0) and the reserved control frames (PLI 1 to
-3) are skipped, write nothing and are not counted.
+skips core headers. A frame is then checked at its type header and is either
+accepted or dropped whole. Idle frames (PLI 0) and the reserved control frames
+(PLI 1 to 3) are skipped, write nothing and are not counted.
 
 =========================================================  =====================
 Condition at the type header                               Outcome
@@ -284,18 +286,39 @@ its constant
 PLI over 4 + 2,008                                         drop, ``dmp_drops``
 Data frame under 8 payload bytes                           drop, ``dmp_drops``
 Ordered-set frame whose payload is not 4 bytes             drop, ``dmp_drops``
-No room in the store for the whole frame                   drop, ``dmp_drops``
+Fewer than ``min(ACCEPT_WORDS, its words)`` store words    drop, ``dmp_drops``
+free
+A cut of the client still open, and fewer store words      drop, ``dmp_drops``
+free than the frame has
 Descriptor queue full                                      drop, ``dmp_drops``
-Otherwise                                                  accept, ``dmp_frames``
+Otherwise                                                  accept
 =========================================================  =====================
 
+``ACCEPT_WORDS`` is 32, and a frame's words are its payload bytes divided by 8
+and rounded up. An accepted frame is written to the store word by word. If a
+word finds the store full, the frame is cut there. Its remaining words are
+discarded, the encoder ends it with an error block once the words before the
+cut have left, and it counts in ``dmp_drops``. The cut stays open until then,
+and meanwhile a new frame of the client is accepted only if all of its words
+fit, so it can never be cut itself. An accepted frame whose last word is
+stored counts in ``dmp_frames``. Every frame that reaches its type header
+therefore counts exactly once, in ``dmp_frames`` if it reaches the egress FIFO
+whole and in ``dmp_drops`` otherwise.
+
+For example, a client whose far end sends 1,500-byte frames faster than the
+lane rate fills its 256 words. The frame being written is cut at the word that
+finds no room, and the frames after it are dropped at their type headers until
+the store has drained far enough. A 300-byte client frame (39 words with its
+preamble) that arrives while the cut is still open needs 39 free words, and
+after the cut has ended it needs 32.
+
 An accepted frame goes to the client once ``min(START_WORDS, its words)`` of
-it are in the store. A frame of up to 16 words therefore leaves whole. A
-longer frame cuts through, and at 9.995 Gb/s the line keeps a head start of at
-least 47 ns (7 line words) over the encoder. A pause of the client's line words
-inside the frame that is longer than the head start starves it (see *Client
-TX*). The specification derives the head start and the store's peak
-occupancy.
+it are in the store, with ``START_WORDS`` at 16. A frame of up to 16 words
+therefore leaves whole. A longer frame cuts through, and at 9.995 Gb/s the line
+keeps a head start of at least 47 ns (7 line words) over the encoder. A pause
+of the client's line words inside the frame that is longer than the head start
+starves it (see *Client TX*). The specification derives the head start and the
+store's peak occupancy.
 
 Register ring
 -------------
@@ -339,8 +362,8 @@ k    Name          Domain     Counts
 0    map_frames    clk_core   frames the builder passes to the packer
 1    map_drops     clk_core   frames the builder drops (errored, too long, store
                               or queue full, cut by a FIFO clear)
-2    dmp_frames    clk_core   frames the deframer accepts
-3    dmp_drops     clk_core   frames the deframer drops
+2    dmp_frames    clk_core   frames the deframer stores whole
+3    dmp_drops     clk_core   frames the deframer drops or cuts
 4    hec_errors    clk_core   cHEC errors in PRESYNC or SYNC, and tHEC errors
 5    blk_errors    clk_cli    block errors at the parser
 ===  ============  =========  ====================================================
@@ -470,9 +493,20 @@ low and its inputs are ignored.
 
 The first access after each reset behaves as follows.
 
-* After ``rst_cli_n``, a block sampled at the third clk_cli edge is accepted.
-  A start block there begins a frame that is carried. The encoder's first block
-  is an idle with tag 0, and its debt of idles starts at zero.
+* After ``rst_cli_n``, a block sampled at the third clk_cli edge is accepted
+  and checked, but the crossing FIFOs are still clearing. Their clear
+  handshake with clk_core starts when the reset ends, and they open at the 9th
+  clk_cli edge after the pin rises, or at the 10th or 11th, depending on where
+  the clk_core edges fall in the two synchronizer round trips. A start block
+  sampled at the 11th edge or later begins a frame that is carried. A frame
+  whose start block is sampled before the FIFO of its client opens is
+  discarded whole and is not counted, and the rest of its blocks are ignored
+  without errors. The encoder's first block is an idle with tag 0, and its
+  debt of idles starts at zero.
+* After ``rst_core_n``, the crossing FIFOs refuse client entries until their
+  clear is over, which is within 20 ns of the pin rising (21 clk_core
+  cycles). Start blocks in that time are discarded as above, and a start block
+  sampled later begins a frame that is carried.
 * After ``rst_core_n``, a request sampled at the third clk_core edge is a
   credit and is answered with idle frames, and a word sampled there enters the
   hunt in HUNT.

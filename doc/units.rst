@@ -37,6 +37,7 @@ Name                          Value         Meaning
 ``UPI_OS``                    8'h14         Ordered set frame
 ``CORE_XOR``                  32'hB6AB31E0  Core header mask (barker-like)
 ``START_WORDS``               16            Egress cut-through threshold in words
+``ACCEPT_WORDS``              32            Free store words an egress frame needs
 ``SNAPSHOT_TIMEOUT``          64            clk_ring cycles before a counter read gives up
 ============================  ============  ============================================
 
@@ -154,7 +155,10 @@ Units
   synchronized by ``sync_cell``. Either side's reset clears both sides:
   ``wr_ready`` stays low and ``rd_valid`` low while a side is clearing, and
   ``rd_clear`` is high in the read domain during its clear so that the
-  consumer can abort a frame. Pointers restart together.
+  consumer can abort a frame. Pointers restart together. A side raises its
+  clear request when its own reset ends, and its ``wr_ready`` or ``rd_valid``
+  stays low until the request has been answered and the answer has fallen
+  again, that is two round trips through the synchronizers.
 
 ``map_builder`` (clk_core, one per client)
   ``clk``, ``rst``; FIFO read side ``fifo_valid``, ``fifo_data``,
@@ -187,16 +191,27 @@ Units
   committed write pointer ``wr_ptr[8:0]`` (words written, with a wrap bit),
   the reader's ``rd_ptr[8:0]`` back for space, events ``ev_frame``,
   ``ev_drop``, ``ev_hec_err`` per client. A frame is accepted only if the store
-  has room for all of its words when its type header arrives; otherwise, or on
-  a tHEC error, an unknown UPI, a PLI over ``4 + MAX_PAYLOAD_BYTES`` or a data
-  frame under 8 payload bytes, it is dropped whole.
+  has room for ``min(ACCEPT_WORDS, frame words)`` when its type header arrives,
+  or for all of its words while a cut of the client is open; otherwise, or on a
+  tHEC error, an unknown UPI, a PLI over ``4 + MAX_PAYLOAD_BYTES`` or a data
+  frame under 8 payload bytes, it is dropped whole and ``ev_drop`` pulses. A
+  word of an accepted frame that finds the store full cuts the frame:
+  ``cut_pending`` rises with ``cut_ptr[8:0]`` at the cut, the rest of the frame
+  is discarded, ``ev_drop`` pulses, and ``cut_pending`` falls after the
+  reader's ``cut_ack``. ``ev_frame`` pulses when the last word of a frame that
+  was not cut is queued. ``wr_backlog`` is high while two or more words wait
+  for the store's write port.
 
 ``dmp_reader`` (clk_core)
   Per client the descriptor queue and ``wr_ptr`` from the deframer, the
   store's read port, ``rd_ptr[8:0]`` back, and the egress FIFO write side
-  (``fifo_wr_en``, ``fifo_wr_data``, ``fifo_wr_ready``). A frame starts once
-  ``min(START_WORDS, frame words)`` of it are in the store; its entries leave
-  in order with ``sof``, ``eof``, ``nbytes`` and ``os``.
+  (``fifo_wr_en``, ``fifo_wr_data``, ``fifo_wr_ready``), and per client
+  ``wr_backlog``, ``cut_pending``, ``cut_ptr`` and ``cut_ack``. A frame starts
+  once ``min(START_WORDS, frame words)`` of it are in the store; its entries
+  leave in order with ``sof``, ``eof``, ``nbytes`` and ``os``. No read is made
+  while ``wr_backlog`` is high. A frame that reaches ``cut_ptr`` while
+  ``cut_pending`` is high is ended with an entry that has ``err`` and ``eof``
+  set and no bytes, and ``cut_ack`` pulses.
 
 ``dmp_encoder`` (clk_cli)
   ``clk``, ``rst``, the four egress FIFO read sides, ``dmp_enable[3:0]``,

@@ -12,6 +12,11 @@ module lumbyn_gfp_tb;
   localparam real LATENCY_LIMIT_PS = 16000.0;
   localparam logic [3:0] NODE_ID = 4'h6;
 
+  // Client RX opening after rst_cli_n, in clk_cli edges after the pin rises
+  localparam int CLI_OPEN_FIRST = 9;
+  localparam int CLI_OPEN_LAST = 11;
+  localparam real CORE_OPEN_NS = 20.0;
+
   localparam int REQ_OFF = 0;
   localparam int REQ_PACE = 1;
   localparam int REQ_KEEP = 2;
@@ -134,7 +139,9 @@ module lumbyn_gfp_tb;
   bit release_cli_request = 1'b0;
   bit release_core_request = 1'b0;
   int cli_cycle = 0;
+  int cli_release_cycle = -1000;
   int cli_probe_cycle = -1;
+  int cli_early_cycle = -1;
   int core_probe_cycle = -1;
   int credit_from_cycle = 0;
 
@@ -231,7 +238,9 @@ module lumbyn_gfp_tb;
     if (release_cli_request) begin
       release_cli_request = 1'b0;
       rst_cli_n <= #(DRIVE_NS) 1'b1;
-      cli_probe_cycle = cli_cycle + 2;
+      cli_release_cycle = cli_cycle;
+      cli_early_cycle = cli_cycle + CLI_OPEN_FIRST - 2;
+      cli_probe_cycle = cli_cycle + CLI_OPEN_LAST - 1;
     end
 
     if (!rst_cli_n) begin
@@ -245,10 +254,15 @@ module lumbyn_gfp_tb;
     client = rx_tag;
     rx_tag = (rx_tag + 1) % 4;
 
-    // A start block sampled at the third edge after reset must be carried
+    // A start block sampled before the crossing FIFOs open is discarded, and
+    // one sampled at the edge by which they are open must be carried
+    if (probe_enable && cli_cycle == cli_early_cycle) begin
+      frame = send_frame(client, 200, PAT_RANDOM, FATE_DROP);
+      note($sformatf("client %0d: start block driven for clk_cli edge %0d after reset", client, CLI_OPEN_FIRST - 1));
+    end
     if (probe_enable && cli_cycle == cli_probe_cycle) begin
       frame = send_frame(client, 200);
-      note($sformatf("client %0d: start block driven for the third clk_cli edge after reset", client));
+      note($sformatf("client %0d: start block driven for clk_cli edge %0d after reset", client, CLI_OPEN_LAST));
     end
 
     block = rx_stream[client].next_block(started, ended);
@@ -266,6 +280,11 @@ module lumbyn_gfp_tb;
       frame = frame_by_id[started];
       frame.start_ns = $realtime;
       if ((!rst_cli_n || !rst_core_n || $realtime < reset_guard_until) && frame.fate == FATE_MUST) frame.fate = FATE_MAY;
+      if (cli_cycle + 1 - cli_release_cycle < CLI_OPEN_FIRST) begin
+        if (frame.fate == FATE_MUST || frame.fate == FATE_MAY) frame.fate = FATE_DROP;
+      end else if (cli_cycle + 1 - cli_release_cycle < CLI_OPEN_LAST && frame.fate == FATE_MUST) begin
+        frame.fate = FATE_MAY;
+      end
     end
     if (ended >= 0) begin
       frame = frame_by_id[ended];
@@ -1120,7 +1139,7 @@ module lumbyn_gfp_tb;
     wait_ns(100.0);
     release_cli();
     tx_guard_until = $realtime + 400.0;
-    repeat (4) @(posedge clk_cli);
+    repeat (CLI_OPEN_LAST + 2) @(posedge clk_cli);
     feed_pause = 1'b0;
     ring_expect(counter_address(1, BLK_ERRORS), 32'd0);
     wait_ns(2500.0);
@@ -1138,7 +1157,7 @@ module lumbyn_gfp_tb;
     if (status || !data[8] || data[9]) fail($sformatf("status register %h during clk_core reset", data));
     wait_ns(100.0);
     release_core();
-    reset_guard_until = $realtime + 100.0;
+    reset_guard_until = $realtime + CORE_OPEN_NS;
     tx_guard_until = $realtime + 900.0;
     wait_ns(2500.0);
     phase_note("after the clk_core reset");
@@ -1221,6 +1240,9 @@ module lumbyn_gfp_tb;
     bit status;
     int lost_before;
     int lost;
+    int cut_before;
+    int cut;
+    int intact_before;
 
     // Client side errors, line looped back
     set_requests(REQ_PACE);
@@ -1330,19 +1352,28 @@ module lumbyn_gfp_tb;
 
     // Egress store full on client 3
     lost_before = tx_expect[3].lost;
+    cut_before = tx_cut[3];
+    intact_before = tx_frames[3];
     source_boost[3] = 1'b1;
     for (int k = 0; k < 10; k++) push_source_frame(3, 1500, FATE_MAY);
     wait_source_empty();
     source_boost[3] = 1'b0;
+
+    // The burst leaves the store full, and a frame that finds too few free words
+    // is dropped. We let its 256 words drain, one per four clk_cli cycles, before
+    // sending frames that must arrive.
+    wait_ns(2500.0);
     push_source_frame(3, 300, FATE_MUST);
     push_source_frame(3, 300, FATE_MUST);
     wait_source_empty();
     drain(30000.0);
     read_counters();
     lost = tx_expect[3].lost - lost_before;
-    note($sformatf("egress store full: %0d of 10 frames dropped", lost));
-    if (lost == 0) fail("egress store never filled");
-    check_counter(3, DMP_DROPS, lost);
+    cut = tx_cut[3] - cut_before;
+    note($sformatf("egress store full: %0d of 10 frames dropped, %0d cut", lost, cut));
+    if (lost + cut == 0) fail("egress store never filled");
+    check_counter(3, DMP_DROPS, lost + cut);
+    check_counter(3, DMP_FRAMES, tx_frames[3] - intact_before);
   endtask
 
   task automatic flood_client(int client);
