@@ -350,20 +350,21 @@ module map_packer
 
   assign s2_state = scr_state[s2_client];
 
+  // Scrambler state byte for a rank, zero from rank 5 on
+  function automatic logic [7:0] rank_mask(input logic [2:0] rank, input logic [42:0] state);
+    case (rank)
+      3'd0: return state[42:35];
+      3'd1: return state[34:27];
+      3'd2: return state[26:19];
+      3'd3: return state[18:11];
+      3'd4: return state[10:3];
+      default: return 8'h00;
+    endcase
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic [7:0] lane;
-      logic [7:0] mask;
-      lane = s2_word[63 - 8*i -: 8];
-      case (s2_rank[i])
-        3'd0: mask = s2_state[42:35];
-        3'd1: mask = s2_state[34:27];
-        3'd2: mask = s2_state[26:19];
-        3'd3: mask = s2_state[18:11];
-        3'd4: mask = s2_state[10:3];
-        default: mask = 8'h00;
-      endcase
-      pre[i] = lane ^ mask;
+      pre[i] = s2_word[63 - 8*i -: 8] ^ rank_mask(s2_rank[i], s2_state);
     end
   end
 
@@ -372,14 +373,12 @@ module map_packer
   // places before.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic [7:0] lane;
-      lane = s2_word[63 - 8*i -: 8];
       if (!s2_scr[7 - i]) begin
-        scrambled[63 - 8*i -: 8] = lane;
+        scrambled[63 - 8*i -: 8] = s2_word[63 - 8*i -: 8];
       end else if (i >= 5 && s2_rank[i] == 3'd5) begin
-        scrambled[63 - 8*i -: 8] = lane ^ {s2_state[2:0], pre[(i + 3) % 8][7:3]};
+        scrambled[63 - 8*i -: 8] = s2_word[63 - 8*i -: 8] ^ {s2_state[2:0], pre[(i + 3) % 8][7:3]};
       end else if (i >= 6 && s2_rank[i] >= 3'd6) begin
-        scrambled[63 - 8*i -: 8] = lane ^ {pre[(i + 2) % 8][2:0], pre[(i + 3) % 8][7:3]};
+        scrambled[63 - 8*i -: 8] = s2_word[63 - 8*i -: 8] ^ {pre[(i + 2) % 8][2:0], pre[(i + 3) % 8][7:3]};
       end else begin
         scrambled[63 - 8*i -: 8] = pre[i];
       end
@@ -433,14 +432,24 @@ module map_packer
   logic [106:0] state_stream;
   logic [42:0]  state_after;
 
+  // Each output place takes the scrambled byte of its rank. The place is the
+  // constant loop index, because synthesis front ends differ on a part-select
+  // written at a variable place.
   always_comb begin
     by_rank = 64'd0;
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (s3_scr[7 - i] && s3_rank[i] == 3'(j)) begin
+          by_rank[63 - 8*j -: 8] = by_rank[63 - 8*j -: 8] | s3_word[63 - 8*i -: 8];
+        end
+      end
+    end
+  end
+
+  always_comb begin
     scr_total = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      if (s3_scr[7 - i]) begin
-        by_rank[63 - 8*s3_rank[i] -: 8] = by_rank[63 - 8*s3_rank[i] -: 8] | s3_word[63 - 8*i -: 8];
-        scr_total = scr_total + 4'd1;
-      end
+      scr_total = scr_total + 4'(s3_scr[i]);
     end
   end
 
