@@ -109,7 +109,10 @@ each row names the testbench run or netlist run that covers it.
      - high
      - Cut-through. A frame starts to the client once min(16, its words) are
        in the store (``START_WORDS``), and a starved frame ends with an error
-       block. The peak is now 222 words of 256.
+       block. A frame is accepted with 32 free words, so back-to-back
+       2,000-byte frames pass while the last one drains, and a frame that
+       later finds the store full is cut with an error block. The peak is
+       now 222 words of 256.
      - egress_burst
    * - B
      - A queue of 64-byte frames at minimum gap fills every slot at 161.13 M

@@ -495,8 +495,8 @@ The first access after each reset behaves as follows.
 
 * After ``rst_cli_n``, a block sampled at the third clk_cli edge is accepted
   and checked, but the crossing FIFOs are still clearing. Their clear
-  handshake with clk_core starts when the reset ends, and they open at the 9th
-  clk_cli edge after the pin rises, or at the 10th or 11th, depending on where
+  handshake with clk_core starts when the reset ends, and they open between
+  the 8th and the 11th clk_cli edge after the pin rises, depending on where
   the clk_core edges fall in the two synchronizer round trips. A start block
   sampled at the 11th edge or later begins a frame that is carried. A frame
   whose start block is sampled before the FIFO of its client opens is

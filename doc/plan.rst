@@ -60,7 +60,11 @@ by checking the cHEC at all eight byte alignments of every word, and moves
 through HUNT, PRESYNC and SYNC as ITU-T G.7041 describes. The deframer
 descrambles the payload area, checks the tHEC and UPI, extracts the payload
 bytes at any offset and writes each frame to the client's egress store from a
-word boundary. A frame that is errored or finds no room is dropped whole.
+word boundary. An errored frame is dropped whole. A good frame is accepted
+when at least ``min(ACCEPT_WORDS, frame words)`` of the store are free
+(``ACCEPT_WORDS`` is 32), so a long frame can follow another that is still
+draining. If one of its words later finds the store full, the rest of the
+frame is not written and the frame is ended with an error block at the client.
 
 The reader starts a frame towards the client once ``min(START_WORDS, frame
 words)`` of it are in the store, so long frames cut through and short ones go

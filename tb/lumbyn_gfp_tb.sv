@@ -13,7 +13,7 @@ module lumbyn_gfp_tb;
   localparam logic [3:0] NODE_ID = 4'h6;
 
   // Client RX opening after rst_cli_n, in clk_cli edges after the pin rises
-  localparam int CLI_OPEN_FIRST = 9;
+  localparam int CLI_OPEN_FIRST = 8;
   localparam int CLI_OPEN_LAST = 11;
   localparam real CORE_OPEN_NS = 20.0;
 
