@@ -140,6 +140,12 @@ foreach inst [$block getInsts] {
   if {[lsearch -exact $occ_path $name] >= 0} {
     continue
   }
+
+  # The OCC's scan_en synchronizer runs on the ungated fast clock and must
+  # see scan_en itself, so no OCC register joins a chain.
+  if {[string match u_occ_* $name]} {
+    continue
+  }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   set connections {}
   foreach iterm [$inst getITerms] {
