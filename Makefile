@@ -5,6 +5,7 @@ BUILD_DIR   := $(PROJECT_DIR)/build
 
 -include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/flow.mk
+-include $(PROJECT_DIR)/tools/sim.mk
 
 # Physical flow
 FLOW_HOME    ?= /opt/orfs/flow
@@ -37,6 +38,20 @@ place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW) place
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_LEGAL=1 \
 	  $(PNR_BATCH) $(PROJECT_DIR)/flow/check_floorplan.tcl
+
+# Clock trees, routing and the finished layout, each saved as the flow's
+# database of that stage. Sign-off reads the final DEF and GDS from results/.
+.PHONY: cts route final
+cts: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW) cts
+
+route: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW) route
+
+final: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW) finish
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/results/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
 
 # CI stops after global placement, where the chains are stitched.
 ci-place: $(FLOW_RESULTS)/1_2_yosys.v
@@ -73,3 +88,91 @@ placed-timing:
 	  $(PNR_BATCH) $(PROJECT_DIR)/flow/report/placed_timing.tcl > $(FLOW_WORK)/placed_timing_$$mode.log 2>&1 || exit 1; \
 	  cat $(FLOW_WORK)/placed_timing_$$mode.txt; \
 	done
+
+# Netlist checks of our own
+CHECKS_DIR     ?= $(BUILD_DIR)/checks
+PLACED_DB      ?= $(FLOW_RESULTS)/3_place.odb
+PLACED_NETLIST := $(CHECKS_DIR)/placed.v
+CHECK_NETLISTS ?= $(FLOW_NETLIST) $(PLACED_NETLIST)
+ASAP7_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS      := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v) $(PROJECT_DIR)/sim/fakeram_256x64.v
+
+# The kit models RVT only, so each Vt gets a renamed copy. Flip-flop and latch outputs get 20 ps,
+# so that a register on a deeper clock branch never takes its neighbour's new value at one edge.
+$(CHECKS_DIR)/cells/asap7_%.v:
+	mkdir -p $(@D)
+	cat $(ASAP7_MODELS)/asap7sc7p5t_*.v $(ASAP7_MODELS)/empty.v | \
+	  sed -E -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/^(\s*)buf \((QN?),/\1buf #0.02 (\2,/' > $@
+
+$(PLACED_NETLIST): $(PLACED_DB)
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_BATCH) $(PROJECT_DIR)/flow/write_netlist.tcl > $@.log 2>&1
+
+.PHONY: netlist-checks scan-check reset-check occ-check clock-report design-figures simulator
+netlist-checks: scan-check reset-check occ-check design-figures
+
+# A run without the simulator's make include would pass on an empty command.
+simulator:
+	$(if $(value netlist_sim),@true,$(error netlist_sim is not defined, see tools/sim.mk))
+
+# Shift through every chain of the placed netlist
+scan-check: $(PLACED_NETLIST) $(SIM_CELLS) simulator
+	$(call netlist_sim,scan_shift_tb,$(SIM_CELLS) $< $(PROJECT_DIR)/tests/scan_shift_tb.sv,+scan_flops=$$(grep -cE '^\s*SDFH' $<))
+
+# Control outputs known after reset, on the synthesized and the placed netlist
+reset-check: $(CHECK_NETLISTS) $(SIM_CELLS) simulator
+	for netlist in $(CHECK_NETLISTS); do \
+	  echo "$$netlist"; \
+	  $(call netlist_sim,reset_x_tb,$(SIM_CELLS) $$netlist $(PROJECT_DIR)/tests/reset_x_tb.sv,) || exit 1; \
+	done
+
+# Capture pulses of both OCCs for each count
+occ-check: $(CHECK_NETLISTS) $(SIM_CELLS) simulator
+	for netlist in $(CHECK_NETLISTS); do \
+	  echo "$$netlist"; \
+	  $(call netlist_sim,occ_pulse_tb,$(SIM_CELLS) $$netlist $(PROJECT_DIR)/tests/occ_pulse_tb.sv,) || exit 1; \
+	done
+
+# Each check on a bad input, which passes only if the testbench itself reports the failure
+.PHONY: scan-check-fault reset-check-fault occ-check-fault
+# The scan input of the first flip-flop in the netlist is left open.
+scan-check-fault: $(PLACED_NETLIST) $(SIM_CELLS) simulator
+	sed '0,/\.SI([^)]*)/s//.SI()/' $< > $(CHECKS_DIR)/placed_cut.v
+	$(call netlist_sim,scan_shift_tb,$(SIM_CELLS) $(CHECKS_DIR)/placed_cut.v $(PROJECT_DIR)/tests/scan_shift_tb.sv, \
+	  +scan_flops=$$(grep -cE '^\s*SDFH' $<)) | tee $(CHECKS_DIR)/scan_fault.log
+	grep -q 'SCAN SHIFT FAIL' $(CHECKS_DIR)/scan_fault.log
+
+reset-check-fault: $(FLOW_NETLIST) $(SIM_CELLS) simulator
+	mkdir -p $(CHECKS_DIR)
+	$(call netlist_sim,reset_x_tb,$(SIM_CELLS) $< $(PROJECT_DIR)/tests/reset_x_tb.sv,+never_reset=rst_ring_n) | \
+	  tee $(CHECKS_DIR)/reset_fault.log
+	grep -q 'RESET X FAIL' $(CHECKS_DIR)/reset_fault.log
+
+occ-check-fault: $(FLOW_NETLIST) $(SIM_CELLS) simulator
+	mkdir -p $(CHECKS_DIR)
+	$(call netlist_sim,occ_pulse_tb,$(SIM_CELLS) $< $(PROJECT_DIR)/tests/occ_pulse_tb.sv,+miscount=1) | \
+	  tee $(CHECKS_DIR)/occ_fault.log
+	grep -q 'OCC PULSE FAIL' $(CHECKS_DIR)/occ_fault.log
+
+# Insertion delay and skew of the fast trees in func and capture, at the slow and fast corners
+CLOCK_DB     ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_REPORT ?= $(PROJECT_DIR)/runs/clock_tree.txt
+CLOCK_LIBS_ss = $(SYNTH_LIBS)
+CLOCK_LIBS_ff = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+
+clock-report:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CLOCK_REPORT)
+	status=0; \
+	$(foreach mode,func capture,$(foreach corner,ss ff, \
+	  CLOCK_LIBS="$(CLOCK_LIBS_$(corner))" CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$(mode) CLOCK_CORNER=$(corner) \
+	  CLOCK_OUT=$(CLOCK_REPORT) PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_BATCH) $(PROJECT_DIR)/flow/report/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$(mode)_$(corner).log 2>&1 \
+	  || status=1;)) \
+	cat $(CLOCK_REPORT); exit $$status
+
+# Utilization, SLVT share and signal layers
+FIGURES_DB ?= $(PLACED_DB)
+
+design-figures:
+	FIGURES_DB=$(FIGURES_DB) $(PNR_BATCH) $(PROJECT_DIR)/flow/report/design_figures.tcl
