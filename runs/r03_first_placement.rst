@@ -3,10 +3,10 @@ First placement at 1.0625 GHz
 
 r03 takes the r02 netlist (e9396a7) through the floorplan, scan swap, power
 grid, global placement with the chains stitched by location, and detailed
-placement with repair, at four threads. The floorplan script sized the core at
-220.75 x 145.53 um (die 225.07 x 149.85 um, 1.50:1) from 54% starting
-utilization, counting each flip-flop at its scan-cell area. After repair the
-placed utilization is 55.7%.
+placement with repair, at four threads. The floorplan script sized the core
+from 54% starting utilization as a 1.5:1 rectangle, counting each flip-flop at
+its scan-cell area; the outline of this run was not kept (r04 records the
+current one). After repair the placed utilization is 55.7%.
 
 Timing was read on the placed database at the slow corner for each mode with
 ``make placed-timing`` (ideal clocks, 5% OCV, the specification's
