@@ -15,26 +15,42 @@ FLOW_SDC     ?= $(PROJECT_DIR)/constraints/func.sdc
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/lumbyn_gfp/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/lumbyn_gfp/base
 
-# The netlist and SDC enter as the flow's synthesis results. make leaves them
-# alone (-o), so a new netlist, constraint or flow script clears every later
-# stage here instead.
+# The netlist and SDC enter as the flow's synthesis results, which make leaves
+# alone (-o). Each stage is redone when the content of its inputs changes,
+# whatever the files' dates: a checksum of each stage's inputs is kept beside
+# the results, and a new checksum removes that stage's results and the later
+# ones. Settings in config.mk count for every stage.
 FLOW = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) \
-  $(wildcard $(PROJECT_DIR)/flow/*.tcl $(PROJECT_DIR)/flow/*.mk)
+STAGE_INPUTS_2 := $(FLOW_NETLIST) $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc)) \
+  $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl pdn.tcl scan_insert.tcl)
+STAGE_INPUTS_3 := $(PROJECT_DIR)/flow/scan_stitch.tcl
+STAGE_INPUTS_4 := $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/post_cts.tcl)
+STAGE_INPUTS_5 := $(wildcard $(PROJECT_DIR)/flow/global_route.tcl)
+STAGE_INPUTS_6 := $(wildcard $(PROJECT_DIR)/flow/final.tcl $(PROJECT_DIR)/flow/final_report.tcl)
+STAGE_SUMS := $(foreach stage,2 3 4 5 6,$(FLOW_RESULTS)/inputs_$(stage).md5)
+
+$(FLOW_RESULTS)/inputs_%.md5: FORCE
+	mkdir -p $(@D)
+	md5sum $(STAGE_INPUTS_$*) /dev/null > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else \
+	  for stage in $$(seq $* 6); do rm -f $(FLOW_RESULTS)/$${stage}_*; done; \
+	  mv $@.new $@; fi
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/inputs_2.md5
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	rm -f $(FLOW_RESULTS)/1_synth.*
 	cp $(FLOW_NETLIST) $@
 	echo "source $(FLOW_SDC)" > $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place ci-place
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
 	$(FLOW) floorplan
 
-place: $(FLOW_RESULTS)/1_2_yosys.v
+place: $(FLOW_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
 	$(FLOW) place
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_LEGAL=1 \
 	  $(PNR_BATCH) $(PROJECT_DIR)/flow/check_floorplan.tcl
@@ -42,19 +58,19 @@ place: $(FLOW_RESULTS)/1_2_yosys.v
 # Clock trees, routing and the finished layout, each saved as the flow's
 # database of that stage. Sign-off reads the final DEF and GDS from results/.
 .PHONY: cts route final
-cts: $(FLOW_RESULTS)/1_2_yosys.v
+cts: $(FLOW_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
 	$(FLOW) cts
 
-route: $(FLOW_RESULTS)/1_2_yosys.v
+route: $(FLOW_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
 	$(FLOW) route
 
-final: $(FLOW_RESULTS)/1_2_yosys.v
+final: $(FLOW_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
 	$(FLOW) finish
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/results/final.def
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
 
 # CI stops after global placement, where the chains are stitched.
-ci-place: $(FLOW_RESULTS)/1_2_yosys.v
+ci-place: $(FLOW_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
 	$(FLOW) $(FLOW_RESULTS)/3_3_place_gp.odb
 	! grep -E '$(PNR_LOG_FAILURES)' $(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_*.log $(FLOW_LOGS)/3_*.log
 	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def \
