@@ -28,8 +28,9 @@ FLOW = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 STAGE_INPUTS_2 := $(FLOW_NETLIST) $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc)) \
   $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl pdn.tcl scan_insert.tcl)
 STAGE_INPUTS_3 := $(PROJECT_DIR)/flow/scan_stitch.tcl
-STAGE_INPUTS_4 := $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/post_cts.tcl)
-STAGE_INPUTS_5 := $(wildcard $(PROJECT_DIR)/flow/global_route.tcl)
+STAGE_INPUTS_4 := $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/post_cts.tcl \
+  $(PROJECT_DIR)/flow/report/stage_timing.tcl)
+STAGE_INPUTS_5 := $(wildcard $(PROJECT_DIR)/flow/global_route.tcl $(PROJECT_DIR)/flow/detail_route.tcl)
 STAGE_INPUTS_6 := $(wildcard $(PROJECT_DIR)/flow/final.tcl $(PROJECT_DIR)/flow/final_report.tcl)
 STAGE_SUMS := $(foreach stage,2 3 4 5 6,$(FLOW_RESULTS)/inputs_$(stage).md5)
 

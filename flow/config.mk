@@ -44,9 +44,49 @@ export PDN_TCL           = $(FLOW_DIR)/pdn.tcl
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 
 # Placement
 export PLACE_DENSITY         = 0.60
 export SCAN_CHAINS           = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock trees
+# SLVT buffers keep the insertion delay under 350 ps at the slow corner,
+# where LVT ones reached it. Skew is bounded below the 80 ps target to leave
+# room for routing. The builder gives the trees no rule of its own, because
+# post_cts.tcl puts one on the trunks after timing repair.
+export PRE_CTS_TCL        = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL       = $(FLOW_DIR)/post_cts.tcl
+export CTS_BUFFERS        = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                            BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS           = -buf_list {$(CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL \
+                            -max_skew 60 -apply_ndr none
+export STORE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+
+# The routing layers are unset in the tree step, so the builder gets the
+# trunks' layers under a name of our own.
+export CLOCK_TRUNK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
+# Timing repair
+# The repair runs in post_cts.tcl, after the SDC is read again with the trees
+# built. SDC_FILE is unset by then, so its path goes under a name of our own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_SDC           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+
+# Global and detailed routing
+# Signals stay on M2 to M7 (above), and the tree's trunks on M5 to M7.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
+# HOLD_SLACK_MARGIN is unset in the routing step, where detail_route.tcl
+# repairs hold once more.
+export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Final report and GDS
+# The stores have no layout in the kit. The GDS keeps each one as an empty
+# cell of its own name, placed where the DEF has it.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export GDS_ALLOW_EMPTY       = fakeram_256x64
