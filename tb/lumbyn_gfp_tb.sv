@@ -11,6 +11,7 @@ module lumbyn_gfp_tb;
   localparam real LINE_PIN_NS = 0.425;
   localparam real LATENCY_LIMIT_PS = 16000.0;
   localparam logic [3:0] NODE_ID = 4'h6;
+  localparam int SHIFT_LEAD = 8;
 
   // Client RX opening after rst_cli_n, in clk_cli edges after the pin rises
   localparam int CLI_OPEN_FIRST = 8;
@@ -103,6 +104,7 @@ module lumbyn_gfp_tb;
   real core_ns = 0.9412;
   int error_count = 0;
   bit cli_clock_on = 1'b1;
+  bit core_clock_on = 1'b1;
 
   client_stream rx_stream[4];
   client_sink tx_sink[4];
@@ -116,6 +118,7 @@ module lumbyn_gfp_tb;
   int line_resolved[4];
   int line_frames[4];
   int line_os[4];
+  logic [31:0] line_os_values[4][$];
   int tx_frames[4];
   int tx_cut[4];
   int rx_os_columns[4];
@@ -131,6 +134,7 @@ module lumbyn_gfp_tb;
   bit count_window = 1'b0;
   bit feed_pause = 1'b0;
   bit probe_enable = 1'b0;
+  bit os_probe = 1'b0;
   realtime reset_guard_until = 0;
   realtime tx_guard_until = 0;
 
@@ -185,12 +189,21 @@ module lumbyn_gfp_tb;
   int cli_tag_steps = 0;
   logic [1:0] last_cli_tag = '0;
   int core_output_steps = 0;
+  int shift_words = 0;
   logic [66:0] last_line_output = '0;
 
   // Idle blocks on client TX: 33 per idle block minus one per slot
   int idle_score[4];
   int idle_score_max[4];
   bit lane_rate_failed[4];
+
+  // Ordered sets the parser should forward, by the rate rule
+  int os_since[4];
+  bit os_last_valid[4];
+  logic [31:0] os_last[4];
+  bit os_pend_valid[4];
+  logic [31:0] os_pend[4];
+  logic [31:0] os_expected[4][$];
 
   int unsigned counters[4][6];
   int unsigned counters_before[4][6];
@@ -207,7 +220,10 @@ module lumbyn_gfp_tb;
   // Clocks
   initial begin
     #0.31;
-    forever #(core_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_ns / 2.0);
+      if (core_clock_on || clk_core) clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -248,6 +264,7 @@ module lumbyn_gfp_tb;
         int cut;
         cut = rx_stream[c].cut_frame();
         if (cut >= 0 && frame_by_id[cut].fate == FATE_MUST) frame_by_id[cut].fate = FATE_MAY;
+        os_rule_restart(c);
       end
     end
 
@@ -265,7 +282,17 @@ module lumbyn_gfp_tb;
       note($sformatf("client %0d: start block driven for clk_cli edge %0d after reset", client, CLI_OPEN_LAST));
     end
 
+    // Two different sets as the first blocks after reset. The first must go
+    // at once and the second once the spacing has passed.
+    if (os_probe && cli_cycle == cli_probe_cycle) begin
+      for (int c = 0; c < 4; c++) begin
+        rx_stream[c].add_ordered_set(LOCAL_FAULT);
+        rx_stream[c].add_ordered_set(REMOTE_FAULT);
+      end
+    end
+
     block = rx_stream[client].next_block(started, ended);
+    if (rst_cli_n) os_rule_block(client, block);
     cli_rx_block <= #(DRIVE_NS) block;
     cli_rx_valid <= #(DRIVE_NS) 1'b1;
     cli_rx_tag <= #(DRIVE_NS) 2'(client);
@@ -304,6 +331,50 @@ module lumbyn_gfp_tb;
       end
     end
   end
+
+  function automatic void os_rule_restart(int client);
+    os_since[client] = OS_SPACING;
+    os_last_valid[client] = 1'b0;
+    os_pend_valid[client] = 1'b0;
+  endfunction
+
+  function automatic void os_forward(int client, logic [31:0] value);
+    os_expected[client].push_back(value);
+    os_last[client] = value;
+    os_last_valid[client] = 1'b1;
+    os_since[client] = 0;
+  endfunction
+
+  function automatic void os_rule_block(int client, logic [65:0] block);
+    column_t column;
+    int lane;
+    bit spaced;
+    logic [31:0] value;
+
+    lane = -1;
+    if (decode_block(block, column) && block[1:0] == SYNC_CTRL) begin
+      if (block[9:2] == BT_OS0) lane = 0;
+      else if (block[9:2] == BT_OS4) lane = 4;
+    end
+    if (lane >= 0) value = {column[lane].data, column[lane + 1].data, column[lane + 2].data, column[lane + 3].data};
+
+    if (os_since[client] < 1000) os_since[client]++;
+    spaced = os_since[client] >= OS_SPACING;
+
+    if (spaced && os_pend_valid[client] && (lane >= 0 || block == idle_block())) begin
+      os_forward(client, os_pend[client]);
+      os_pend_valid[client] = 1'b0;
+      if (lane >= 0 && value != os_last[client]) begin
+        os_pend[client] = value;
+        os_pend_valid[client] = 1'b1;
+      end
+    end else if (lane >= 0 && spaced) begin
+      os_forward(client, value);
+    end else if (lane >= 0 && (!os_last_valid[client] || value != os_last[client])) begin
+      os_pend[client] = value;
+      os_pend_valid[client] = 1'b1;
+    end
+  endfunction
 
   // Client TX monitor
   bit tx_started = 1'b0;
@@ -535,6 +606,7 @@ module lumbyn_gfp_tb;
 
     if (got.os) begin
       line_os[client]++;
+      if (got.data.size() == 4) line_os_values[client].push_back({got.data[0], got.data[1], got.data[2], got.data[3]});
       if (!allow_os) fail($sformatf("line_tx client %0d: ordered set frame where none was sent", client));
       else if (got.data.size() != 4) fail($sformatf("line_tx client %0d: ordered set frame of %0d bytes", client, got.data.size()));
       else if ({got.data[0], got.data[1], got.data[2], got.data[3]} != LOCAL_FAULT
@@ -1238,11 +1310,8 @@ module lumbyn_gfp_tb;
   task automatic run_errors();
     logic [31:0] data;
     bit status;
-    int lost_before;
-    int lost;
-    int cut_before;
-    int cut;
-    int intact_before;
+    int extra_errors[3] = '{CORRUPT_SYNC, CORRUPT_TYPE, CORRUPT_IDLE_CODE};
+    gfp_frame stalled[4];
 
     // Client side errors, line looped back
     set_requests(REQ_PACE);
@@ -1259,13 +1328,19 @@ module lumbyn_gfp_tb;
     void'(send_frame(3, 300));
     rx_stream[3].add_error_column(CORRUPT_TYPE_66);
     void'(send_frame(3, 300));
+
+    // More errors between frames, a different number for each client
+    for (int c = 1; c < 4; c++) begin
+      for (int k = 0; k < c; k++) rx_stream[c].add_error_column(extra_errors[(c + k) % 3]);
+      void'(send_frame(c, 100));
+    end
     drain(10000.0);
     read_counters();
     for (int c = 0; c < 4; c++) begin
-      check_counter(c, BLK_ERRORS, 1);
+      check_counter(c, BLK_ERRORS, 1 + c);
       check_counter(c, MAP_DROPS, (c < 2) ? 1 : 0);
-      check_counter(c, MAP_FRAMES, 2);
-      check_counter(c, DMP_FRAMES, 2);
+      check_counter(c, MAP_FRAMES, (c > 0) ? 3 : 2);
+      check_counter(c, DMP_FRAMES, (c > 0) ? 3 : 2);
       check_counter(c, DMP_DROPS, 0);
       check_counter(c, HEC_ERRORS, 0);
     end
@@ -1283,6 +1358,28 @@ module lumbyn_gfp_tb;
     read_counters();
     check_counter(1, MAP_DROPS, 2);
     check_counter(1, MAP_FRAMES, 2);
+
+    // Ingress FIFOs full. clk_core stops while every client is inside a
+    // frame, so each frame meets a full FIFO and is dropped.
+    for (int c = 0; c < 4; c++) stalled[c] = send_frame(c, 600, PAT_RANDOM, FATE_DROP);
+    while (stalled[0].start_ns == 0 || stalled[1].start_ns == 0 || stalled[2].start_ns == 0 || stalled[3].start_ns == 0)
+      @(posedge clk_cli);
+    wait_ns(20.0);
+    @(negedge clk_core);
+    core_clock_on = 1'b0;
+    wait_ns(200.0);
+    core_clock_on = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      void'(send_frame(c, 300));
+      void'(send_frame(c, 300));
+    end
+    drain(10000.0);
+    read_counters();
+    for (int c = 0; c < 4; c++) begin
+      check_counter(c, MAP_DROPS, 1);
+      check_counter(c, MAP_FRAMES, 2);
+      check_counter(c, BLK_ERRORS, 0);
+    end
 
     // Open the loop under a clk_core reset so that the line source starts aligned
     @(posedge clk_core);
@@ -1350,30 +1447,54 @@ module lumbyn_gfp_tb;
     check_counter(1, HEC_ERRORS, 0);
     if (counters[2][HEC_ERRORS] == counters_before[2][HEC_ERRORS]) fail("loss of delineation on client 2 not counted");
 
-    // Egress store full on client 3
-    lost_before = tx_expect[3].lost;
-    cut_before = tx_cut[3];
-    intact_before = tx_frames[3];
-    source_boost[3] = 1'b1;
-    for (int k = 0; k < 10; k++) push_source_frame(3, 1500, FATE_MAY);
-    wait_source_empty();
-    source_boost[3] = 1'b0;
+    // Egress store full, on client 3 alone and then on the others together
+    fill_egress(4'b1000);
+    fill_egress(4'b0111);
+  endtask
 
-    // The burst leaves the store full, and a frame that finds too few free words
-    // is dropped. We let its 256 words drain, one per four clk_cli cycles, before
-    // sending frames that must arrive.
+  task automatic fill_egress(logic [3:0] clients);
+    int lost_before[4];
+    int lost;
+    int cut_before[4];
+    int cut;
+    int intact_before[4];
+
+    for (int c = 0; c < 4; c++) begin
+      lost_before[c] = tx_expect[c].lost;
+      cut_before[c] = tx_cut[c];
+      intact_before[c] = tx_frames[c];
+      source_boost[c] = clients[c];
+    end
+    for (int k = 0; k < 10; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (clients[c]) push_source_frame(c, 1500, FATE_MAY);
+      end
+    end
+    wait_source_empty();
+    for (int c = 0; c < 4; c++) source_boost[c] = 1'b0;
+
+    // The burst leaves the stores full, and a frame that finds too few free
+    // words is dropped. We let the 256 words drain, one per four clk_cli
+    // cycles, before sending frames that must arrive.
     wait_ns(2500.0);
-    push_source_frame(3, 300, FATE_MUST);
-    push_source_frame(3, 300, FATE_MUST);
+    for (int c = 0; c < 4; c++) begin
+      if (clients[c]) begin
+        push_source_frame(c, 300, FATE_MUST);
+        push_source_frame(c, 300, FATE_MUST);
+      end
+    end
     wait_source_empty();
     drain(30000.0);
     read_counters();
-    lost = tx_expect[3].lost - lost_before;
-    cut = tx_cut[3] - cut_before;
-    note($sformatf("egress store full: %0d of 10 frames dropped, %0d cut", lost, cut));
-    if (lost + cut == 0) fail("egress store never filled");
-    check_counter(3, DMP_DROPS, lost + cut);
-    check_counter(3, DMP_FRAMES, tx_frames[3] - intact_before);
+    for (int c = 0; c < 4; c++) begin
+      if (!clients[c]) continue;
+      lost = tx_expect[c].lost - lost_before[c];
+      cut = tx_cut[c] - cut_before[c];
+      note($sformatf("client %0d egress store full: %0d of 10 frames dropped, %0d cut", c, lost, cut));
+      if (lost + cut == 0) fail($sformatf("client %0d: egress store never filled", c));
+      check_counter(c, DMP_DROPS, lost + cut);
+      check_counter(c, DMP_FRAMES, tx_frames[c] - intact_before[c]);
+    end
   endtask
 
   task automatic flood_client(int client);
@@ -1415,6 +1536,7 @@ module lumbyn_gfp_tb;
                      c, rx_os_columns[c], rx_blocks_before_data[c], line_os[c], tx_sink[c].ordered_sets.size()));
       if (line_os[c] * 8 > rx_blocks_before_data[c] + 16)
         fail($sformatf("client %0d: %0d ordered set frames in %0d blocks", c, line_os[c], rx_blocks_before_data[c]));
+      check_os_sequence(c);
       foreach (tx_sink[c].ordered_sets[i]) begin
         if (tx_sink[c].ordered_sets[i] != LOCAL_FAULT && tx_sink[c].ordered_sets[i] != REMOTE_FAULT)
           fail($sformatf("cli_tx client %0d: ordered set %h", c, tx_sink[c].ordered_sets[i]));
@@ -1439,6 +1561,26 @@ module lumbyn_gfp_tb;
     end
     tx_clear_os();
   endtask
+
+  // The last set can still be on its way when the run ends
+  function automatic void check_os_sequence(int client);
+    int seen;
+    int wanted;
+    seen = line_os_values[client].size();
+    wanted = os_expected[client].size();
+    note($sformatf("client %0d: %0d ordered set frames on the line, %0d by the spacing rule", client, seen, wanted));
+    if (seen > wanted || seen < wanted - 1) begin
+      fail($sformatf("client %0d: %0d ordered set frames on the line, the spacing rule gives %0d", client, seen, wanted));
+      return;
+    end
+    for (int i = 0; i < seen; i++) begin
+      if (line_os_values[client][i] != os_expected[client][i]) begin
+        fail($sformatf("client %0d: ordered set frame %0d is %h, expected %h", client, i, line_os_values[client][i],
+                       os_expected[client][i]));
+        return;
+      end
+    end
+  endfunction
 
   function automatic void tx_clear_os();
     for (int c = 0; c < 4; c++) begin
@@ -1548,6 +1690,7 @@ module lumbyn_gfp_tb;
   task automatic shift_bit(logic value);
     scan_in[15] = value;
     #4.0;
+    if (line_tx_valid) shift_words++;
     clk_shift = 1'b1;
     #5.0;
     clk_shift = 1'b0;
@@ -1557,6 +1700,7 @@ module lumbyn_gfp_tb;
   task automatic run_occ();
     int cli_steps;
     int core_steps;
+    int shift_edges;
     int pulses_for[2];
     logic core_bit;
     logic cli_bit;
@@ -1589,13 +1733,27 @@ module lumbyn_gfp_tb;
       wait_ns(40.0);
       cli_steps = cli_tag_steps;
       core_steps = core_output_steps;
+      shift_words = 0;
+
+      // The first shift is longer and runs with all line requests high. Both
+      // fast domains take clk_shift, so words must leave and the client tags
+      // must step on.
+      shift_edges = (combination == 0) ? SHIFT_LEAD + 2 : 2;
+      for (int k = 0; k < shift_edges - 2; k++) shift_bit(1'b0);
       shift_bit(cli_bit);
       shift_bit(core_bit);
       occ_requests = 4'h0;
       wait_ns(40.0);
-      if (cli_tag_steps - cli_steps > 2) fail($sformatf("%0d clk_cli steps during a shift of two pulses", cli_tag_steps - cli_steps));
-      if (core_output_steps - core_steps > 2)
-        fail($sformatf("%0d clk_core steps during a shift of two pulses", core_output_steps - core_steps));
+      cli_steps = cli_tag_steps - cli_steps;
+      core_steps = core_output_steps - core_steps;
+      if (cli_steps > shift_edges) fail($sformatf("%0d clk_cli steps during a shift of %0d pulses", cli_steps, shift_edges));
+      if (core_steps > shift_edges) fail($sformatf("%0d clk_core steps during a shift of %0d pulses", core_steps, shift_edges));
+      if (combination == 0) begin
+        note($sformatf("shift of %0d pulses: %0d clk_cli steps, %0d clk_core output changes, %0d line words",
+                       shift_edges, cli_steps, core_steps, shift_words));
+        if (cli_steps == 0) fail("clk_cli domain did not move on clk_shift in shift mode");
+        if (core_steps == 0 || shift_words == 0) fail("clk_core domain did not move on clk_shift in shift mode");
+      end
 
       // Capture
       cli_steps = cli_tag_steps;
@@ -1630,14 +1788,18 @@ module lumbyn_gfp_tb;
     wait_ns(100.0);
     if (scan_out !== 16'h0000) fail($sformatf("scan_out %h after test mode", scan_out));
 
-    // Functional again after a reset
-    reset_all();
+    // Functional again after a reset. The checks resume while the resets
+    // are still asserted, so that the first client TX block is seen.
+    rst_core_n = 1'b0;
+    rst_cli_n = 1'b0;
+    @(posedge clk_cli);
     for (int c = 0; c < 4; c++) begin
       tx_sink[c] = new(c);
       line_sink[c].restart();
     end
     check_tx = 1'b1;
     check_line = 1'b1;
+    reset_all();
     set_requests(REQ_PACE);
     for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < 3; k++) void'(send_frame(c, $urandom_range(64, 600)));
@@ -1676,6 +1838,7 @@ module lumbyn_gfp_tb;
       line_resolved[c] = 0;
       line_frames[c] = 0;
       line_os[c] = 0;
+      os_rule_restart(c);
       tx_frames[c] = 0;
       tx_cut[c] = 0;
       rx_os_columns[c] = 0;
@@ -1712,6 +1875,10 @@ module lumbyn_gfp_tb;
       end
     join_none
 
+    if (test_name == "os_flood") begin
+      os_probe = 1'b1;
+      allow_os = 1'b1;
+    end
     reset_all();
     case (test_name)
       "workload": run_workload();
