@@ -59,8 +59,10 @@ foreach entry $::store_clocks {
     }
   }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(STORE_CLOCK_BUFFER)] "store_clock_[$store getId]"]
-  set net [odb::dbNet_create $block "store_clock_[$store getId]"]
+  # Buffer and net get names of their own, since a netlist reader refuses an
+  # instance and a wire of one name.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(STORE_CLOCK_BUFFER)] "store_clock_buffer_[$store getId]"]
+  set net [odb::dbNet_create $block "store_clock_net_[$store getId]"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
