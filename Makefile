@@ -193,3 +193,16 @@ FIGURES_DB ?= $(PLACED_DB)
 
 design-figures:
 	FIGURES_DB=$(FIGURES_DB) $(PNR_BATCH) $(PROJECT_DIR)/flow/report/design_figures.tcl
+
+# The workload run of the testbench on the routed netlist, which measures the
+# latency of the requirements' item 7 under full load (cells without delays)
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+.PHONY: netlist-latency
+netlist-latency: $(SIM_CELLS) simulator
+	mkdir -p $(CHECKS_DIR)
+	$(call netlist_sim,lumbyn_gfp_tb,$(SIM_CELLS) $(PROJECT_DIR)/rtl/lumbyn_pkg.sv $(FINAL_NETLIST) \
+	  $(PROJECT_DIR)/model/gfp_model_pkg.sv $(PROJECT_DIR)/tb/lumbyn_gfp_tb.sv,+test=workload +period_ns=0.9412) \
+	  | tee $(CHECKS_DIR)/netlist_latency.log
+	grep -q '^BENCH PASS' $(CHECKS_DIR)/netlist_latency.log
+	grep '^FIGURE latency_ps' $(CHECKS_DIR)/netlist_latency.log
