@@ -80,6 +80,15 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(POST_CTS_SDC)
 estimate_parasitics -placement
 
+# Slew on the static test nets
+# test_mode and scan_en are constant under case analysis in every mode, so
+# repair passes over their nets and the wide fan-out from the ports keeps
+# slow edges. They are repaired once with the case analysis lifted.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+read_sdc -mode func $::env(POST_CTS_SDC)
+estimate_parasitics -placement
+
 # Setup and hold repair
 repair_timing_helper
 

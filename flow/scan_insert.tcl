@@ -177,6 +177,7 @@ utl::report "Scan: $swapped flops swapped to SDFH"
 # that drove the port alone is removed.
 set test_mode [port_net test_mode]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$bterm getNet]
@@ -194,7 +195,15 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   set net [odb::dbNet_create $block "scan_out_$chain"]
   $bterm connect $net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-  [$gate findITerm Y] connect $net
+  [$gate findITerm Y] connect $gated
   [$gate findITerm B] connect $test_mode
+
+  # Port buffer
+  # The flow buffers its ports before the scan outputs exist, so each gets
+  # its own here.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
 }
