@@ -83,7 +83,7 @@ bench:
 	tb/run_bench.sh
 
 function:
-	signoff run signoff/lumbyn_gfp.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run signoff/lumbyn_gfp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # Continuous integration, the README's test command
 .PHONY: ci ci-eqcheck ci-early
@@ -206,3 +206,18 @@ netlist-latency: $(SIM_CELLS) simulator
 	  | tee $(CHECKS_DIR)/netlist_latency.log
 	grep -q '^BENCH PASS' $(CHECKS_DIR)/netlist_latency.log
 	grep '^FIGURE latency_ps' $(CHECKS_DIR)/netlist_latency.log
+
+# The whole level from a clean checkout: synthesis to GDS, our own checks, and
+# the sign-off run. The feed points of the IR analysis are committed; a layout
+# whose grid moved them stops here until they are written again.
+.PHONY: signoff power-sources
+power-sources: final
+	mkdir -p $(CHECKS_DIR)
+	python3 $(PROJECT_DIR)/flow/report/power_sources.py $(FLOW_WORK)/results/final.def $(CHECKS_DIR)/power_sources.toml
+	cmp $(CHECKS_DIR)/power_sources.toml $(PROJECT_DIR)/signoff/power_sources.toml
+
+signoff: synth final power-sources
+	$(MAKE) netlist-checks netlist-latency
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT=$(CHECKS_DIR)/clock_tree.txt
+	$(MAKE) design-figures FIGURES_DB=$(FLOW_RESULTS)/6_final.odb
+	signoff run signoff/lumbyn_gfp.toml
