@@ -191,6 +191,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         odb::dbInst_destroy $inst
       }
       odb::dbNet_destroy $old_net
+    } elseif {[llength [$old_net getITerms]] == 1} {
+      # The RTL's own gate on scan_out[15] would drive a net of the port's
+      # name beside the new gate, so it goes with its net.
+      odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbNet_destroy $old_net
     }
   }
   set net [odb::dbNet_create $block "scan_out_$chain"]
