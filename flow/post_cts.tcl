@@ -81,9 +81,13 @@ read_sdc -mode func $::env(POST_CTS_SDC)
 estimate_parasitics -placement
 
 # Slew on the static test nets
-# test_mode and scan_en are constant under case analysis in every mode, so
-# repair passes over their nets and the wide fan-out from the ports keeps
-# slow edges. They are repaired once with the case analysis lifted.
+# test_mode and scan_en are constant under case analysis in every mode, so the
+# flow's port buffering and repair pass over their nets and the wide fan-out
+# keeps slow edges. Each port gets a strong buffer, and the nets are repaired
+# once with the case analysis lifted.
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $port -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 read_sdc -mode func $::env(POST_CTS_SDC)

@@ -211,4 +211,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
+
+  # Global placement removes buffers it did not place itself, and its own port
+  # buffering passes over an output that case analysis holds at 0.
+  $buffer setDoNotTouch 1
 }
