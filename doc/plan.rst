@@ -138,9 +138,12 @@ sit behind the leaf wrappers ``gfp_sram``, ``clk_gate`` and ``sync_cell``.
 
 ``FIFO_DEPTH`` is the parameter that moves the size most. Each step of two
 entries adds or removes 1,152 flip-flops over the eight crossing FIFOs, about
-2,300 cells with their multiplexers. Eight is planned, and the first trial
-synthesis sets it to the even value from 6 to 16 that comes nearest 50,000
-placed cells. Throughput does not depend on it (see `Crossing FIFOs`_).
+2,300 cells with their multiplexers. Eight was planned, and the trial
+synthesis set it to the even value from 6 to 16 that comes nearest 50,000
+placed cells. The design came to 70,964 cells at 8 and 68,859 at 6, so it is
+6, the smallest accepted value; the rest of the excess over the estimates is
+flip-flop storage that the function needs. Throughput does not depend on it
+(see `Crossing FIFOs`_).
 
 Pipeline and latency
 --------------------

@@ -28,7 +28,7 @@ Package ``lumbyn_pkg``
 Name                          Value         Meaning
 ============================  ============  ============================================
 ``CLIENTS``                   4             Clients per slice
-``FIFO_DEPTH``                8             Entries per crossing FIFO, any even 6 to 16
+``FIFO_DEPTH``                6             Entries per crossing FIFO, any even 6 to 16
 ``STORE_WORDS``               256           Words per store
 ``DESC_DEPTH``                32            Descriptors per client and direction
 ``MAX_PAYLOAD_BYTES``         2008          Largest client payload (2,000 + 8 preamble)
