@@ -54,9 +54,39 @@ table.
      - not routed
      - not routed
      - 68,859 cells synthesized, 55.5% placed
+   * - r05 first routed design
+     - e850540
+     - GDS, whole sign-off run stopped on the netlist
+     - +27.3 (extracted)
+     - 0
+     - +13.5 (FF)
+     - 0 after 35 at first
+     - 0 (router)
+     - 76,536 cells, 56.8%
+   * - r06 routed, sign-off fixes
+     - af83ddf
+     - GDS, whole sign-off run
+     - +76.9 (extracted)
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 76,504 cells, 56.9%
+   * - r08 routed, scan outputs and test ports
+     - bfb94ba
+     - GDS, whole sign-off run
+     - +36.5 (extracted)
+     - 0
+     - +13.3 (FF)
+     - 0 after 63
+     - 0 (router)
+     - 76,047 cells, 56.7%
 
 Records:
 
 * `Trial synthesis and the choice of FIFO_DEPTH <r01_r02_synthesis.rst>`_
 * `First placement at 1.0625 GHz <r03_first_placement.rst>`_
 * `Placement after the packer and scan fixes <r04_placement_after_fixes.rst>`_
+* `First routed design and the first whole sign-off run <r05_first_routed.rst>`_
+* `Second routed design and the whole sign-off run on it <r06_signoff_fixes.rst>`_
+* `Routed design r08 and its sign-off run <r08_signoff.rst>`_

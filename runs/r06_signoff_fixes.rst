@@ -26,9 +26,10 @@ shift, and the workload on the routed netlist with a latency of 11,315 ps.
 
 The whole sign-off run on r06 (``signoff run ... --record``) passed lock,
 design, bench, coverage, mutants, size, equiv, placement, grid, macros, LVS,
-parasitics, corners and slack (69 of 69 items: setup, hold, recovery, removal,
-gating and pulse width in func, shift and capture at SS, TT and FF). It
-failed three checks, each with a cause that the next run addresses:
+parasitics, corners, slack (69 of 69 items: setup, hold, recovery, removal,
+gating and pulse width in func, shift and capture at SS, TT and FF), rtl,
+gatesim, routing, DRC, power, clocks, sdc, constrained and exceptions. It
+failed four checks:
 
 * structure: two drivers on scan_out[15]. The RTL's own gate on that port kept
   driving a net of the port's name beside the new gate.
@@ -38,3 +39,5 @@ failed three checks, each with a cause that the next run addresses:
   (worst 374 ps), because the ports themselves had no buffer.
 * crossings: no crossing was listed yet. The drafts of the first run gave the
   schemes, now written into the configuration with their reasons.
+* ir: 6.5% on VDD and 6.7% on VSS against 3%, worst beside the middle stores,
+  with one feed point a bump. The next run feeds each bump over its pad.
