@@ -58,8 +58,8 @@ Closed:
 - Full RTL, one module per file, all eight stores instantiated; FIFO_DEPTH 6.
   RTL frozen at e6aa501.
 - Reference model and a self-checking top-level testbench of eleven short
-  runs; bench, coverage (90% of lines and branches), mutants and gate-level
-  runs pass in the sign-off command.
+  runs; bench, coverage (90% of lines and branches) and mutants pass in the
+  sign-off command, and so do the gate-level runs but one (see Open).
 - Constraints for func, shift and capture, with every crossing listed.
 - Flow to GDS: floorplan, pins, power grid, scan swap and stitch by location,
   placement, clock trees from the OCC outputs, repair, routing on M2 to M7,
