@@ -82,6 +82,9 @@ Open (each listed in `signoff/pending`):
   the OCC counts at scan_out[15] after two shifts as in the RTL, while chain 15
   continues through the ring-domain flip-flops; our own OCC netlist
   simulation passes on the same netlist.
+- Our own clock report (`make clock-report`) reads delays estimated from
+  placement, not extracted ones; the sign-off clocks check, which reads the
+  extraction, passes with a latency of 320 ps and a skew of 22 ps.
 - The clk_cli period in the specification's limits (1.5516 ns) is longer than
   644.53125 MHz gives (1.55152 ns); the constraints use 1.5515 ns.
 
