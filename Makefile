@@ -125,6 +125,27 @@ ci-place-stages: $(FLOW_RESULTS)/1_2_yosys.v $(STAGE_SUMS)
 	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_DEF=$(FLOW_RESULTS)/3_3_place_gp.def \
 	  CHECK_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v $(PNR_BATCH) $(PROJECT_DIR)/flow/check_floorplan.tcl
 
+# The floorplan check on a bad input, one ring output moved by a track
+.PHONY: floorplan-check-fault
+floorplan-check-fault: ci-place
+	mkdir -p $(CHECKS_DIR)
+	MOVE_DB=$(FLOW_RESULTS)/3_3_place_gp.odb MOVE_PIN='ring_out_data[3]' MOVE_OUT=$(CHECKS_DIR)/moved_pin.odb \
+	  $(PNR_BATCH) $(PROJECT_DIR)/flow/move_pin.tcl > $(CHECKS_DIR)/moved_pin.log 2>&1
+	! CHECK_DB=$(CHECKS_DIR)/moved_pin.odb CHECK_DEF=$(CHECKS_DIR)/moved_pin.def \
+	  $(PNR_BATCH) $(PROJECT_DIR)/flow/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_fault.log 2>&1
+	grep 'FAIL port ring_out_data\[3\] at' $(CHECKS_DIR)/floorplan_fault.log
+
+# Documents, each rendered and failing on any warning
+DOC_PYTHON ?= /usr/bin/python3
+
+.PHONY: docs
+docs:
+	mkdir -p $(BUILD_DIR)/doc
+	for page in $(PROJECT_DIR)/doc/*.rst $(PROJECT_DIR)/runs/*.rst; do \
+	  $(DOC_PYTHON) -m docutils --halt=warning --report=warning $$page \
+	    $(BUILD_DIR)/doc/$$(basename $$page .rst).html || exit 1; \
+	done
+
 # Testbench, on its own and as sign-off runs it
 .PHONY: bench function
 bench:
@@ -141,7 +162,7 @@ ci-equivalence: ci-place
 ci-early: ci-place
 	signoff run signoff/lumbyn_gfp.toml --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: function synth ci-place ci-equivalence ci-early
+ci: docs function synth ci-place floorplan-check-fault ci-equivalence ci-early
 
 # Placed timing of every mode at the slow corner
 .PHONY: placed-timing

@@ -197,6 +197,27 @@ foreach bterm [$block getBTerms] {
     fail "port $name has no side rule"
   }
 }
+# Ring outputs, each exactly below its ring input with the same layer and size
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match ring_out_* $name] || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  set partner [$block findBTerm [string map {ring_out ring_in} $name]]
+  if {$partner eq "NULL" || [llength [$partner getBPins]] == 0} {
+    fail "port $name has no ring input partner"
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set other [lindex [[lindex [$partner getBPins] 0] getBoxes] 0]
+  if {[$box xMin] != [$other xMin] || [$box xMax] != [$other xMax] || [$box getDY] != [$other getDY]
+      || [[$box getTechLayer] getName] ne [[$other getTechLayer] getName]} {
+    fail [format "port %s at x %.3f um on %s, %.3f x %.3f um, not as %s" $name \
+      [um [expr {([$box xMin] + [$box xMax]) / 2}]] [[$box getTechLayer] getName] \
+      [um [$box getDX]] [um [$box getDY]] [$partner getName]]
+  }
+}
+
 foreach clock {clk_core clk_cli clk_ring clk_shift} {
   set point [lsearch -inline -index 0 $pin_points $clock]
   foreach other $pin_points {

@@ -90,8 +90,17 @@ place_group [concat ring_in_valid [bus ring_in_data 16] [bus ring_node_id 4] rst
 place_group clk_ring north M5 $clock_x $clock_x
 
 # South, ring out west of the egress stores and scan east of them
-place_group [concat ring_out_valid [bus ring_out_data 16]] south M5 \
-  $edge_clearance $span_ux
+# Slices stand in one column, so each ring output sits exactly below its ring
+# input, with the same layer and size. The ring then crosses the channel
+# between two slices in straight wires.
+foreach name [concat ring_out_valid [bus ring_out_data 16]] {
+  set partner [string map {ring_out ring_in} $name]
+  set box [lindex [[lindex [[$block findBTerm $partner] getBPins] 0] getBoxes] 0]
+  set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+  place_pin -pin_name $name -layer [[$box getTechLayer] getName] -location [list $along 0.0] \
+    -pin_size $size -force_to_die_boundary
+}
 set span_lx [expr {$store_ux + $edge_clearance}]
 set clock_x [expr {$span_lx + $clock_clearance}]
 place_group clk_shift south M5 $clock_x $clock_x
