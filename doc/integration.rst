@@ -85,10 +85,23 @@ fast clock pin sits alone at the middle of its edge with its domain's reset
 
 Every slice shares this order, layer and offset for each pin. A slice next to
 ours therefore meets the same pins at the same places, and the client PCS and
-ODTU multiplexer connections of all ten slices look alike. The ring leaves on
-the south edge at other offsets than it enters on the north edge, so the link
-from one slice's ``ring_out`` to the next slice's ``ring_in`` is routed at the
-top. ``make pin-table`` writes the table below from the final DEF.
+ODTU multiplexer connections of all ten slices look alike.
+
+The slices stand in one column, so the ``ring_out`` pins on the south edge of
+one slice face the ``ring_in`` pins on the north edge of the next. Each
+``ring_out_valid`` and ``ring_out_data[i]`` pin is placed exactly below its
+partner ``ring_in_valid`` or ``ring_in_data[i]``, at the same offset from the
+west corner, on the same layer (M5) and with the same size. The ring therefore
+crosses the channel between two slices, or an abutment, in 17 straight
+vertical wires and takes none of the channel's horizontal tracks. The channel
+still carries the scan pins of the south edge and ``clk_ring``,
+``rst_ring_n`` and ``ring_node_id`` of the north edge, which stay east of the
+ring bus. The floorplan check that CI runs fails when a ring output's offset,
+layer or size differs from its partner's, and ``make pin-table`` refuses to
+write the table then.
+
+``make pin-table`` writes the tables below from the final DEF. The last one
+lists the ring pairs.
 
 .. include:: pins.rst
 
@@ -105,14 +118,14 @@ database and the extracted parasitics of each corner, without the on-chip
 variation derates. It fails when a figure is over its limit or nothing was
 measured.
 
-=========  ======  ======================================  ======================================
-Clock      Corner  Insertion, latest sink (ps)             Skew (ps)
-=========  ======  ======================================  ======================================
-clk_core   SS      285.1  19.8
-clk_core   FF      180.2  18.2
-clk_cli    SS      228.3   8.5
-clk_cli    FF      140.6   9.5
-=========  ======  ======================================  ======================================
+=========  ======  ===========================  =========
+Clock      Corner  Insertion, latest sink (ps)  Skew (ps)
+=========  ======  ===========================  =========
+clk_core   SS      285.1                        19.8
+clk_core   FF      180.2                        18.2
+clk_cli    SS      228.3                        8.5
+clk_cli    FF      140.6                        9.5
+=========  ======  ===========================  =========
 
 Capture gives the same figures as mission mode, because both use the fast leg
 of the OCC. The clock pins were constrained as driven by a

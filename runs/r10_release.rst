@@ -12,19 +12,19 @@ exactly at its pinned thread count, and every figure of r09 holds for r10.
 
 Our own checks on the rebuilt layout:
 
-=======================================  ==========================================
-Check                                    Result
-=======================================  ==========================================
-Hold list, each mode alone at FF         no endpoint under 10 ps in func, shift or capture
-Feed points from the routed DEF          equal to ``signoff/power_sources.toml``
-Scan flush, 16 chains                    pass, 17,034 flip-flops
-Four-state reset, synthesized and routed pass
-OCC pulses, synthesized and routed       pass, 1 and 2 pulses, none in shift
-Workload on the routed netlist           pass, latency 11,315 ps
-Clock report, extracted, SS and FF       clk_core 285.1 / 180.2 ps, skew 19.8 / 18.2 ps;
-                                         clk_cli 228.3 / 140.6 ps, skew 8.5 / 9.5 ps
-Utilization, SLVT, layers                56.9%, 3.3% of 77,725 cells, no signal net above M7
-=======================================  ==========================================
+========================================  ====================================================
+Check                                     Result
+========================================  ====================================================
+Hold list, each mode alone at FF          no endpoint under 10 ps in func, shift or capture
+Feed points from the routed DEF           equal to ``signoff/power_sources.toml``
+Scan flush, 16 chains                     pass, 17,034 flip-flops
+Four-state reset, synthesized and routed  pass
+OCC pulses, synthesized and routed        pass, 1 and 2 pulses, none in shift
+Workload on the routed netlist            pass, latency 11,315 ps
+Clock report, extracted, SS and FF        clk_core 285.1 / 180.2 ps, skew 19.8 / 18.2 ps;
+                                          clk_cli 228.3 / 140.6 ps, skew 8.5 / 9.5 ps
+Utilization, SLVT, layers                 56.9%, 3.3% of 77,725 cells, no signal net above M7
+========================================  ====================================================
 
 The sign-off run (``runs/signoff_clean_7cc9d87.txt``) ended in
 ``SIGNOFF PASS lumbyn_gfp: 27 passed``, with lock, frozen, antenna, rebuilt,

@@ -42,14 +42,18 @@ def read_pins(path):
             sys.exit(f"pin {name.group(1)} has no shape or placement")
         x1, y1, x2, y2 = (int(value) for value in layer.groups()[1:])
         dx, dy = ORIENTATIONS[place.group(3)]((x1 + x2) / 2, (y1 + y2) / 2)
-        pins.append((name.group(1), layer.group(1), int(place.group(1)) + dx, int(place.group(2)) + dy))
+        width, height = abs(x2 - x1), abs(y2 - y1)
+        if place.group(3) in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        pins.append((name.group(1), layer.group(1), int(place.group(1)) + dx, int(place.group(2)) + dy,
+                     width, height))
     return units, die, pins
 
 
 def by_edge(units, die, pins):
     xlo, ylo, xhi, yhi = die
     rows = []
-    for name, layer, x, y in pins:
+    for name, layer, x, y, _, _ in pins:
         gaps = {"west": x - xlo, "east": xhi - x, "south": y - ylo, "north": yhi - y}
         edge = min(gaps, key=gaps.get)
         offset = (y - ylo) if edge in ("west", "east") else (x - xlo)
@@ -68,6 +72,30 @@ def table(title, rows):
     rule = "  ".join("=" * width for width in widths)
     lines = [f".. table:: {title}", ""]
     lines.append("   " + rule)
+    lines.append("   " + "  ".join(item.ljust(width) for item, width in zip(header, widths)).rstrip())
+    lines.append("   " + rule)
+    for item in cells:
+        lines.append("   " + "  ".join(text.ljust(width) for text, width in zip(item, widths)).rstrip())
+    lines.append("   " + rule)
+    return lines
+
+
+def ring_pairs(units, die, pins):
+    shapes = {name: (layer, (x - die[0]) / units, width / units, height / units)
+              for name, layer, x, y, width, height in pins}
+    header = ("Ring input", "Ring output", "Layer", "Offset um", "Size um")
+    cells = []
+    for name in sorted((name for name in shapes if name.startswith("ring_out_")), key=natural):
+        partner = name.replace("ring_out_", "ring_in_")
+        if partner not in shapes:
+            sys.exit(f"{name} has no ring input partner")
+        if shapes[partner] != shapes[name]:
+            sys.exit(f"{name} is not placed as {partner}: {shapes[name]} against {shapes[partner]}")
+        layer, offset, width, height = shapes[name]
+        cells.append((partner, name, layer, f"{offset:.3f}", f"{width:.3f} x {height:.3f}"))
+    widths = [max(len(item[column]) for item in cells + [header]) for column in range(5)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [".. table:: Ring pairs, each output under its input", "", "   " + rule]
     lines.append("   " + "  ".join(item.ljust(width) for item, width in zip(header, widths)).rstrip())
     lines.append("   " + rule)
     for item in cells:
@@ -102,6 +130,8 @@ def main():
                         key=lambda row: (edges.index(row[0]), row[1], natural(row[2])))
         out += table(title, chosen)
         out.append("")
+    out += ring_pairs(units, die, pins)
+    out.append("")
 
     with open(sys.argv[2], "w") as handle:
         handle.write("\n".join(out))
