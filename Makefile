@@ -334,6 +334,19 @@ ir-map:
 	    $(PROJECT_DIR)/doc/images/ir_drop_$$(echo $$rail | tr A-Z a-z).png || exit 1; \
 	done
 
+# Placed cells coloured by unit, for the README
+UNIT_DB  ?= $(ECO_RESULTS)/6_final.odb
+UNIT_DIR ?= $(BUILD_DIR)/unit_picture
+UNIT_PNG ?= $(PROJECT_DIR)/doc/images/placement_units.png
+
+.PHONY: unit-picture
+unit-picture:
+	mkdir -p $(UNIT_DIR)
+	UNIT_DB=$(UNIT_DB) UNIT_CSV=$(UNIT_DIR)/cells.csv $(PNR_BATCH) $(PROJECT_DIR)/flow/report/unit_picture.tcl \
+	  > $(UNIT_DIR)/unit_picture.log 2>&1 || { tail -n 20 $(UNIT_DIR)/unit_picture.log; exit 1; }
+	grep '^unit_picture:' $(UNIT_DIR)/unit_picture.log
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/report/unit_picture.py $(UNIT_DIR)/cells.csv $(UNIT_PNG)
+
 # Layout picture of the final DEF, for the README
 .PHONY: picture
 picture:

@@ -5,43 +5,17 @@ Usage: ir_picture.py NET VOLTAGE.csv OUTLINE.csv SOURCES.toml OUT.png [--scale-m
 """
 import csv
 import re
-import struct
 import sys
-import zlib
 
 import numpy as np
+
+from png_canvas import rectangle, text, write_png
 
 SUPPLY_V = 0.7
 LIMIT_PCT = 3.0
 PIXELS_PER_UM = 4
 MARGIN = 40
 LEGEND_WIDTH = 110
-
-# 5x7 glyphs, one string of five bits a row
-GLYPHS = {
-    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
-    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
-    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
-    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
-    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
-    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
-    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
-    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
-    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
-    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
-    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
-    "%": ["11001", "11010", "00010", "00100", "01000", "01011", "10011"],
-    " ": ["00000"] * 7,
-    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
-    "D": ["11110", "10001", "10001", "10001", "10001", "10001", "11110"],
-    "S": ["01111", "10000", "10000", "01110", "00001", "00001", "11110"],
-    "m": ["00000", "00000", "11010", "10101", "10101", "10001", "10001"],
-    "a": ["00000", "00000", "01110", "00001", "01111", "10001", "01111"],
-    "x": ["00000", "00000", "10001", "01010", "00100", "01010", "10001"],
-    "l": ["01100", "00100", "00100", "00100", "00100", "00100", "01110"],
-    "i": ["00100", "00000", "01100", "00100", "00100", "00100", "01110"],
-    "t": ["01000", "01000", "11100", "01000", "01000", "01001", "00110"],
-}
 
 # Colour scale stops, from no drop to the top of the scale
 STOPS = [(0.0, (20, 20, 120)), (0.25, (0, 110, 230)), (0.5, (0, 190, 120)),
@@ -55,36 +29,6 @@ def colour(fraction):
         t = ((fraction - low) / (high - low))[inside][:, None]
         result[inside] = np.array(low_rgb) * (1 - t) + np.array(high_rgb) * t
     return result.astype(np.uint8)
-
-def text(image, x, y, string, rgb=(0, 0, 0), size=2):
-    for char in string:
-        glyph = GLYPHS.get(char, GLYPHS[" "])
-        for row, bits in enumerate(glyph):
-            for column, bit in enumerate(bits):
-                if bit == "1":
-                    top = y + row * size
-                    left = x + column * size
-                    image[top:top + size, left:left + size] = rgb
-        x += 6 * size
-
-def rectangle(image, x0, y0, x1, y1, rgb):
-    image[y0, x0:x1 + 1] = rgb
-    image[y1, x0:x1 + 1] = rgb
-    image[y0:y1 + 1, x0] = rgb
-    image[y0:y1 + 1, x1] = rgb
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
-                  + chunk(b"IEND", b""))
 
 def main():
     args = sys.argv[1:]
