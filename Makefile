@@ -334,6 +334,63 @@ ir-map:
 	    $(PROJECT_DIR)/doc/images/ir_drop_$$(echo $$rail | tr A-Z a-z).png || exit 1; \
 	done
 
+# Drop of each rail with the bump lattice shifted, as other slices of the
+# column and other places on the top see it. Every pair of IR_DX and IR_DY (um)
+# is one case.
+IR_OFFSETS ?= $(BUILD_DIR)/ir_offsets
+IR_DX ?= 0 10 20 30
+IR_DY ?= 0 10 20 30
+
+.PHONY: ir-offsets
+ir-offsets:
+	mkdir -p $(IR_OFFSETS)
+	python3 $(PROJECT_DIR)/flow/report/ir_offsets.py --def $(IR_RUN)/layout/final.def \
+	  --db $(IR_RUN)/layout/final.odb --power $(IR_RUN)/power/instances.tsv \
+	  --out $(IR_OFFSETS) --dx $(IR_DX) --dy $(IR_DY) --jobs 3 --threads 4
+
+# Drop of each rail with every store at exactly the specification's 1.5 mW,
+# in place of its own power plus 1.5 mW
+IR_STORES ?= $(BUILD_DIR)/ir_stores
+
+.PHONY: ir-stores
+ir-stores:
+	mkdir -p $(IR_STORES)
+	IR_DB=$(IR_RUN)/layout/final.odb IR_POWER=$(IR_RUN)/power/instances.tsv \
+	  IR_SOURCES=$(PROJECT_DIR)/signoff/power_sources.toml IR_OUT=$(IR_STORES) IR_STORE_MW=1.5 \
+	  openroad -exit -no_splash -threads 4 $(PROJECT_DIR)/flow/report/ir_map.tcl > $(IR_STORES)/ir_map.log 2>&1
+	grep -E "^ir_map: |Net  |Percentage drop" $(IR_STORES)/ir_map.log
+
+# Power and static drop of each rail in scan shift and in one at-speed capture. The routed
+# netlist is simulated in each mode, and its activity is taken to the layout and TT
+# parasitics of the last sign-off run, with that run's port loads and store view.
+TEST_POWER_NETLIST ?= $(FINAL_NETLIST)
+TEST_POWER_DB      ?= $(IR_RUN)/layout/final.odb
+TEST_POWER_SPEF    ?= $(IR_RUN)/parasitics/TT.spef
+TEST_POWER_PORTS   ?= $(IR_RUN)/power/ports.sdc
+TEST_POWER_STORE   ?= $(IR_RUN)/power/macro0.lib
+TEST_POWER_OUT     ?= $(BUILD_DIR)/test_power
+TEST_POWER_LIBS     = $(filter-out %/fakeram_256x64.lib,$(subst _SS_,_TT_,$(SYNTH_LIBS))) $(TEST_POWER_STORE)
+
+.PHONY: test-power
+test-power: $(SIM_CELLS) simulator
+	for mode in shift capture; do \
+	  mkdir -p $(TEST_POWER_OUT)/$$mode && cd $(TEST_POWER_OUT)/$$mode && rm -f passed && { \
+	  $(call netlist_sim,scan_power_tb,$(SIM_CELLS) $(TEST_POWER_NETLIST) $(PROJECT_DIR)/tests/scan_power_tb.sv, \
+	    +mode=$$mode +activity=activity.vcd) > sim.log 2>&1 && \
+	  POWER_LIBS="$(TEST_POWER_LIBS)" POWER_DB=$(TEST_POWER_DB) POWER_SPEF=$(TEST_POWER_SPEF) \
+	    POWER_PORTS=$(TEST_POWER_PORTS) POWER_ACTIVITY=activity.vcd POWER_SCOPE=scan_power_tb/dut \
+	    POWER_GROUP_SDC=$(PROJECT_DIR)/constraints/func.sdc POWER_TABLE=instances.tsv \
+	    openroad -exit -no_splash -threads 4 $(PROJECT_DIR)/flow/report/test_power.tcl > power.log 2>&1 && \
+	  IR_DB=$(TEST_POWER_DB) IR_POWER=instances.tsv IR_SOURCES=$(PROJECT_DIR)/signoff/power_sources.toml IR_OUT=ir \
+	    openroad -exit -no_splash -threads 4 $(PROJECT_DIR)/flow/report/ir_map.tcl > ir.log 2>&1 && \
+	  touch passed; } & \
+	done; wait
+	for mode in shift capture; do \
+	  echo "$$mode"; cd $(TEST_POWER_OUT)/$$mode; \
+	  grep -h WINDOW sim.log; grep -h 'test_power:' power.log; grep -hE 'Net  |Percentage drop' ir.log; \
+	  test -f passed || { tail -n 3 sim.log power.log ir.log; exit 1; }; \
+	done
+
 # Placed cells coloured by unit, for the README
 UNIT_DB  ?= $(ECO_RESULTS)/6_final.odb
 UNIT_DIR ?= $(BUILD_DIR)/unit_picture

@@ -1,5 +1,5 @@
 # Static IR drop of a routed layout, fed at the bump points of the sign-off configuration
-# Variables: IR_DB, IR_POWER (the power table), IR_SOURCES, IR_OUT, IR_LOW_R; see make ir-map
+# Variables: IR_DB, IR_POWER (the power table), IR_SOURCES, IR_OUT, IR_LOW_R, IR_STORE_MW; see make ir-map
 
 set db_file $::env(IR_DB)
 set power_file $::env(IR_POWER)
@@ -54,23 +54,37 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
 # Instance power
-# The sign-off power table leaves out the fixed SRAM figure that the IR budget
-# assumes, so it is added to each store here.
+# Sign-off adds the fixed SRAM figure of the IR budget to each store's own
+# Liberty power in the table, so it is added here too. IR_STORE_MW instead
+# sets every store to exactly that figure in mW.
 set sram_mw 1.5
+set store_mw [expr {[info exists ::env(IR_STORE_MW)] ? $::env(IR_STORE_MW) : ""}]
+if {$store_mw ne "" && !([string is double -strict $store_mw] && $store_mw >= 0 && $store_mw < Inf)} {
+  utl::error PSM 903 "ir_map: IR_STORE_MW must be a power in mW, not '$store_mw'"
+}
 set watts [dict create]
+set stores 0
+set store_w 0.0
 set table [open $power_file]
 gets $table
 while {[gets $table line] >= 0} {
   set fields [split $line "\t"]
   set total [lindex $fields end]
   if {[string match fakeram_* [lindex $fields 1]]} {
-    set total [expr {$total + $sram_mw * 1e-3}]
+    if {$store_mw ne ""} {
+      set total [expr {$store_mw * 1e-3}]
+    } else {
+      set total [expr {$total + $sram_mw * 1e-3}]
+    }
+    incr stores
+    set store_w [expr {$store_w + $total}]
   }
   if {$total > 0} {
     dict set watts [lindex $fields 0] $total
   }
 }
 close $table
+puts [format "ir_map: %d stores, %.2f mW together" $stores [expr {$store_w * 1e3}]]
 
 set matched 0
 set total_w 0.0
