@@ -96,6 +96,24 @@ eco: final
 	cp $(ECO_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
 	$(MAKE) hold-list HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ECO_RESULTS)/6_final.spef
 
+# Worst setup (SS) and hold (FF) of the ring ports in each mode, one corner per session
+RING_DB    ?= $(ECO_RESULTS)/6_final.odb
+RING_SPEF  ?= $(BUILD_DIR)/signoff/lumbyn_gfp/parasitics/SS.spef
+RING_OUT   ?= $(CHECKS_DIR)/ring_ports.txt
+
+.PHONY: ring-ports
+ring-ports:
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(RING_OUT)
+	status=0; \
+	$(foreach mode,func shift capture,$(foreach corner,ss ff, \
+	  PORT_LIBS="$(if $(filter ss,$(corner)),$(SYNTH_LIBS),$(subst _SS_,_FF_,$(SYNTH_LIBS)))" \
+	  PORT_DB=$(RING_DB) PORT_SDC=$(PROJECT_DIR)/constraints/$(mode).sdc PORT_SPEF=$(RING_SPEF) \
+	  PORT_CORNER=$(corner) PORT_OUT=$(RING_OUT) $(PNR_BATCH) -threads 4 $(PROJECT_DIR)/flow/report/ring_ports.tcl \
+	  > $(CHECKS_DIR)/ring_ports_$(mode)_$(corner).log 2>&1 || status=1;)) \
+	test "$$(grep -c paths $(RING_OUT) 2>/dev/null)" = 12 || status=1; \
+	cat $(RING_OUT); exit $$status
+
 # Endpoints under the hold margin at the fast corner, one mode per session
 HOLD_DB     ?= $(FLOW_RESULTS)/6_final.odb
 HOLD_SPEF   ?= $(FLOW_RESULTS)/6_final.spef
