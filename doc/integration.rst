@@ -7,7 +7,7 @@ insertion, so a slice can take the place of any other. The *Specification* and t
 *Interface* describe the design, and this note adds what the slice
 integrator needs at the boundary.
 
-Figures come from run r09 and its sign-off run unless stated.
+Figures come from run r11 and its sign-off run unless stated.
 
 Views
 -----
@@ -121,10 +121,10 @@ measured.
 =========  ======  ===========================  =========
 Clock      Corner  Insertion, latest sink (ps)  Skew (ps)
 =========  ======  ===========================  =========
-clk_core   SS      285.1                        19.8
-clk_core   FF      180.2                        18.2
-clk_cli    SS      228.3                        8.5
-clk_cli    FF      140.6                        9.5
+clk_core   SS      279.2                        16.7
+clk_core   FF      176.8                        19.5
+clk_cli    SS      241.4                        6.6
+clk_cli    FF      146.6                        6.8
 =========  ======  ===========================  =========
 
 Capture gives the same figures as mission mode, because both use the fast leg
@@ -173,25 +173,89 @@ for each rail, and the top connects to its M9 straps. The IR analysis assumes
 bumps 40 um apart for each rail, each on a 16 um pad, on three rows shared by
 both rails at the die's horizontal centre line and 40 um above and below it.
 Along a row VDD and VSS alternate every 20 um, which gives VDD 15 bumps and
-VSS 18. Each bump feeds the strap of its rail under its pad. The stores count
-1.5 mW each. The package budget is 3% of drop on each rail, and a top's own
-drop adds to the block's, so the slice's grid leaves about 1.2 points of the
-budget to the package and the top at the measured power.
+VSS 18. Each bump feeds the strap of its rail under its pad. The package
+budget is 3% of drop on each rail, and a top's own drop adds to the block's.
 
-=========  ==========  ======================================
-Mode       Power (mW)  Static drop at the feed points
-=========  ==========  ======================================
-func       72.0        VDD 1.67%, VSS 1.77%
-shift      not run     not analysed
-capture    not run     not analysed
-=========  ==========  ======================================
+=========  ==========  ====================  ==========================================
+Mode       Power (mW)  Static drop           Source
+=========  ==========  ====================  ==========================================
+func       71.4        VDD 1.91%, VSS 1.74%  sign-off run of r11, workload at TT
+shift      21.9        VDD 0.58%, VSS 0.53%  estimate, ``make test-power`` on r11
+capture    44.0        VDD 1.19%, VSS 0.99%  estimate, ``make test-power`` on r11
+=========  ==========  ====================  ==========================================
 
-The mission-mode figures come from the sign-off run of r09, on the workload
-run of the testbench at TT. Of the 72.0 mW, the stores take 36.1, the
-flip-flops 21.2, the clock trees 9.0, the logic 5.7 and leakage 1.1. The
-power in shift and capture has not been measured, because the sign-off power
-run uses the mission-mode workload. The drop maps of both rails are in
+The mission-mode figures are sign-off's. Of the 71.4 mW, the stores take
+36.1, the flip-flops 21.2, the clock trees 8.4 and the logic 5.7, and leakage
+is 1.1 of that total. The drop maps of both rails are in
 ``doc/images/ir_drop_vdd.png`` and ``ir_drop_vss.png``.
+
+The stores count more than the specification's 1.5 mW each. Each store's
+Liberty view gives its clock-pin energy at the store clock, 3.0 mW at TT, and
+sign-off adds the specification's 1.5 mW for every store (``power.macro_mw``)
+on top, so each store counts 4.5 mW. The drop is therefore pessimistic for a
+memory that draws what the specification allows. With every store at
+exactly 1.5 mW the block draws 47.3 mW, and our drop map (``make ir-stores``)
+gives 1.44% on VDD and 1.55% on VSS. This is an estimate from our own script
+with sign-off's feed points and layer resistances, not a sign-off figure.
+
+Test modes
+~~~~~~~~~~
+
+The test-mode figures are estimates from our own scripts, not sign-off
+figures. ``make test-power`` simulates the routed netlist of r11 and takes the
+activity to sign-off's layout and TT parasitics, with the same store view and
+the same 1.5 mW added for each store. Our drop map then uses sign-off's feed
+points and layer resistances, and on the mission-mode power table it gives
+sign-off's drop exactly.
+
+For shift, random patterns are shifted through all 16 chains at once at
+10 ns with ``scan_en`` and ``test_mode`` high. The power is averaged over 400
+shift cycles after 1,600 cycles have filled every chain. clk_core and
+clk_cli keep running and the OCCs block them, as on a tester. Of the 21.9 mW,
+12.0 is the fixed figure of the stores, and the flip-flops take 3.7.
+
+For capture, random data is shifted in, both OCCs are programmed for two
+pulses, and ``scan_en`` falls. The activity is taken from the first pulse at
+an OCC output to one clk_core period after the last pulse (4.1 ns), and the
+energy in that window is counted as if it were sustained. Of the 44.0 mW, the
+stores take 23.8, the flip-flops 11.8, the clock trees 4.3 and the logic 4.2.
+The two OCCs pulse about 1.6 ns apart, so the window holds gaps. A window
+of 2.8 ns around the two clk_core pulses alone holds at most the same energy,
+so it would read at most 64 mW, still below the mission-mode 71.4 mW, whose
+drop stays under 2% on each rail. The tester may therefore pulse clk_core and
+clk_cli in the same capture.
+
+Bumps across the column
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Slices stacked at 147.42 um meet a 40 um bump grid at different vertical
+offsets, and the top may place the column at any horizontal offset. ``make
+ir-offsets`` shifts the whole bump lattice of the map above by dx and dy and
+runs our drop map for each case. Bumps whose pad would cross the die edge are
+left out, and each bump still feeds one strap of its rail at five points, so
+each case is an upper bound. The 14 and 26 um rows are the offsets at which a
+bump row just fails to fit on the die.
+
+=======  ============  ============  ============  ============
+dy (um)  dx = 0 um     dx = 10 um    dx = 20 um    dx = 30 um  
+=======  ============  ============  ============  ============
+0        1.91 / 1.74   1.92 / 1.74   1.92 / 1.70   1.92 / 1.71
+10       2.45 / 1.71   2.45 / 1.75   2.44 / 1.74   2.46 / 1.71
+14       2.43 / 2.04   2.43 / 2.07   2.43 / 2.06   2.44 / 2.05
+20       1.78 / 1.66   1.81 / 1.66   1.83 / 1.63   1.80 / 1.63
+26       2.03 / 1.87   2.03 / 1.86   2.02 / 1.79   2.03 / 1.83
+30       1.85 / 1.84   1.85 / 1.82   1.85 / 1.76   1.85 / 1.80
+=======  ============  ============  ============  ============
+
+Each entry gives the drop on VDD and VSS in percent at 71.4 mW, with the
+stores counted as sign-off counts them. The worst case is 2.46% on VDD (dx 30,
+dy 10 um), where the bottom bump row has just left the die and the clock
+buffers along the south edge are fed from the row 37 um above them. The worst on VSS is
+2.07% (dx 10, dy 14 um). Every case stays under 3%, so the top may place the
+column at any offset to the bump grid, and no slice pitch has to be a
+multiple of 40 um. The package and the top are then left about 0.5 points of
+the budget at the worst offset instead of 1.1 at the release map. These are
+estimates from our own drop map with sign-off's layer resistances.
 
 Port timing
 -----------
@@ -252,7 +316,7 @@ chain 15, in the RTL and in the netlist alike, in their true polarity.
 
 The other chains hold every other flip-flop, the ring domain's included.
 The tester shifts all chains together for as many cycles as the longest chain
-has flip-flops (1,265 in run r09). The last bit shifted into chain 15
+has flip-flops (1,259 in run r11). The last bit shifted into chain 15
 therefore lands in the core OCC and the bit before it in the client OCC, and
 the earlier bits of chain 15 leave through ``scan_out[15]``. The count
 registers load only while ``scan_en`` is high, so a clk_shift pulse in capture

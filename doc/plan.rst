@@ -511,7 +511,9 @@ South   ring out, scan_in, scan_out, scan_en, test_mode, clk_shift   52    195 u
 ======  ===========================================================  ====  =======
 
 The west and east edges carry a pin about every 0.9 um, far coarser than the
-M4 track pitch.
+M4 track pitch. The slices stand in one column, so each ring output on the
+south edge takes the offset, layer and size of its ring input on the north
+edge, and the ring crosses from one slice to the next in straight wires.
 
 Power
 -----

@@ -99,6 +99,15 @@ table.
      - 0 after 20
      - 0 (router and deck)
      - 77,725 cells, 56.9%
+   * - r11 ring pins aligned, clean-checkout sign-off, test-mode and drop studies
+     - 496db12
+     - GDS after the ECO, whole sign-off run
+     - +23.4 (sign-off, SS)
+     - 0
+     - +16.0 (sign-off, FF)
+     - 1 track on one M4 edge, detailed route clean
+     - 0 (router and deck, five drc draws)
+     - 77,317 cells, 56.8%
 
 Records:
 
@@ -110,3 +119,4 @@ Records:
 * `Routed design r08 and its sign-off run <r08_signoff.rst>`_
 * `Routed design r09: static nets, ECO, power grid and the OCC chain <r09_closure.rst>`_
 * `Release 1.0: the clean-checkout run and the release run <r10_release.rst>`_
+* `Run r11: ring pins aligned across the column, test-mode power and drop studies <r11_ring_pins.rst>`_

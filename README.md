@@ -8,22 +8,33 @@ eight `fakeram_256x64` frame stores, at 1.0625 GHz on the line side and
 the plan (`doc/plan.rst`), the interface document (`doc/interface.rst`), the
 unit interfaces and the design review table.
 
-![Routed lumbyn_gfp](doc/images/routed.png)
+![Placed cells of lumbyn_gfp coloured by unit](doc/images/placement_units.png)
 
-The picture shows the routed design of run r09 on M7 with the stores named:
-ingress stores along the north edge, egress stores along the south edge,
-client pins on the west edge and line pins on the east edge.
+The picture shows the placed cells of the final layout coloured by unit
+(`make unit-picture`). The mapper runs west to east through the north half,
+from the client pins on the west edge through the four ingress lanes under
+their stores to the line pins on the east edge. The demapper runs back
+through the south half, from the cHEC hunt beside the line pins to the egress
+lanes in the client domain at the west. The OCCs (red frames) sit beside the
+clock pins of their clocks, and the black dots are clock-tree buffers. Shared
+logic (parser, packer, deframer, reader, encoder and counters), repair
+buffers and tie cells are grey. The ring pins on the north and south edges
+face each other. A routed view on M7 is in `doc/images/routed.png`
+(`make picture`).
 
 ## Status
 
-**Release 1.0, commit e20c123: the block is signed off.** `make signoff` on
-a clean checkout of commit 7cc9d87 rebuilt the level from the RTL and ended
-in SIGNOFF PASS (run r10, `runs/signoff_clean_7cc9d87.txt`), and the release
-run `signoff run signoff/lumbyn_gfp.toml --release` at commit e20c123, which
-adds to it only documents, pictures and the recorded figures, ended in
-SIGNOFF PASS with 29 checks passed, the lock and the record among them
-(`runs/signoff_release_e20c123.txt`). `signoff/pending` is empty. Later
-commits change documents only.
+**Release 1.1 is in progress at the commit that holds this README.** It
+aligns the ring pins across the slice column, adds the test-mode power and
+the drop studies to the integration notes, and corrects them. The design is
+unchanged. `make signoff` on a clean checkout of commit 496db12, which holds
+every change to the layout, rebuilt the level from the RTL and ended in
+SIGNOFF PASS with 27 checks passed (run r11,
+`runs/signoff_clean_496db12.txt`), and its figures are recorded in
+`runs/signoff.csv`. The release runs of 1.1 are not yet done.
+`signoff/pending` is empty.
+
+Release 1.0 is commit e20c123 and stays buildable from it.
 
 RTL freeze: the RTL is frozen at commit e6aa501 and has not changed since.
 The outline for the frozen netlist is a die of 220.968 x 147.420 um
@@ -32,31 +43,34 @@ The outline for the frozen netlist is a die of 220.968 x 147.420 um
 
 | Target (from the specification) | Measured | Run |
 |---|---|---|
-| clk_core 1.0625 GHz (941.2 ps), every mode | setup +59.9 ps at SS (func and capture), hold +16.2 ps at FF | sign-off run of r09 |
-| clk_cli 644.53125 MHz (1,551.5 ps), every mode | setup +366.0 ps at SS, hold +18.7 ps at FF | r09, flow's final report |
-| Setup and hold in every mode and corner, extracted, 5% OCV | all 69 slack items pass; worst setup +59.9 ps, worst hold +16.2 ps, worst removal +25.7 ps | sign-off run of r09 |
-| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture, each mode timed alone | r09, `make hold-list` |
-| Slew at most 320 ps, every mode and corner | 0 pins over; worst 287 ps at SS before the ECO's repair | sign-off run of r09 |
-| Mapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, sign-off run of r09 |
-| Demapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, sign-off run of r09 |
-| Latency, terminate block to first core-header word, at most 16 ns | 11,992 ps on the RTL; 11,315 ps on the routed netlist under full load | bench workload; `make netlist-latency` on r09 |
-| Insertion delay at most 350 ps, pin to sink through the OCC | clk_core 285.1 ps (SS), 180.2 ps (FF); clk_cli 228.3 ps (SS), 140.6 ps (FF); extracted | r09, `make clock-report` |
-| Skew at most 80 ps per fast domain | clk_core 19.8 ps (SS), 18.2 ps (FF); clk_cli 8.5 ps (SS), 9.5 ps (FF); extracted | r09, `make clock-report` |
-| SLVT at most 28% of cells | 3.3% (2,553 of 77,725) | r09, `make design-figures` |
-| Starting utilization 54%, 1.5:1 outline | 54.0% at the floorplan, 56.9% routed | r09 |
-| Signals on M1 to M7, power on M8 and M9 | no signal net above M7 | r09, `make design-figures` |
-| Static IR drop at most 3% per rail | 1.67% on VDD and 1.77% on VSS at 72.0 mW, bumps 40 um apart on 16 um pads | sign-off run of r09 |
-| About 50,000 placed cells | 68,851 synthesized at FIFO_DEPTH 6 (the smallest accepted depth), 77,725 routed | r04, r09 |
-| Scan: 16 chains, each in one domain | 16 chains flushed in simulation, 17,034 flip-flops; chain 15 holds the two OCC count registers alone | r09, `make scan-check` |
-| OCC: exactly the programmed pulses, none in shift | 1 and 2 pulses on both OCCs, none in shift, on the routed netlist; the testbench's occ run passes on every netlist | r09, `make occ-check`; sign-off run of r09 |
-| No control output unknown after reset | four-state netlist simulation passes (synthesized and routed) | r09, `make reset-check` |
-| Capture mode closes with exceptions only between asynchronous clocks | every exception classed between clocks or a mode constant; no same-clock path left untimed | r09, `make exceptions` |
+| clk_core 1.0625 GHz (941.2 ps), every mode | setup +23.4 ps at SS (func and capture), hold +16.0 ps at FF | sign-off run of r11 |
+| clk_cli 644.53125 MHz (1,551.5 ps), every mode | setup +377.4 ps at SS, hold +18.2 ps at FF | r11, flow's final report |
+| Setup and hold in every mode and corner, extracted, 5% OCV | all 69 slack items pass; worst setup +23.4 ps, worst hold +16.0 ps, worst removal +29.3 ps | sign-off run of r11 |
+| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture, each mode timed alone | r11, `make hold-list` |
+| Ring ports within 3.6 ns on clk_ring, and 5 ns on clk_shift in test | worst setup +3,886 ps, worst hold +37.3 ps over all modes | r11, `make ring-ports` |
+| Slew at most 320 ps, every mode and corner | 0 pins over; worst 234 ps at SS | sign-off run of r11 |
+| Mapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, sign-off run of r11 |
+| Demapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, sign-off run of r11 |
+| Latency, terminate block to first core-header word, at most 16 ns | 11,992 ps on the RTL; 11,315 ps on the routed netlist under full load | bench workload; `make netlist-latency` on r11 |
+| Insertion delay at most 350 ps, pin to sink through the OCC | clk_core 279.2 ps (SS), 176.8 ps (FF); clk_cli 241.4 ps (SS), 146.6 ps (FF); extracted | r11, `make clock-report` |
+| Skew at most 80 ps per fast domain | clk_core 16.7 ps (SS), 19.5 ps (FF); clk_cli 6.6 ps (SS), 6.8 ps (FF); extracted | r11, `make clock-report` |
+| SLVT at most 28% of cells | 2.3% (1,743 of 77,317) | r11, `make design-figures` |
+| Starting utilization 54%, 1.5:1 outline | 54.0% at the floorplan, 56.8% routed | r11 |
+| Signals on M1 to M7, power on M8 and M9 | no signal net above M7 | r11, `make design-figures` |
+| Static IR drop at most 3% per rail | 1.91% on VDD and 1.74% on VSS at 71.4 mW, bumps 40 um apart on 16 um pads | sign-off run of r11 |
+| The same, test modes and other bump offsets (estimates) | shift 21.9 mW, 0.58%/0.53%; capture 44.0 mW, 1.19%/0.99%; worst bump offset 2.46%/2.07% | r11, `make test-power`, `make ir-offsets` |
+| About 50,000 placed cells | 68,851 synthesized at FIFO_DEPTH 6 (the smallest accepted depth), 77,317 routed | r04, r11 |
+| Scan: 16 chains, each in one domain | 16 chains flushed in simulation, 17,034 flip-flops; chain 15 holds the two OCC count registers alone | r11, `make scan-check` |
+| OCC: exactly the programmed pulses, none in shift | 1 and 2 pulses on both OCCs, none in shift, on the routed netlist; the testbench's occ run passes on every netlist | r11, `make occ-check`; sign-off run of r11 |
+| No control output unknown after reset | four-state netlist simulation passes (synthesized and routed) | r11, `make reset-check` |
+| Capture mode closes with exceptions only between asynchronous clocks | every exception classed between clocks or a mode constant; no same-clock path left untimed | r11, `make exceptions` |
 
-Figures come from run r09: the flow at commit 6f9c191 on the netlist of the
-frozen RTL, and the whole sign-off run at commit 3e63d7f, unless a row names
-another run. Run r10, the clean-checkout rebuild of commit 7cc9d87, produced
-a byte-identical final DEF and the same figures, and its sign-off run passed. Each run is described in [runs/](runs/index.rst), and the
-sign-off verdicts of r09 are in `runs/signoff_r09.txt`.
+Figures come from run r11: the flow and `make signoff` on a clean checkout
+of commit 496db12 on the netlist of the frozen RTL, unless a row names
+another run. The test-mode and bump-offset figures are estimates from our own
+scripts on the layout and power table of that sign-off run, not sign-off
+figures. Each run is described in [runs/](runs/index.rst), and the sign-off
+verdicts of r11 are in `runs/signoff_clean_496db12.txt`.
 
 Closed:
 
@@ -75,21 +89,26 @@ Closed:
   fill, an ECO stage on the routed design (`make eco`) and the GDS. The stores
   have no layout in the kit; the GDS keeps each as an empty cell of its own
   name, placed as in the DEF.
-- Slew on the static test nets, the drop on both rails, the occ run on the
-  routed netlist, the clock report from extracted parasitics, the hold margin
-  in every mode, and the surviving mutants (run r09).
+- Ring outputs placed exactly under their ring inputs, checked in CI and shown
+  failing on a moved pin; ring ports timed in every mode (r11).
+- Power and drop in shift and capture, drop with the bump lattice shifted,
+  and drop with the stores at exactly 1.5 mW, all estimates in the
+  integration notes (r11).
+- Four further drc draws (seeds 11 to 14), which with the default draw
+  checked 203 of the 345 windows without an error (r11).
 - The project's own checks: scan flush, four-state reset, OCC pulses, netlist
-  latency, insertion and skew, utilization, SLVT share, layers, hold list and
-  capture-mode exceptions.
+  latency, insertion and skew, utilization, SLVT share, layers, hold list,
+  ring ports, capture-mode exceptions, and every document rendered without a
+  warning.
 - Hand-off views from the final database (`make handoff`), named in the
   integration notes.
-- `make signoff` from a clean checkout (SIGNOFF PASS, run r10) and the
-  release run (release 1.0).
+- `make signoff` from a clean checkout of commit 496db12 (SIGNOFF PASS,
+  run r11).
 
 Open:
 
-- The power in shift and capture is not measured: the sign-off power run uses
-  the mission-mode workload.
+- The release runs of 1.1: `make signoff` on a clean checkout of the release
+  commit and `signoff run --release`.
 
 Known weaknesses:
 
@@ -99,14 +118,24 @@ Known weaknesses:
   only for a frame that follows idle words.
 - The bump map (40 um pitch, 16 um pads, rows shared by both rails) is our
   package assumption, not a package drawing.
+- Sign-off counts each store at its Liberty power plus the specification's
+  1.5 mW, 4.5 mW in all, so its drop is pessimistic for a memory that draws
+  1.5 mW.
+- The test-mode power rests on one random pattern and one capture.
+- 142 of the 345 drc windows have never been checked by the deck.
+- 15 tie-low cells drive nets without a load (r11).
+- The worst setup slack fell from +59.9 ps to +23.4 ps with the new pin
+  placement (a counter increment in `u_core_counters`); it is met at every
+  corner.
 
 ## Building
 
 The test command is `make -j2 ci` (what `.ci/run` calls on a clean checkout). It
-runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants), synthesis, the flow through global placement with the floorplan and
-scan check, equivalence of the placed netlist with the RTL, and the early
-sign-off run on the placed DEF. On a clean checkout of commit 7cc9d87, with an
+renders every document, runs the sign-off command's function checks (lock,
+design, bench, coverage, mutants), synthesis, the flow through global
+placement with the floorplan and scan check and its moved-pin fault run,
+equivalence of the placed netlist with the RTL, and the early sign-off run on
+the placed DEF. On a clean checkout of commit 7cc9d87, with an
 empty HOME and the machine otherwise idle, `.ci/run` took 11 min 52 s, and
 14 min 17 s on commit 9ab18dc with documents being edited beside it. The
 mutation check (10 min) runs beside synthesis, placement and equivalence.
@@ -123,8 +152,15 @@ mutation check (10 min) runs beside synthesis, placement and equivalence.
 | `make netlist-latency` | The workload run on the routed netlist, with its latency |
 | `make clock-report` | Insertion delay and skew of the fast trees, from extracted parasitics at SS and FF |
 | `make exceptions` | Every capture-mode exception classed, and same-clock paths left untimed |
+| `make ring-ports` | Worst setup and hold of the ring ports in each mode, with sign-off's parasitics |
+| `make floorplan-check-fault` | The floorplan check on a placed database with one ring output moved, which must fail |
 | `make ir-map` | Drop map of each rail from the last sign-off run's layout and power (`doc/images/ir_drop_*.png`) |
-| `make picture` | The layout picture of the final DEF |
+| `make ir-stores` | The same with every store at exactly 1.5 mW |
+| `make ir-offsets` | The drop with the bump lattice shifted by `IR_DX` and `IR_DY` |
+| `make test-power` | Power and drop in shift and in one capture, from simulations of the routed netlist |
+| `make unit-picture` | The placed cells coloured by unit (`doc/images/placement_units.png`) |
+| `make picture` | The routed layout picture of the final DEF (`doc/images/routed.png`) |
+| `make docs` | Every document rendered, failing on a warning |
 | `make handoff` | Views for the slice integrator into `build/handoff/` (after the sign-off run, whose parasitics it takes) |
 | `make pin-table` | The pin table of the integration notes, from the final DEF |
 | `make bench` | The testbench in Verilator, every run or those named |
