@@ -108,6 +108,15 @@ table.
      - 1 track on one M4 edge, detailed route clean
      - 0 (router and deck, five drc draws)
      - 77,317 cells, 56.8%
+   * - r12 release 1.1: clean-checkout and release runs
+     - a259772
+     - GDS after the ECO, whole sign-off run and release run
+     - +23.4 (sign-off, SS)
+     - 0
+     - +16.0 (sign-off, FF)
+     - 1 track on one M4 edge, detailed route clean
+     - 0 (router and deck)
+     - 77,317 cells, 56.8%
 
 Records:
 
@@ -120,3 +129,4 @@ Records:
 * `Routed design r09: static nets, ECO, power grid and the OCC chain <r09_closure.rst>`_
 * `Release 1.0: the clean-checkout run and the release run <r10_release.rst>`_
 * `Run r11: ring pins aligned across the column, test-mode power and drop studies <r11_ring_pins.rst>`_
+* `Release 1.1: the clean-checkout run and the release run <r12_release.rst>`_

@@ -24,15 +24,15 @@ face each other. A routed view on M7 is in `doc/images/routed.png`
 
 ## Status
 
-**Release 1.1 is in progress at the commit that holds this README.** It
-aligns the ring pins across the slice column, adds the test-mode power and
-the drop studies to the integration notes, and corrects them. The design is
-unchanged. `make signoff` on a clean checkout of commit 496db12, which holds
-every change to the layout, rebuilt the level from the RTL and ended in
-SIGNOFF PASS with 27 checks passed (run r11,
-`runs/signoff_clean_496db12.txt`), and its figures are recorded in
-`runs/signoff.csv`. The release runs of 1.1 are not yet done.
-`signoff/pending` is empty.
+**Release 1.1 is commit a259772, signed off.** It aligns the ring pins
+across the slice column, adds the test-mode power and the drop studies to the
+integration notes, and corrects them. The design is unchanged. `make signoff`
+on a clean checkout of a259772 rebuilt the level from the RTL and ended in
+SIGNOFF PASS with 28 checks passed, and the release run on another clean
+checkout of it ended in SIGNOFF PASS with 29 checks passed, the locked
+limits compared (run r12, `runs/signoff_clean_a259772.txt` and
+`runs/signoff_release_a259772.txt`). The commits after a259772 record these
+runs and change only `runs/` and the README. `signoff/pending` is empty.
 
 Release 1.0 is commit e20c123 and stays buildable from it.
 
@@ -67,10 +67,13 @@ The outline for the frozen netlist is a die of 220.968 x 147.420 um
 
 Figures come from run r11: the flow and `make signoff` on a clean checkout
 of commit 496db12 on the netlist of the frozen RTL, unless a row names
-another run. The test-mode and bump-offset figures are estimates from our own
+another run. Run r12 rebuilt the same DEF, byte for byte, from clean
+checkouts of the release commit a259772 and gave every sign-off figure and
+every own-check figure of this table again. The test-mode and bump-offset figures are estimates from our own
 scripts on the layout and power table of that sign-off run, not sign-off
 figures. Each run is described in [runs/](runs/index.rst), and the sign-off
-verdicts of r11 are in `runs/signoff_clean_496db12.txt`.
+verdicts of r11 are in `runs/signoff_clean_496db12.txt`, those of r12 in
+`runs/signoff_clean_a259772.txt` and `runs/signoff_release_a259772.txt`.
 
 Closed:
 
@@ -104,11 +107,13 @@ Closed:
   integration notes.
 - `make signoff` from a clean checkout of commit 496db12 (SIGNOFF PASS,
   run r11).
+- Release 1.1 at commit a259772: `make signoff` on a clean checkout (SIGNOFF
+  PASS, 28 passed) and the release run (SIGNOFF PASS, 29 passed, lock
+  compared), run r12.
 
 Open:
 
-- The release runs of 1.1: `make signoff` on a clean checkout of the release
-  commit and `signoff run --release`.
+- Nothing in release 1.1. The known weaknesses below stay as they are.
 
 Known weaknesses:
 
@@ -137,7 +142,8 @@ placement with the floorplan and scan check and its moved-pin fault run,
 equivalence of the placed netlist with the RTL, and the early sign-off run on
 the placed DEF. On a clean checkout of commit 7cc9d87, with an
 empty HOME and the machine otherwise idle, `.ci/run` took 11 min 52 s, and
-14 min 17 s on commit 9ab18dc with documents being edited beside it. The
+14 min 17 s on commit 9ab18dc with documents being edited beside it. On
+commit a259772 it took 9 min 26 s beside the two sign-off runs of r12. The
 mutation check (10 min) runs beside synthesis, placement and equivalence.
 
 | Target | What it does |
