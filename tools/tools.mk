@@ -4,7 +4,7 @@ TOOLS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 RTL_DIR ?= $(TOOLS_ROOT)/rtl
 SYNTH_DIR ?= $(TOOLS_ROOT)/build/synth
-EQCHECK_DIR ?= $(TOOLS_ROOT)/build/eqcheck
+EQCHECK_DIR ?= $(if $(EQUIVALENCE_DIR),$(EQUIVALENCE_DIR),$(TOOLS_ROOT)/build/eqcheck)
 SYNTH_THREADS := 4
 
 # Slow-corner Liberty in three flavours, the SRAM last because it is in ns and pF
