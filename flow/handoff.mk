@@ -35,6 +35,8 @@ handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_DIR)/lumbyn_gfp.gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
+	cd $(@D) && sha256sum $(@F) > $(@F).sha256
+	cat $@.sha256
 
 $(HANDOFF_DIR)/lumbyn_gfp.v: $(HANDOFF_NETLIST)
 	mkdir -p $(@D)

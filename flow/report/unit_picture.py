@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 """Draw the placed cells of lumbyn_gfp coloured by unit, from the CSV of unit_picture.tcl.
 
-Usage: unit_picture.py CELLS.csv OUT.png
+Cells whose names start with a prefix of UNIT_ECO_PREFIX (several are separated by spaces) are
+marked as added by the ECO.
+
+Usage: [UNIT_ECO_PREFIX=eco_accept_] unit_picture.py CELLS.csv OUT.png
 """
 import csv
+import os
 import re
 import sys
 
@@ -15,30 +19,51 @@ PIXELS_PER_UM = 4
 SUBPIXELS = 4
 MARGIN = 36
 TITLE_HEIGHT = 34
-LEGEND_WIDTH = 210
+LEGEND_GAP = 24
+LEGEND_PITCH = 20
 TICK = 10
 WHITE = (255, 255, 255)
 BLACK = (0, 0, 0)
 GREY = (212, 212, 212)
+ECO = (255, 0, 255)
+ECO_LABEL = "added by the ECO"
+ECO_MARK = 9
 
-# Colour groups, in legend order
+# Colour groups, in legend order: the mapper, the demapper, then the rest
 GROUPS = [
+    ("parser", (0, 115, 105)),
     ("ingress 0", (16, 42, 120)),
     ("ingress 1", (40, 100, 215)),
     ("ingress 2", (0, 165, 215)),
     ("ingress 3", (125, 160, 250)),
+    ("packer", (120, 215, 185)),
+    ("cHEC hunt", (35, 150, 55)),
+    ("deframer", (115, 85, 205)),
     ("egress 0", (130, 60, 10)),
     ("egress 1", (215, 95, 0)),
     ("egress 2", (245, 150, 40)),
     ("egress 3", (245, 200, 95)),
-    ("cHEC hunt", (35, 150, 55)),
+    ("reader", (175, 195, 45)),
+    ("encoder", (150, 0, 55)),
+    ("counters", (95, 105, 120)),
     ("ring node", (150, 40, 165)),
     ("OCC", (225, 0, 0)),
     ("clock tree", (25, 25, 25)),
-    ("shared, repair", GREY),
+    ("repair, other", GREY),
 ]
 GROUP_INDEX = {name: index + 1 for index, (name, _) in enumerate(GROUPS)}
 COLOURS = dict(GROUPS)
+UNITS = {
+    "u_parser": "parser",
+    "u_packer": "packer",
+    "u_hunt": "cHEC hunt",
+    "u_deframer": "deframer",
+    "u_reader": "reader",
+    "u_encoder": "encoder",
+    "u_core_counters": "counters",
+    "u_cli_counters": "counters",
+    "u_ring": "ring node",
+}
 
 PIN_GROUPS = [
     ("client pins", r"cli_", (0, 135, 135)),
@@ -53,28 +78,26 @@ def group(kind, unit):
     if kind == "clock":
         return "clock tree"
     if kind != "logic":
-        return "shared, repair"
+        return "repair, other"
     lane = re.fullmatch(r"u_(ing|egr)\[(\d)\]", unit)
     if lane:
         return ("ingress " if lane.group(1) == "ing" else "egress ") + lane.group(2)
-    if unit == "u_hunt":
-        return "cHEC hunt"
-    if unit == "u_ring":
-        return "ring node"
     if unit.startswith("u_occ_"):
         return "OCC"
-    return "shared, repair"
+    return UNITS.get(unit, "repair, other")
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__.strip().splitlines()[-1])
     cells_path, out_path = sys.argv[1:]
+    eco_prefixes = os.environ.get("UNIT_ECO_PREFIX", "").split()
 
     die = None
     stores = []
     pins = []
     cells = []
+    eco_cells = []
     for row in csv.DictReader(open(cells_path)):
         box = [float(row[key]) for key in ("x_min", "y_min", "x_max", "y_max")]
         if row["kind"] == "die":
@@ -86,8 +109,15 @@ def main():
             pins.append((row["name"], box))
         else:
             cells.append((row["kind"], row["unit"], box))
+            if any(row["name"].startswith(prefix) for prefix in eco_prefixes):
+                eco_cells.append((row["name"], box))
     if die is None or not cells:
         sys.exit(f"unit_picture: no die or no cells in {cells_path}")
+
+    # An ECO picture with nothing marked would pass for one of an ECO that added nothing
+    for prefix in eco_prefixes:
+        if not any(name.startswith(prefix) for name, _ in eco_cells):
+            sys.exit(f"unit_picture: UNIT_ECO_PREFIX {prefix} matches no cell in {cells_path}, no picture written")
 
     columns = int(np.ceil((die[2] - die[0]) * PIXELS_PER_UM))
     rows = int(np.ceil((die[3] - die[1]) * PIXELS_PER_UM))
@@ -118,8 +148,12 @@ def main():
     palette = np.array([WHITE] + [rgb for _, rgb in GROUPS], dtype=np.uint8)
     cell_map = palette[np.argmax(votes, axis=0)][::-1]
 
+    labels = [name for name, _ in GROUPS] + ["store"] + [name for name, _, _ in PIN_GROUPS]
+    if eco_cells:
+        labels.append(ECO_LABEL)
+    legend_width = 30 + max(text_width(label) for label in labels) + 8
     height = TITLE_HEIGHT + rows + 2 * MARGIN
-    width = columns + 2 * MARGIN + LEGEND_WIDTH
+    width = columns + MARGIN + LEGEND_GAP + legend_width + MARGIN // 2
     image = np.full((height, width, 3), 255, dtype=np.uint8)
     origin_y = TITLE_HEIGHT + MARGIN
     image[origin_y:origin_y + rows, MARGIN:MARGIN + columns] = cell_map
@@ -149,6 +183,22 @@ def main():
             text(image, (left + right) // 2 - text_width(line) // 2, middle + 18 * number, line)
     rectangle(image, MARGIN - 1, origin_y - 1, MARGIN + columns, origin_y + rows, BLACK)
 
+    # ECO cells, on top of everything
+    # Each cell gets a square of at least ECO_MARK pixels with a black edge. The edges go down
+    # first, so that the marks of neighbouring cells merge into one patch.
+    marks = []
+    for _, (x0, y0, x1, y1) in eco_cells:
+        left, bottom = pixel(x0, y0)
+        right, top = pixel(x1, y1)
+        middle_x = (left + right) // 2
+        middle_y = (top + bottom) // 2
+        marks.append((min(left, middle_x - ECO_MARK // 2), min(top, middle_y - ECO_MARK // 2),
+                      max(right, middle_x + ECO_MARK // 2), max(bottom, middle_y + ECO_MARK // 2)))
+    for left, top, right, bottom in marks:
+        image[top - 1:bottom + 2, left - 1:right + 2] = BLACK
+    for left, top, right, bottom in marks:
+        image[top:bottom + 1, left:right + 1] = ECO
+
     # Pin ticks, outward from the nearest die edge
     for name, (x0, y0, x1, y1) in pins:
         rgb = next((colour for _, pattern, colour in PIN_GROUPS if re.match(pattern, name)), GREY)
@@ -167,30 +217,42 @@ def main():
             image[origin_y + rows + 2:origin_y + rows + 2 + TICK, px] = rgb
 
     # Legend
-    left = MARGIN + columns + MARGIN
+    left = MARGIN + columns + LEGEND_GAP
     y = origin_y
     for name, rgb in GROUPS:
         image[y:y + 14, left:left + 22] = rgb
         rectangle(image, left, y, left + 21, y + 13, BLACK)
         text(image, left + 30, y, name)
-        y += 24
+        y += LEGEND_PITCH
     image[y:y + 14, left:left + 22] = WHITE
     rectangle(image, left, y, left + 21, y + 13, BLACK)
     rectangle(image, left + 1, y + 1, left + 20, y + 12, BLACK)
     text(image, left + 30, y, "store")
-    y += 36
+    y += LEGEND_PITCH
+    if eco_cells:
+        image[y:y + 14, left:left + 22] = ECO
+        rectangle(image, left, y, left + 21, y + 13, BLACK)
+        text(image, left + 30, y, ECO_LABEL)
+        y += LEGEND_PITCH
+    y += LEGEND_PITCH // 2
     for name, _, rgb in PIN_GROUPS:
         image[y + 6:y + 8, left:left + 22] = rgb
         text(image, left + 30, y, name)
-        y += 24
+        y += LEGEND_PITCH
+    if y > height:
+        sys.exit(f"unit_picture: the legend needs {y} pixels, the picture has {height}")
 
     total = len(cells)
     unknown = sum(1 for _, unit, _ in cells if unit == "")
     title = f"{block}: {len(cells):,} placed cells by unit, {unknown:,} without a unit ({100.0 * unknown / total:.2f}%)"
+    if eco_cells:
+        title += f", {len(eco_cells):,} added by the ECO"
     text(image, MARGIN, 12, title)
     write_png(out_path, image)
     for name, _ in GROUPS:
         print(f"unit_picture: {counts[name]:6d} {name}")
+    if eco_prefixes:
+        print(f"unit_picture: {len(eco_cells):6d} {ECO_LABEL} ({' '.join(eco_prefixes)})")
     print(f"unit_picture: {unknown} of {total} cells without a unit ({100.0 * unknown / total:.2f}%), wrote {out_path}")
 
 
