@@ -9,6 +9,26 @@ integrator needs at the boundary.
 
 Figures come from run r11 and its sign-off run unless stated.
 
+Release 1.2
+-----------
+
+Release 1.2 changes how the deframer accepts a frame (*Interface*, *Checks
+and drops*), as a functional ECO on the routed database of release 1.1. At
+the boundary nothing changes: the ports, pins, pin order, outline, clock
+insertion points and store places are those of release 1.1, and the sign-off
+check of the frozen layout confirms it. 116 cells are gone, 157 are new, 1,784
+took a faster threshold voltage in place, and no cell that was there before
+moved (run r13). The hand-off views now come from the ECO's final database
+and from the parasitics of the ECO's sign-off run
+(``build/signoff/lumbyn_gfp_eco_accept/parasitics/``), so the views of
+release 1.1 must be replaced as a set.
+
+The GDS is written without dates, so two builds of the same layout give the
+same bytes and the integrator can check the hand-off by its checksum.
+``make handoff`` writes ``lumbyn_gfp.gds.sha256`` beside it. Release 1.2's GDS
+has the SHA-256 checksum
+``d067ab9be79e4508f7b468a86ed6d2a04839433870502fbc20a79d594e406cb6``.
+
 Views
 -----
 
@@ -17,7 +37,7 @@ from the final database. The database, GDS, DEF, netlist and parasitics are
 make variables (``FINAL_RESULTS``, ``FINAL_DB``, ``FINAL_GDS``, ``FINAL_DEF``,
 ``HANDOFF_NETLIST``, ``FINAL_SPEF_ss`` and ``FINAL_SPEF_ff``), so the views can
 be written again from any routed run. The parasitics are those that sign-off
-extracted, under ``build/signoff/lumbyn_gfp/parasitics/`` by default, so the
+extracted, under ``build/signoff/lumbyn_gfp_eco_accept/parasitics/`` by default, so the
 sign-off run must come first. The target fails if any view is missing or
 empty. It takes about two minutes, or one with ``-j4``.
 

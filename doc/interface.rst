@@ -295,11 +295,15 @@ Otherwise                                                  accept
 =========================================================  =====================
 
 ``ACCEPT_WORDS`` is 32, and a frame's words are its payload bytes divided by 8
-and rounded up. The free words are counted after the words still in the two
-stages behind the type header. When one of those words belongs to the same
-client, the frame needs four free words more, so a frame whose type header
-comes within two line words of its client's previous word needs
-``min(ACCEPT_WORDS, its words) + 4``. An accepted frame is written to the store word by word. If a
+and rounded up. The free words are the store words that no earlier word has
+claimed, counted after exactly the words that the client's own words still in
+the two stages behind the type header will claim. A word of the previous
+frame that is cut there claims none, and its cut counts as open for the new
+frame. No margin is added, so a software model of the store that follows this
+rule agrees with the block word for word. Release 1.1 asked for four free
+words more whenever one of those two words belonged to the same client, so a
+frame that closely followed its client's previous word could be dropped with
+room to spare. An accepted frame is written to the store word by word. If a
 word finds the store full, the frame is cut there. Its remaining words are
 discarded, the encoder ends it with an error block once the words before the
 cut have left, and it counts in ``dmp_drops``. The cut stays open until then,
@@ -314,7 +318,12 @@ lane rate fills its 256 words. The frame being written is cut at the word that
 finds no room, and the frames after it are dropped at their type headers until
 the store has drained far enough. A 300-byte client frame (39 words with its
 preamble) that arrives while the cut is still open needs 39 free words, and
-after the cut has ended it needs 32.
+after the cut has ended it needs 32. A 64-byte frame (9 words) whose type
+header comes one line word after the last word of its client's previous
+frame, when that word completes two store words and 11 are free, finds 9 free
+words after the claim and is accepted. If only one word were free, the
+previous frame would be cut at that word, and the 64-byte frame, checked under
+the all-words rule, would be dropped.
 
 An accepted frame goes to the client once ``min(START_WORDS, its words)`` of
 it are in the store, with ``START_WORDS`` at 16. A frame of up to 16 words

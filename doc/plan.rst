@@ -62,8 +62,9 @@ descrambles the payload area, checks the tHEC and UPI, extracts the payload
 bytes at any offset and writes each frame to the client's egress store from a
 word boundary. An errored frame is dropped whole. A good frame is accepted
 when at least ``min(ACCEPT_WORDS, frame words)`` of the store are free
-(``ACCEPT_WORDS`` is 32), so a long frame can follow another that is still
-draining. If one of its words later finds the store full, the rest of the
+(``ACCEPT_WORDS`` is 32), counted after exactly the words that its client's
+words behind the type header will still claim, so a long frame can follow
+another that is still draining. If one of its words later finds the store full, the rest of the
 frame is not written and the frame is ended with an error block at the client.
 
 The reader starts a frame towards the client once ``min(START_WORDS, frame
@@ -258,6 +259,48 @@ rate (6.206 ns a block against 6.403 ns a line word). The head start is 96 ns
 at first and shrinks by 0.2 ns a word, so 47 ns (7 line words) remain at the
 end of the largest frame. A frame whose line words pause for longer is starved, and the
 encoder ends it with an error block.
+
+Exact acceptance
+~~~~~~~~~~~~~~~~
+
+Claims on the store land one word at a time from the deframer's write-queue
+stage, so when a type header is checked, two words of its client may still be
+on their way: the word in the write-queue stage claims what it carries, and
+the word one stage before it claims the store words that it completes, none
+if it finds the store full and is cut. The frame is taken when the free words
+left after exactly these claims cover ``min(ACCEPT_WORDS, frame words)``, or
+all of its words while a cut of the client is open or opens at one of the two
+words. Release 1.1 asked instead for four words more whenever one of the two
+words belonged to the same client (the release 1.2 ECO, *Release history* in
+the README).
+
+The four words entered neither derivation above. In the timed model of the
+burst case the store never holds more than 222 words, so every type header
+finds at least 34 words free, more than a 64-byte frame needs with the four
+words or without them. No acceptance in that case changes, and the peak stays
+at 222 words of 256. We did not run the model again for this. The head start
+rests on ``START_WORDS`` and on the two rates alone, so it stays at 96 ns at
+first and 47 ns at the end of the largest frame.
+
+What the margin also guaranteed now follows from the exact count:
+
+* A taken frame needs at least one free word after the claims, so the word
+  one stage before the write queue always finds room. The frame before can
+  therefore never be cut because the new frame was accepted, and since all
+  of that frame's words are ahead of the type header, none of them comes
+  later either.
+* A frame taken while a cut is open, or opens at one of the two words, has
+  room for all of its words, so it can never be cut. Only a frame taken with
+  no cut open can open one, so at most one cut per client is open.
+* Every frame that reaches its type header is counted once: as dropped
+  there, as dropped at its cut, or as stored when its last word gets room.
+  A word that cuts its frame stores nothing, so the new frame sees exactly
+  the room that the cut left.
+
+When the word one stage before the write queue completes two words and finds
+only one free, it is cut, and the one free word may still take a frame of one
+word. This is the only case in which a frame is taken while the word ahead of
+it is cut at the same moment.
 
 Descriptor queues
 ~~~~~~~~~~~~~~~~~

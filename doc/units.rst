@@ -192,7 +192,8 @@ Units
   the reader's ``rd_ptr[8:0]`` back for space, events ``ev_frame``,
   ``ev_drop``, ``ev_hec_err`` per client. A frame is accepted only if the store
   has room for ``min(ACCEPT_WORDS, frame words)`` when its type header arrives,
-  or for all of its words while a cut of the client is open; otherwise, or on a
+  counted after exactly the claims of the client's words still behind it, or
+  for all of its words while a cut of the client is open; otherwise, or on a
   tHEC error, an unknown UPI, a PLI over ``4 + MAX_PAYLOAD_BYTES`` or a data
   frame under 8 payload bytes, it is dropped whole and ``ev_drop`` pulses. A
   word of an accepted frame that finds the store full cuts the frame:

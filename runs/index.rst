@@ -117,6 +117,16 @@ table.
      - 1 track on one M4 edge, detailed route clean
      - 0 (router and deck)
      - 77,317 cells, 56.8%
+   * - r13 functional ECO: exact frame acceptance
+     - 798f336 and the commits after it
+     - ECO on release 1.1's final database to GDS, sign-off groups logic,
+       timing, layout and decks, function checks
+     - +23.4 (sign-off, SS); acceptance path +27.3
+     - 0
+     - +16.0 (sign-off, FF)
+     - incremental, detailed route clean
+     - 0 (router and deck, default draw and nine seeds)
+     - 77,358 cells, 56.8%
 
 Records:
 
@@ -130,3 +140,4 @@ Records:
 * `Release 1.0: the clean-checkout run and the release run <r10_release.rst>`_
 * `Run r11: ring pins aligned across the column, test-mode power and drop studies <r11_ring_pins.rst>`_
 * `Release 1.1: the clean-checkout run and the release run <r12_release.rst>`_
+* `Functional ECO: exact frame acceptance <r13_eco_accept.rst>`_

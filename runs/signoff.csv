@@ -15,3 +15,19 @@ lumbyn_gfp,setup_slack_ns,0.0234
 lumbyn_gfp,synth_cells,68851
 lumbyn_gfp,timed_endpoints,104478
 lumbyn_gfp,wire_length_um,453666
+lumbyn_gfp_eco_accept,bench_demapper_blocks_per_kcycle,1000
+lumbyn_gfp_eco_accept,bench_latency_ps,11992
+lumbyn_gfp_eco_accept,bench_mapper_blocks_per_kcycle,1000
+lumbyn_gfp_eco_accept,cell_area_um2,11848.8
+lumbyn_gfp_eco_accept,core_area_um2,31002.3
+lumbyn_gfp_eco_accept,die_area_um2,32575.1
+lumbyn_gfp_eco_accept,excepted_endpoints,43886
+lumbyn_gfp_eco_accept,exceptions,40
+lumbyn_gfp_eco_accept,hold_slack_ns,0.016002
+lumbyn_gfp_eco_accept,max_delays_ns,20.4927
+lumbyn_gfp_eco_accept,period_ns,0.9412
+lumbyn_gfp_eco_accept,power_mw,71.38
+lumbyn_gfp_eco_accept,setup_slack_ns,0.0234
+lumbyn_gfp_eco_accept,synth_cells,68263
+lumbyn_gfp_eco_accept,timed_endpoints,104379
+lumbyn_gfp_eco_accept,wire_length_um,454130

@@ -4,8 +4,11 @@
 Usage: drc_windows.py DIE_X_UM DIE_Y_UM DRC_FOLDER [DRC_FOLDER ...]
 
 The die is split into 10 um windows, rounded up, and each window GDS holds the
-layout clipped around one of them. A window is identified by the median centre of
-its layers' extents, and each folder's windows are listed as column,row.
+layout clipped around one of them, with cells and wires that cross its edge
+kept whole. A window is identified by the median centre of the layers that the
+clip bounds, those less than two windows wide or high, so that straps and
+rails across the die and the emptiness over a store do not pull it aside.
+Each folder's windows are listed as column,row.
 """
 import glob
 import math
@@ -28,10 +31,12 @@ def window_of(path, pitch_x, pitch_y):
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        centres_x.append(box.center().x)
-        centres_y.append(box.center().y)
-    if not centres_x:
-        sys.exit(f"{path}: no shapes")
+        if box.width() <= 2 * pitch_x:
+            centres_x.append(box.center().x)
+        if box.height() <= 2 * pitch_y:
+            centres_y.append(box.center().y)
+    if not centres_x or not centres_y:
+        sys.exit(f"{path}: no layer that the clip bounds")
     return int(statistics.median(centres_x) // pitch_x), int(statistics.median(centres_y) // pitch_y)
 
 

@@ -10,21 +10,36 @@ unit interfaces and the design review table.
 
 ![Placed cells of lumbyn_gfp coloured by unit](doc/images/placement_units.png)
 
-The picture shows the placed cells of the final layout coloured by unit
-(`make unit-picture`). The mapper runs west to east through the north half,
-from the client pins on the west edge through the four ingress lanes under
-their stores to the line pins on the east edge. The demapper runs back
-through the south half, from the cHEC hunt beside the line pins to the egress
-lanes in the client domain at the west. The OCCs (red frames) sit beside the
-clock pins of their clocks, and the black dots are clock-tree buffers. Shared
-logic (parser, packer, deframer, reader, encoder and counters), repair
-buffers and tie cells are grey. The ring pins on the north and south edges
-face each other. A routed view on M7 is in `doc/images/routed.png`
-(`make picture`).
+The picture shows the placed cells of the final layout of release 1.2
+coloured by unit (`make unit-picture`). The mapper runs west to east through
+the north half: the parser beside ingress 0, the four ingress lanes under
+their stores, and the packer in the north-east beside the line pins. The
+demapper runs back through the south half, from the cHEC hunt beside the line
+pins through the deframer, whose descriptor queues sit in the west centre
+beside the reader, to the egress lanes and the encoder column in the client
+domain at the west. The counters sit in the north-west beside the ring node.
+The OCCs (red frames) sit beside the clock pins of their clocks, and the
+black dots are clock-tree buffers. The magenta cells are those that the
+functional ECO of release 1.2 added, in the deframer. Repair buffers, tie
+cells and the small synchronizer logic are grey. The ring pins on the north
+and south edges face each other. A routed view on M7 is in
+`doc/images/routed.png` (`make picture`).
 
 ## Status
 
-**Release 1.1 is commit a259772, signed off.** It aligns the ring pins
+**Release 1.2: the functional ECO for exact frame acceptance.** The
+deframer now counts a client's free store words after exactly the claims of
+its words still behind the type header, with no fixed margin (*Interface*,
+*Checks and drops*). The change is an ECO on the routed database of release
+1.1 (`make eco-accept`, run r13): the RTL, testbench and model changes are
+patches in `eco/accept/`, the router's netlist step brings in 93 gates and
+removes 100 cells with the 18 registers of the old margin, and no cell of
+release 1.1 moves. The ECO's own sign-off configuration
+(`signoff/lumbyn_gfp_eco_accept.toml`) checks the frozen layout and passes
+every group that r13 ran. The release runs of release 1.2 are open (see
+Open).
+
+Release 1.1 is commit a259772, signed off. It aligns the ring pins
 across the slice column, adds the test-mode power and the drop studies to the
 integration notes, and corrects them. The design is unchanged. `make signoff`
 on a clean checkout of a259772 rebuilt the level from the RTL and ended in
@@ -43,37 +58,38 @@ The outline for the frozen netlist is a die of 220.968 x 147.420 um
 
 | Target (from the specification) | Measured | Run |
 |---|---|---|
-| clk_core 1.0625 GHz (941.2 ps), every mode | setup +23.4 ps at SS (func and capture), hold +16.0 ps at FF | sign-off run of r11 |
-| clk_cli 644.53125 MHz (1,551.5 ps), every mode | setup +377.4 ps at SS, hold +18.2 ps at FF | r11, flow's final report |
-| Setup and hold in every mode and corner, extracted, 5% OCV | all 69 slack items pass; worst setup +23.4 ps, worst hold +16.0 ps, worst removal +29.3 ps | sign-off run of r11 |
-| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture, each mode timed alone | r11, `make hold-list` |
-| Ring ports within 3.6 ns on clk_ring, and 5 ns on clk_shift in test | worst setup +3,886 ps, worst hold +37.3 ps over all modes | r11, `make ring-ports` |
-| Slew at most 320 ps, every mode and corner | 0 pins over; worst 234 ps at SS | sign-off run of r11 |
-| Mapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, sign-off run of r11 |
-| Demapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, sign-off run of r11 |
-| Latency, terminate block to first core-header word, at most 16 ns | 11,992 ps on the RTL; 11,315 ps on the routed netlist under full load | bench workload; `make netlist-latency` on r11 |
-| Insertion delay at most 350 ps, pin to sink through the OCC | clk_core 279.2 ps (SS), 176.8 ps (FF); clk_cli 241.4 ps (SS), 146.6 ps (FF); extracted | r11, `make clock-report` |
-| Skew at most 80 ps per fast domain | clk_core 16.7 ps (SS), 19.5 ps (FF); clk_cli 6.6 ps (SS), 6.8 ps (FF); extracted | r11, `make clock-report` |
-| SLVT at most 28% of cells | 2.3% (1,743 of 77,317) | r11, `make design-figures` |
-| Starting utilization 54%, 1.5:1 outline | 54.0% at the floorplan, 56.8% routed | r11 |
-| Signals on M1 to M7, power on M8 and M9 | no signal net above M7 | r11, `make design-figures` |
-| Static IR drop at most 3% per rail | 1.91% on VDD and 1.74% on VSS at 71.4 mW, bumps 40 um apart on 16 um pads | sign-off run of r11 |
-| The same, test modes and other bump offsets (estimates) | shift 21.9 mW, 0.58%/0.53%; capture 44.0 mW, 1.19%/0.99%; worst bump offset 2.46%/2.07% | r11, `make test-power`, `make ir-offsets` |
-| About 50,000 placed cells | 68,851 synthesized at FIFO_DEPTH 6 (the smallest accepted depth), 77,317 routed | r04, r11 |
-| Scan: 16 chains, each in one domain | 16 chains flushed in simulation, 17,034 flip-flops; chain 15 holds the two OCC count registers alone | r11, `make scan-check` |
-| OCC: exactly the programmed pulses, none in shift | 1 and 2 pulses on both OCCs, none in shift, on the routed netlist; the testbench's occ run passes on every netlist | r11, `make occ-check`; sign-off run of r11 |
-| No control output unknown after reset | four-state netlist simulation passes (synthesized and routed) | r11, `make reset-check` |
+| clk_core 1.0625 GHz (941.2 ps), every mode | setup +23.4 ps at SS (func and capture), hold +16.0 ps at FF; the ECO's acceptance path +27.3 ps at SS | sign-off run of r13 |
+| clk_cli 644.53125 MHz (1,551.5 ps), every mode | setup +386.1 ps at SS, hold +17.4 ps at FF (func) | sign-off run of r13 |
+| Setup and hold in every mode and corner, extracted, 5% OCV | all 69 slack items pass; worst setup +23.4 ps, worst hold +16.0 ps | sign-off run of r13 |
+| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture, each mode timed alone | r13, `make hold-list` |
+| Ring ports within 3.6 ns on clk_ring, and 5 ns on clk_shift in test | worst setup +3,886 ps, worst hold +37.3 ps over all modes | r11, `make ring-ports` (the ECO touched no ring cell) |
+| Slew at most 320 ps, every mode and corner | 0 pins over | sign-off run of r13 |
+| Mapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, r13 |
+| Demapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, r13 |
+| Latency, terminate block to first core-header word, at most 16 ns | 11,992 ps on the RTL; 11,315 ps on the routed netlist under full load | bench workload; `make netlist-latency` on r13 |
+| Insertion delay at most 350 ps, pin to sink through the OCC | clk_core 279.2 ps (SS), 176.8 ps (FF); clk_cli 241.4 ps (SS), 146.6 ps (FF); extracted | r13, `make clock-report` |
+| Skew at most 80 ps per fast domain | clk_core 16.7 ps (SS), 19.5 ps (FF); clk_cli 6.6 ps (SS), 6.8 ps (FF); extracted | r13, `make clock-report` |
+| SLVT at most 28% of cells | 3.7% (2,899 of 77,358) | r13, `make design-figures` |
+| Starting utilization 54%, 1.5:1 outline | 54.0% at the floorplan, 56.8% routed | r11, r13 |
+| Signals on M1 to M7, power on M8 and M9 | no signal net above M7 | r13, `make design-figures` |
+| Static IR drop at most 3% per rail | 1.91% on VDD at 71.4 mW, bumps 40 um apart on 16 um pads | sign-off run of r13 |
+| The same, test modes and other bump offsets (estimates) | shift 21.9 mW, 0.58%/0.53%; capture 44.0 mW, 1.19%/0.99%; worst bump offset 2.46%/2.07% | r11, on the layout of release 1.1 |
+| About 50,000 placed cells | 68,851 synthesized at FIFO_DEPTH 6 (the smallest accepted depth); 77,358 routed after the ECO | r04, r13 |
+| Scan: 16 chains, each in one domain | 16 chains flushed in simulation, 17,016 flip-flops; chain 15 holds the two OCC count registers alone | r13, `make scan-check` |
+| OCC: exactly the programmed pulses, none in shift | 1 and 2 pulses on both OCCs, none in shift, on the routed netlist | r13, `make occ-check` |
+| No control output unknown after reset | four-state netlist simulation passes (synthesized and routed) | r13, `make reset-check` |
 | Capture mode closes with exceptions only between asynchronous clocks | every exception classed between clocks or a mode constant; no same-clock path left untimed | r11, `make exceptions` |
+| Exact frame acceptance at the type header | the acceptance cases pass on the patched RTL and fail on the frozen RTL; mutants 30 of 30 and 20 of 20 | r13, `make function-eco` |
 
-Figures come from run r11: the flow and `make signoff` on a clean checkout
-of commit 496db12 on the netlist of the frozen RTL, unless a row names
-another run. Run r12 rebuilt the same DEF, byte for byte, from clean
-checkouts of the release commit a259772 and gave every sign-off figure and
-every own-check figure of this table again. The test-mode and bump-offset figures are estimates from our own
-scripts on the layout and power table of that sign-off run, not sign-off
-figures. Each run is described in [runs/](runs/index.rst), and the sign-off
-verdicts of r11 are in `runs/signoff_clean_496db12.txt`, those of r12 in
-`runs/signoff_clean_a259772.txt` and `runs/signoff_release_a259772.txt`.
+Figures come from run r13, the functional ECO on the final database of
+release 1.1 and the ECO's sign-off run, unless a row names another run. r13
+ran in the build folder of r12's clean-checkout run, whose final DEF is that
+of release 1.1 (md5 4e642143). The sign-off run of r13 covered the groups
+logic, timing, layout and decks, and the function checks ran on their own;
+the release runs of release 1.2 (r14) are open. The test-mode and
+bump-offset figures are estimates from our own scripts on the layout and
+power table of release 1.1, not sign-off figures. Each run is described in
+[runs/](runs/index.rst).
 
 Closed:
 
@@ -110,25 +126,41 @@ Closed:
 - Release 1.1 at commit a259772: `make signoff` on a clean checkout (SIGNOFF
   PASS, 28 passed) and the release run (SIGNOFF PASS, 29 passed, lock
   compared), run r12.
+- Release 1.2's functional ECO (r13): exact acceptance in the deframer as
+  patches in `eco/accept/`, taken into the routed database of release 1.1
+  with no cell of it moved; the frozen layout check and every sign-off group
+  of logic, timing, layout and decks pass on the ECO's layout, and so do the
+  function checks on the patched RTL; equivalence of the ECO netlist with the
+  patched RTL, scan flush, reset, OCC, hold list, latency and clock report
+  pass; the 15 tie cells without a load are gone; the GDS is written without
+  dates; the hand-off views come from the ECO's database.
 
 Open:
 
-- Nothing in release 1.1. The known weaknesses below stay as they are.
+- Release 1.2's runs (r14): `make signoff` on a clean checkout of the
+  release commit, and the release run of the ECO's configuration beside the
+  locked limits.
 
 Known weaknesses:
 
-- The deframer asks for four free words more when its previous word of the
-  same client is still in the two stages behind the type header. The
-  interface document states this; the testbench checks the acceptance edge
-  only for a frame that follows idle words.
+- The ECO swapped 1,784 cells of release 1.1 to a faster threshold voltage
+  in place. The router's netlist step keeps release 1.1's logic for the ac
+  word's claim and for the descriptor counter, both shaped for an early
+  accept, and the new acceptance path waits on both. SLVT rose from 2.3% to
+  3.7% of the cells.
+- The testbench's probe, which confirms the stage of the previous word and
+  the free words at each type header, is built only by `tb/run_bench.sh`. The
+  sign-off bench checks the same cases at the pins and counters alone.
 - The bump map (40 um pitch, 16 um pads, rows shared by both rails) is our
   package assumption, not a package drawing.
 - Sign-off counts each store at its Liberty power plus the specification's
   1.5 mW, 4.5 mW in all, so its drop is pessimistic for a memory that draws
   1.5 mW.
 - The test-mode power rests on one random pattern and one capture.
-- 142 of the 345 drc windows have never been checked by the deck.
-- 15 tie-low cells drive nets without a load (r11).
+- 142 of the 345 drc windows have never been checked by the deck on the
+  layout of release 1.1, by r11's count. That count placed each window by the
+  median centre of its layers, which can put a window over a store into its
+  neighbour, so it may be off by a few windows.
 - The worst setup slack fell from +59.9 ps to +23.4 ps with the new pin
   placement (a counter increment in `u_core_counters`); it is met at every
   corner.
@@ -137,7 +169,8 @@ Known weaknesses:
 
 The test command is `make -j2 ci` (what `.ci/run` calls on a clean checkout). It
 renders every document, runs the sign-off command's function checks (lock,
-design, bench, coverage, mutants), synthesis, the flow through global
+design, bench, coverage, mutants) on the frozen design and (design, bench,
+coverage, mutants) on the ECO's patched design, synthesis, the flow through global
 placement with the floorplan and scan check and its moved-pin fault run,
 equivalence of the placed netlist with the RTL, and the early sign-off run on
 the placed DEF. On a clean checkout of commit 7cc9d87, with an
@@ -151,7 +184,8 @@ mutation check (10 min) runs beside synthesis, placement and equivalence.
 | `make synth` | Synthesis into `build/synth/` (`FIFO_DEPTH=N` for another depth) |
 | `make floorplan`, `make place` | The flow into `build/flow/`, checked against the floorplan and scan targets |
 | `make cts`, `make route`, `make final` | Clock trees, routing, fill and the flow's final database |
-| `make eco` | The ECO on the routed design (static test nets, hold in shift), its final database and GDS; `build/flow/results/final.def` and `final.gds` |
+| `make eco` | The ECO on the routed design (static test nets, hold in shift), its final database and GDS; `build/flow/results/final.def` and `final.gds`, the layout of release 1.1 |
+| `make eco-accept` | The functional ECO of release 1.2 on that database: patched sources in `build/eco_accept/src`, their synthesis, the netlist step, placement, repair and routing of the change; `build/flow/results/accept_final.def` and `accept_final.gds` |
 | `make placed-timing` | Worst setup and hold slack of each clock in each mode at the slow corner, after placement |
 | `make hold-list` | Endpoints under the 10 ps hold margin at FF, each mode timed alone |
 | `make netlist-checks` | Scan flush, four-state reset and OCC pulses on the netlists, and the design figures |
@@ -171,8 +205,10 @@ mutation check (10 min) runs beside synthesis, placement and equivalence.
 | `make pin-table` | The pin table of the integration notes, from the final DEF |
 | `make bench` | The testbench in Verilator, every run or those named |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make function-eco` | The same function checks on the ECO's patched RTL, testbench and model |
 | `make equivalence` | Equivalence of the synthesized netlist, or of `NETLIST=path` with scan held off |
-| `make signoff` | The whole level from a clean checkout to GDS, our checks and the whole sign-off run (`SIGNOFF_ARGS=--record` to record its figures) |
+| `make signoff` | Release 1.2 from a clean checkout: release 1.1 rebuilt to GDS, the functional ECO, our checks on the ECO design, equivalence of both netlists, and the whole sign-off run of `signoff/lumbyn_gfp_eco_accept.toml` (`SIGNOFF_ARGS=--record` to record its figures) |
+| `make signoff-base` | Release 1.1's level and the whole sign-off run of `signoff/lumbyn_gfp.toml` |
 | `make ci` | What CI runs |
 
 A flow stage is redone when the content of its inputs changes. `build/` should
