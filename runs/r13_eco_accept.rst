@@ -168,7 +168,42 @@ rose from 2.3% to 3.7% (2,899 of 77,358 cells) with the threshold swaps.
 drc windows
 -----------
 
-@@DRC@@
+``flow/report/eco_windows.py`` compares the final DEFs of release 1.1 and of
+the ECO, and marks each 10 um window that holds a cell that was added or
+changed (fill and threshold swaps included, 2,158 cells in 38 windows) or a
+wire of a net whose routing differs (1,514 nets in 76 windows): 77 windows in
+all. The sign-off run's default draw checked 18 of them. To pick further
+seeds, we started draws of seeds 1 to 62 and stopped each once its 69 window
+files were written, and chose a set that covers the rest. The chosen seeds
+then ran in full, each ``signoff run signoff/lumbyn_gfp_eco_accept.toml
+--only drc --seed N -j 3`` with its own ``--out build/signoff/drc_seed_N``:
+
+=======  ==================  =========================  ======
+Seed     New windows         ECO windows, new           Result
+=======  ==================  =========================  ======
+default  69                  18                         PASS
+1        55                  23                         PASS
+19       39                  12                         PASS
+33       25                  7                          PASS
+50       17                  5                          PASS
+12       16                  3                          PASS
+13       10                  1                          PASS
+10       6                   1                          PASS
+54       5                   1                          PASS
+34       6                   1                          PASS
+=======  ==================  =========================  ======
+
+Each draw found 0 errors in the rules that it judges. Together the ten draws
+checked 248 of the 345 windows and 72 of the 77 ECO windows. The other five,
+(6,3), (7,2), (9,2), (10,2) and (15,4), lie over stores; in the 58 draws that
+we looked at, the draw never took a window there. They hold no ECO cell, only
+wires of two rerouted nets, ``net3651`` on M4 to M6 across the egress stores
+and ``net2668`` on M6, and the deck has not checked them.
+
+``flow/report/drc_windows.py`` places each window by the median centre of the
+layers that its clip bounds. Its first form took every layer, and so put some
+windows over a store into their neighbours (five draws showed two files on
+one window); r11's count was made with that form.
 
 Own checks
 ----------
@@ -195,7 +230,9 @@ GDS written without dates                 0 shape differences from the stream st
 The function checks on the patched RTL, testbench and model
 (``--only design,bench,coverage,mutants``): twelve runs pass, lines 99.62%
 (1,572 of 1,578), branches 98.49% (586 of 595), mutants 30 of 30 and 20 of
-20 caught. A first version of the new cases left one control mutant alive
+20 caught. The gate-level runs (``--only gatesim``) pass, 24 of 24, on the
+synthesized netlist of the patched RTL and on the ECO's routed netlist. A
+first version of the new cases left one control mutant alive
 (``wq_valid`` stuck at 1). The case that now catches it pauses the line right
 after the last word of a frame that meets a nearly full store, so that stale
 copies of that word pass the ac stage during the pause: with the mutant they

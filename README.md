@@ -134,6 +134,9 @@ Closed:
   patched RTL, scan flush, reset, OCC, hold list, latency and clock report
   pass; the 15 tie cells without a load are gone; the GDS is written without
   dates; the hand-off views come from the ECO's database.
+- drc on the ECO's layout: the default draw and nine seeds, each without an
+  error, checked 72 of the 77 windows that hold an ECO cell or a rerouted
+  wire, and 248 of the 345 windows in all (r13).
 
 Open:
 
@@ -148,6 +151,9 @@ Known weaknesses:
   word's claim and for the descriptor counter, both shaped for an early
   accept, and the new acceptance path waits on both. SLVT rose from 2.3% to
   3.7% of the cells.
+- Five windows with rerouted wires of two nets (`net3651`, `net2668`) over
+  the egress stores have not been checked by the drc deck: in 58 draws the
+  sign-off command never took a window over a store.
 - The testbench's probe, which confirms the stage of the previous word and
   the free words at each type header, is built only by `tb/run_bench.sh`. The
   sign-off bench checks the same cases at the pins and counters alone.
