@@ -127,6 +127,16 @@ table.
      - incremental, detailed route clean
      - 0 (router and deck, default draw and nine seeds)
      - 77,358 cells, 56.8%
+   * - r14 release 1.2: clean-checkout and release runs
+     - 2eea1f9
+     - release 1.1 rebuilt to GDS, the ECO, whole sign-off run and release
+       run of the ECO's configuration
+     - +23.4 (sign-off, SS); acceptance path +27.3
+     - 0
+     - +16.0 (sign-off, FF)
+     - incremental, detailed route clean
+     - 0 (router and deck)
+     - 77,358 cells, 56.8%
 
 Records:
 
@@ -141,3 +151,4 @@ Records:
 * `Run r11: ring pins aligned across the column, test-mode power and drop studies <r11_ring_pins.rst>`_
 * `Release 1.1: the clean-checkout run and the release run <r12_release.rst>`_
 * `Functional ECO: exact frame acceptance <r13_eco_accept.rst>`_
+* `Release 1.2: the clean-checkout run and the release run <r14_release.rst>`_

@@ -27,7 +27,8 @@ and south edges face each other. A routed view on M7 is in
 
 ## Status
 
-**Release 1.2: the functional ECO for exact frame acceptance.** The
+**Release 1.2 is commit 2eea1f9, signed off: the functional ECO for exact
+frame acceptance.** The
 deframer now counts a client's free store words after exactly the claims of
 its words still behind the type header, with no fixed margin (*Interface*,
 *Checks and drops*). The change is an ECO on the routed database of release
@@ -35,23 +36,24 @@ its words still behind the type header, with no fixed margin (*Interface*,
 patches in `eco/accept/`, the router's netlist step brings in 93 gates and
 removes 100 cells with the 18 registers of the old margin, and no cell of
 release 1.1 moves. The ECO's own sign-off configuration
-(`signoff/lumbyn_gfp_eco_accept.toml`) checks the frozen layout and passes
-every group that r13 ran. The release runs of release 1.2 are open (see
-Open).
-
-Release 1.1 is commit a259772, signed off. It aligns the ring pins
-across the slice column, adds the test-mode power and the drop studies to the
-integration notes, and corrects them. The design is unchanged. `make signoff`
-on a clean checkout of a259772 rebuilt the level from the RTL and ended in
-SIGNOFF PASS with 28 checks passed, and the release run on another clean
-checkout of it ended in SIGNOFF PASS with 29 checks passed, the locked
-limits compared (run r12, `runs/signoff_clean_a259772.txt` and
-`runs/signoff_release_a259772.txt`). The commits after a259772 record these
+(`signoff/lumbyn_gfp_eco_accept.toml`) checks the frozen layout against
+release 1.1. `make signoff` on a clean checkout of 2eea1f9 rebuilt release
+1.1 from the RTL (the same final DEF as r11 and r12), applied the ECO and
+ended in SIGNOFF PASS with 29 checks passed, and the release run on another
+clean checkout of it ended in SIGNOFF PASS with 30 checks passed, the locked
+limits compared (run r14, `runs/signoff_clean_2eea1f9.txt` and
+`runs/signoff_release_2eea1f9.txt`). The commits after 2eea1f9 record these
 runs and change only `runs/` and the README. `signoff/pending` is empty.
 
-Release 1.0 is commit e20c123 and stays buildable from it.
+Release 1.1 is commit a259772, signed off in run r12. It aligned the ring
+pins across the slice column and added the test-mode power and drop studies
+to the integration notes. Release 1.0 is commit e20c123. Both stay buildable
+from their commits, and `make signoff-base` runs release 1.1's sign-off
+configuration on the layout that `make eco` rebuilds.
 
-RTL freeze: the RTL is frozen at commit e6aa501 and has not changed since.
+RTL freeze: `rtl/` is frozen at commit e6aa501 and has not changed since.
+Release 1.2's change to the deframer is the patch `eco/accept/rtl.patch`,
+which `make eco-accept-src` applies to a copy under `build/`.
 The outline for the frozen netlist is a die of 220.968 x 147.420 um
 (32,575 um2, the specification's goal is at most 32,600) around a core of
 216.648 x 143.100 um (31,002 um2).
@@ -85,8 +87,10 @@ Figures come from run r13, the functional ECO on the final database of
 release 1.1 and the ECO's sign-off run, unless a row names another run. r13
 ran in the build folder of r12's clean-checkout run, whose final DEF is that
 of release 1.1 (md5 4e642143). The sign-off run of r13 covered the groups
-logic, timing, layout and decks, and the function checks ran on their own;
-the release runs of release 1.2 (r14) are open. The test-mode and
+logic, timing, layout and decks, and the function checks ran on their own.
+Run r14 rebuilt the same DEF and GDS bytes from clean checkouts of the
+release commit 2eea1f9 and gave every sign-off figure and every own-check
+figure of this table again. The test-mode and
 bump-offset figures are estimates from our own scripts on the layout and
 power table of release 1.1, not sign-off figures. Each run is described in
 [runs/](runs/index.rst).
@@ -138,11 +142,13 @@ Closed:
   error, checked 72 of the 77 windows that hold an ECO cell or a rerouted
   wire, and 248 of the 345 windows in all (r13).
 
+- Release 1.2 at commit 2eea1f9: `make signoff` on a clean checkout (SIGNOFF
+  PASS, 29 passed) and the release run (SIGNOFF PASS, 30 passed, lock
+  compared, record 16 of 16 figures within tolerance), run r14.
+
 Open:
 
-- Release 1.2's runs (r14): `make signoff` on a clean checkout of the
-  release commit, and the release run of the ECO's configuration beside the
-  locked limits.
+- Nothing in release 1.2. The known weaknesses below stay as they are.
 
 Known weaknesses:
 
@@ -182,8 +188,10 @@ equivalence of the placed netlist with the RTL, and the early sign-off run on
 the placed DEF. On a clean checkout of commit 7cc9d87, with an
 empty HOME and the machine otherwise idle, `.ci/run` took 11 min 52 s, and
 14 min 17 s on commit 9ab18dc with documents being edited beside it. On
-commit a259772 it took 9 min 26 s beside the two sign-off runs of r12. The
-mutation check (10 min) runs beside synthesis, placement and equivalence.
+commit a259772 it took 9 min 26 s beside the two sign-off runs of r12, and
+on the release commit 2eea1f9, now with the ECO's function checks, 16 min
+6 s beside the two runs of r14. The two mutation checks run beside
+synthesis, placement and equivalence.
 
 | Target | What it does |
 |---|---|
