@@ -27,7 +27,7 @@ FLOW = $(MAKE) -j1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 STAGE_INPUTS_2 := $(FLOW_NETLIST) $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc)) \
-  $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl pdn.tcl scan_insert.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl pdn.tcl scan_insert.tcl dead_ties.tcl)
 STAGE_INPUTS_3 := $(PROJECT_DIR)/flow/scan_stitch.tcl
 STAGE_INPUTS_4 := $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/post_cts.tcl \
   $(PROJECT_DIR)/flow/static_nets.tcl $(PROJECT_DIR)/flow/report/stage_timing.tcl)
@@ -103,65 +103,6 @@ eco: final
 	cp $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/results/final.def
 	$(GDS_STABLE) $(ECO_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
 	$(MAKE) hold-list HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ECO_RESULTS)/6_final.spef
-
-# Functional ECO: exact frame acceptance in the deframer
-# The changed RTL, testbench and model are patches in eco/accept, applied to a
-# copy of the sources under build/, never to the checkout. The copy is
-# replaced only when its content changes. The release's final database takes
-# on the netlist that synthesis makes of the changed RTL, with the layout's
-# test structure kept (flow/eco_target.py), and the finishing steps take it to
-# the ECO's final DEF and GDS.
-ACCEPT_DIR     := $(BUILD_DIR)/eco_accept
-ACCEPT_SRC     := $(ACCEPT_DIR)/src
-ACCEPT_SYNTH   := $(ACCEPT_DIR)/synth
-ACCEPT_RESULTS := $(FLOW_WORK)/results/asap7/lumbyn_gfp/accept
-ACCEPT_PATCHES := $(sort $(wildcard $(PROJECT_DIR)/eco/accept/*.patch))
-ACCEPT_PREFIX  := eco_accept_
-ACCEPT_INPUTS  := $(ECO_RESULTS)/6_final.odb $(ACCEPT_DIR)/target.v $(PROJECT_DIR)/flow/config.mk \
-  $(addprefix $(PROJECT_DIR)/flow/,eco_accept.tcl dead_ties.tcl final.tcl final_report.tcl) \
-  $(ECO_NETLIST_HOOK)
-
-.PHONY: eco-accept-src eco-accept-synth eco-accept
-eco-accept-src:
-	rm -rf $(ACCEPT_DIR)/src.new
-	mkdir -p $(ACCEPT_DIR)/src.new
-	cp -r $(addprefix $(PROJECT_DIR)/,rtl tb model sim tests design.json) $(ACCEPT_DIR)/src.new/
-	for patch in $(ACCEPT_PATCHES); do \
-	  patch -d $(ACCEPT_DIR)/src.new -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	if diff -r -q $(ACCEPT_DIR)/src.new $(ACCEPT_SRC) > /dev/null 2>&1; then rm -rf $(ACCEPT_DIR)/src.new; \
-	else rm -rf $(ACCEPT_SRC) && mv $(ACCEPT_DIR)/src.new $(ACCEPT_SRC); fi
-	python3 $(PROJECT_DIR)/eco/design_json.py $(ACCEPT_SRC)/design.json build/eco_accept/src/ $(ACCEPT_DIR)/design.json
-
-eco-accept-synth: eco-accept-src
-	$(MAKE) synth RTL_DIR=$(ACCEPT_SRC)/rtl SYNTH_DIR=$(ACCEPT_SYNTH)
-
-$(ACCEPT_DIR)/target.v: $(ECO_RESULTS)/6_final.v $(ACCEPT_SYNTH)/lumbyn_gfp.v $(PROJECT_DIR)/flow/eco_target.py
-	python3 $(PROJECT_DIR)/flow/eco_target.py $(ECO_RESULTS)/6_final.v $(ACCEPT_SYNTH)/lumbyn_gfp.v \
-	  $(ACCEPT_PREFIX) $@.new > $(ACCEPT_DIR)/target.log
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	head -n 1 $(ACCEPT_DIR)/target.log
-
-eco-accept: eco eco-accept-synth
-	$(MAKE) eco-accept-stage
-
-.PHONY: eco-accept-stage
-eco-accept-stage: $(ACCEPT_DIR)/target.v
-	mkdir -p $(ACCEPT_RESULTS)
-	md5sum $(ACCEPT_INPUTS) > $(ACCEPT_RESULTS)/inputs.md5.new
-	if ! cmp -s $(ACCEPT_RESULTS)/inputs.md5.new $(ACCEPT_RESULTS)/inputs.md5 || [ ! -f $(ACCEPT_RESULTS)/6_final.gds ]; then \
-	  rm -f $(ACCEPT_RESULTS)/inputs.md5 $(ACCEPT_RESULTS)/5_* $(ACCEPT_RESULTS)/6_* && \
-	  cp $(ECO_RESULTS)/6_final.odb $(ACCEPT_RESULTS)/5_4_accept_in.odb && \
-	  echo "source $(PROJECT_DIR)/constraints/func.sdc" > $(ACCEPT_RESULTS)/5_4_accept_in.sdc && \
-	  cp $(ECO_RESULTS)/6_final.sdc $(ACCEPT_RESULTS)/5_route.sdc && \
-	  ECO_NETLIST=$(ACCEPT_DIR)/target.v ECO_PREFIX=$(ACCEPT_PREFIX) \
-	  $(FLOW) FLOW_VARIANT=accept run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_accept.tcl RUN_LOG_NAME_STEM=5_4_accept && \
-	  test -f $(ACCEPT_RESULTS)/5_route.odb && \
-	  $(FLOW) FLOW_VARIANT=accept do-finish do-gds && \
-	  mv $(ACCEPT_RESULTS)/inputs.md5.new $(ACCEPT_RESULTS)/inputs.md5; \
-	else rm $(ACCEPT_RESULTS)/inputs.md5.new; fi
-	cp $(ACCEPT_RESULTS)/6_final.def $(FLOW_WORK)/results/accept_final.def
-	$(GDS_STABLE) $(ACCEPT_RESULTS)/6_final.gds $(FLOW_WORK)/results/accept_final.gds
 
 # Worst setup (SS) and hold (FF) of the ring ports in each mode, one corner per session
 RING_DB    ?= $(ECO_RESULTS)/6_final.odb
@@ -239,11 +180,6 @@ bench:
 function:
 	signoff run signoff/lumbyn_gfp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# The same on the ECO's changed RTL, testbench and model
-.PHONY: function-eco
-function-eco: eco-accept-src
-	signoff run signoff/lumbyn_gfp_eco_accept.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/function_eco
-
 # Continuous integration, the README's test command
 .PHONY: ci ci-equivalence ci-early
 ci-equivalence: ci-place
@@ -252,7 +188,7 @@ ci-equivalence: ci-place
 ci-early: ci-place
 	signoff run signoff/lumbyn_gfp.toml --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: docs function function-eco synth ci-place floorplan-check-fault ci-equivalence ci-early
+ci: docs function synth ci-place floorplan-check-fault ci-equivalence ci-early
 
 # Placed timing of every mode at the slow corner
 .PHONY: placed-timing
@@ -377,42 +313,28 @@ netlist-latency: $(SIM_CELLS) simulator
 # The whole level from a clean checkout: synthesis to GDS, our own checks, and
 # the sign-off run. The feed points of the IR analysis are committed; a layout
 # whose grid moved them stops here until they are written again.
-.PHONY: signoff signoff-base power-sources
+.PHONY: signoff power-sources
+FINAL_CHECKS := $(BUILD_DIR)/checks/final
+
 power-sources: eco
 	mkdir -p $(CHECKS_DIR)
 	python3 $(PROJECT_DIR)/flow/report/power_sources.py $(FLOW_WORK)/results/final.def $(CHECKS_DIR)/power_sources.toml
 	cmp $(CHECKS_DIR)/power_sources.toml $(PROJECT_DIR)/signoff/power_sources.toml
 
-signoff-base: synth eco power-sources
-	$(MAKE) netlist-checks PLACED_DB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=$(BUILD_DIR)/checks/final
-	$(MAKE) netlist-latency
-	$(MAKE) clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_REPORT=$(CHECKS_DIR)/clock_tree.txt
-	$(MAKE) design-figures FIGURES_DB=$(ECO_RESULTS)/6_final.odb
+signoff: synth eco power-sources
+	$(MAKE) netlist-checks PLACED_DB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=$(FINAL_CHECKS)
+	$(MAKE) netlist-latency CHECKS_DIR=$(FINAL_CHECKS)
+	$(MAKE) clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_REPORT=$(FINAL_CHECKS)/clock_tree.txt
+	$(MAKE) design-figures FIGURES_DB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=$(FINAL_CHECKS)
+	$(MAKE) hold-list HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  HOLD_REPORT=$(FINAL_CHECKS)/hold_list
+	$(MAKE) equivalence NETLIST=$(FINAL_CHECKS)/placed.v
 	signoff run signoff/lumbyn_gfp.toml $(SIGNOFF_ARGS)
 
-# Release 1.2: release 1.1 rebuilt, the functional ECO on its final database,
-# our own checks on the ECO design and its sign-off run. signoff-base runs
-# the release 1.1 configuration alone.
-ACCEPT_CHECKS := $(BUILD_DIR)/checks/accept
-
-signoff: synth eco power-sources eco-accept
-	$(MAKE) netlist-checks PLACED_DB=$(ACCEPT_RESULTS)/6_final.odb CHECKS_DIR=$(ACCEPT_CHECKS) \
-	  FLOW_NETLIST=$(ACCEPT_SYNTH)/lumbyn_gfp.v
-	$(MAKE) netlist-latency FINAL_NETLIST=$(ACCEPT_RESULTS)/6_final.v LATENCY_SRC=$(ACCEPT_SRC) CHECKS_DIR=$(ACCEPT_CHECKS)
-	$(MAKE) clock-report CLOCK_DB=$(ACCEPT_RESULTS)/6_final.odb CLOCK_REPORT=$(ACCEPT_CHECKS)/clock_tree.txt
-	$(MAKE) design-figures FIGURES_DB=$(ACCEPT_RESULTS)/6_final.odb CHECKS_DIR=$(ACCEPT_CHECKS)
-	$(MAKE) hold-list HOLD_DB=$(ACCEPT_RESULTS)/6_final.odb HOLD_SPEF=$(ACCEPT_RESULTS)/6_final.spef \
-	  HOLD_REPORT=$(ACCEPT_CHECKS)/hold_list
-	$(MAKE) equivalence NETLIST=$(ACCEPT_CHECKS)/placed.v RTL_DIR=$(ACCEPT_SRC)/rtl SYNTH_DIR=$(ACCEPT_SYNTH) \
-	  EQUIVALENCE_DIR=$(BUILD_DIR)/equivalence_accept
-	$(MAKE) $(BUILD_DIR)/checks/final/placed.v PLACED_DB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=$(BUILD_DIR)/checks/final
-	$(MAKE) equivalence NETLIST=$(BUILD_DIR)/checks/final/placed.v
-	signoff run signoff/lumbyn_gfp_eco_accept.toml $(SIGNOFF_ARGS)
-
-# Views for the slice integrator, from the ECO's final database since release 1.2
-FINAL_RESULTS      := $(ACCEPT_RESULTS)
-FINAL_GDS          := $(FLOW_WORK)/results/accept_final.gds
-SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/lumbyn_gfp_eco_accept/parasitics
+# Views for the slice integrator, from the final database after the routed-design ECO
+FINAL_RESULTS      := $(ECO_RESULTS)
+FINAL_GDS          := $(FLOW_WORK)/results/final.gds
+SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/lumbyn_gfp/parasitics
 include $(PROJECT_DIR)/flow/handoff.mk
 
 # Capture-mode exceptions on the final database at the slow corner
@@ -504,10 +426,10 @@ test-power: $(SIM_CELLS) simulator
 	done
 
 # Placed cells coloured by unit, for the README
-UNIT_DB  ?= $(ACCEPT_RESULTS)/6_final.odb
+UNIT_DB  ?= $(ECO_RESULTS)/6_final.odb
 UNIT_DIR ?= $(BUILD_DIR)/unit_picture
 UNIT_PNG ?= $(PROJECT_DIR)/doc/images/placement_units.png
-UNIT_ECO_PREFIX ?= $(ACCEPT_PREFIX)
+UNIT_ECO_PREFIX ?=
 
 .PHONY: unit-picture
 unit-picture:

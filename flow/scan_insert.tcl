@@ -234,3 +234,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 if {[llength $occ_path] > 0 && (![info exists occ_joined] || $occ_joined != $::env(SCAN_CHAINS) - 1)} {
   utl::error FLW 921 "The OCC count path does not reach scan_out\[[expr {$::env(SCAN_CHAINS) - 1}]\]"
 }
+
+# Ties left without a load
+# The floorplan's tie repair gave the RTL's scan_out buffers their own ties,
+# and those buffers went above.
+source [file join [file dirname [info script]] dead_ties.tcl]
+remove_dead_ties

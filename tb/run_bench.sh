@@ -10,7 +10,7 @@ mkdir -p "$out"
 rtl="rtl/lumbyn_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/lumbyn_pkg.sv$')"
 files="$rtl sim/fakeram_256x64.v sim/asap7_cells.v model/gfp_model_pkg.sv tb/lumbyn_gfp_tb.sv"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+DEFRAMER_PROBE \
   --timescale 1ns/1ps --top-module lumbyn_gfp_tb \
   -Mdir "$out/obj" -o lumbyn_gfp_tb $files > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"

@@ -27,36 +27,26 @@ and south edges face each other. A routed view on M7 is in
 
 ## Status
 
-**Release 1.2 is commit 2eea1f9, signed off: the functional ECO for exact
-frame acceptance.** The
-deframer now counts a client's free store words after exactly the claims of
-its words still behind the type header, with no fixed margin (*Interface*,
-*Checks and drops*). The change is an ECO on the routed database of release
-1.1 (`make eco-accept`, run r13): the RTL, testbench and model changes are
-patches in `eco/accept/`, the router's netlist step brings in 93 gates and
-removes 100 cells with the 18 registers of the old margin, and no cell of
-release 1.1 moves. The ECO's own sign-off configuration
-(`signoff/lumbyn_gfp_eco_accept.toml`) checks the frozen layout against
-release 1.1. `make signoff` on a clean checkout of 2eea1f9 rebuilt release
-1.1 from the RTL (the same final DEF as r11 and r12), applied the ECO and
-ended in SIGNOFF PASS with 29 checks passed, and the release run on another
-clean checkout of it ended in SIGNOFF PASS with 30 checks passed, the locked
-limits compared (run r14, `runs/signoff_clean_2eea1f9.txt` and
-`runs/signoff_release_2eea1f9.txt`). The commits after 2eea1f9 record these
-runs and change only `runs/` and the README. `signoff/pending` is empty.
+**Release 2.0 (power recovery by functional clock gating) is in progress.**
+Release 1.2, commit 2eea1f9, is the last signed-off release, and the figures
+in the table below are its figures. Main no longer builds release 1.2's
+layout: its change to the deframer, which release 1.2 applied as an ECO
+patch on the routed database of release 1.1, is now part of `rtl/`, and its
+testbench cases are part of `tb/`. The testbench and the reference model are
+locked beside the limits since release 1.2, so `signoff run` compares `tb/`
+and `model/` with the locked copies, and the list of open items is
+`tb/pending`.
 
-Release 1.1 is commit a259772, signed off in run r12. It aligned the ring
-pins across the slice column and added the test-mode power and drop studies
-to the integration notes. Release 1.0 is commit e20c123. Both stay buildable
-from their commits, and `make signoff-base` runs release 1.1's sign-off
-configuration on the layout that `make eco` rebuilds.
+The RTL freeze of commit e6aa501 is lifted for release 2.0, because the
+sign-off power report of release 1.2 (71.38 mW, run r13) is over the
+specification's new 50 mW. The freeze is declared again after the first
+full pass of release 2.0.
 
-RTL freeze: `rtl/` is frozen at commit e6aa501 and has not changed since.
-Release 1.2's change to the deframer is the patch `eco/accept/rtl.patch`,
-which `make eco-accept-src` applies to a copy under `build/`.
-The outline for the frozen netlist is a die of 220.968 x 147.420 um
-(32,575 um2, the specification's goal is at most 32,600) around a core of
-216.648 x 143.100 um (31,002 um2).
+Releases 1.0 (commit e20c123), 1.1 (commit a259772) and 1.2 (commit
+2eea1f9) stay buildable from their commits: `make signoff` on a clean
+checkout of each rebuilds it and runs its sign-off configuration. Their `tb/`
+differs from the locked testbench of today, so on those checkouts `signoff
+lock` and a `--release` run now fail; every other check runs as recorded.
 
 | Target (from the specification) | Measured | Run |
 |---|---|---|
@@ -84,122 +74,53 @@ The outline for the frozen netlist is a die of 220.968 x 147.420 um
 | Exact frame acceptance at the type header | the acceptance cases pass on the patched RTL and fail on the frozen RTL; mutants 30 of 30 and 20 of 20 | r13, `make function-eco` |
 
 Figures come from run r13, the functional ECO on the final database of
-release 1.1 and the ECO's sign-off run, unless a row names another run. r13
-ran in the build folder of r12's clean-checkout run, whose final DEF is that
-of release 1.1 (md5 4e642143). The sign-off run of r13 covered the groups
-logic, timing, layout and decks, and the function checks ran on their own.
-Run r14 rebuilt the same DEF and GDS bytes from clean checkouts of the
-release commit 2eea1f9 and gave every sign-off figure and every own-check
-figure of this table again. The test-mode and
-bump-offset figures are estimates from our own scripts on the layout and
-power table of release 1.1, not sign-off figures. Each run is described in
-[runs/](runs/index.rst).
+release 1.1, and its sign-off run, unless a row names another run. Run r14
+rebuilt the same DEF and GDS bytes from clean checkouts of the release commit
+2eea1f9 and gave every figure of the table again. The test-mode and
+bump-offset figures are estimates from our own scripts on the layout of
+release 1.1. Each run is described in [runs/](runs/index.rst), and the
+release 1.2 record lists what was closed then and its known weaknesses.
 
-Closed:
+Closed for release 2.0:
 
-- Specification with derived sizes and margins, interface document, review
-  table with every finding of both reviews, integration notes
-  ([doc/integration.rst](doc/integration.rst)).
-- Full RTL, one module per file, all eight stores instantiated; FIFO_DEPTH 6.
-- Reference model and a self-checking top-level testbench of twelve short
-  runs; bench, coverage (99.6% of lines, 98.5% of branches) and mutants (30 of
-  30 and 20 of 20 caught) pass in the sign-off command, and so do all
-  gate-level runs on the synthesized and the routed netlist.
-- Constraints for func, shift and capture, with every crossing listed and
-  every capture-mode exception in the plan.
-- Flow to GDS: floorplan, pins, power grid, scan swap and stitch by location,
-  placement, clock trees from the OCC outputs, repair, routing on M2 to M7,
-  fill, an ECO stage on the routed design (`make eco`) and the GDS. The stores
-  have no layout in the kit; the GDS keeps each as an empty cell of its own
-  name, placed as in the DEF.
-- Ring outputs placed exactly under their ring inputs, checked in CI and shown
-  failing on a moved pin; ring ports timed in every mode (r11).
-- Power and drop in shift and capture, drop with the bump lattice shifted,
-  and drop with the stores at exactly 1.5 mW, all estimates in the
-  integration notes (r11).
-- Four further drc draws (seeds 11 to 14), which with the default draw
-  checked 203 of the 345 windows without an error (r11).
-- The project's own checks: scan flush, four-state reset, OCC pulses, netlist
-  latency, insertion and skew, utilization, SLVT share, layers, hold list,
-  ring ports, capture-mode exceptions, and every document rendered without a
-  warning.
-- Hand-off views from the final database (`make handoff`), named in the
-  integration notes.
-- `make signoff` from a clean checkout of commit 496db12 (SIGNOFF PASS,
-  run r11).
-- Release 1.1 at commit a259772: `make signoff` on a clean checkout (SIGNOFF
-  PASS, 28 passed) and the release run (SIGNOFF PASS, 29 passed, lock
-  compared), run r12.
-- Release 1.2's functional ECO (r13): exact acceptance in the deframer as
-  patches in `eco/accept/`, taken into the routed database of release 1.1
-  with no cell of it moved; the frozen layout check and every sign-off group
-  of logic, timing, layout and decks pass on the ECO's layout, and so do the
-  function checks on the patched RTL; equivalence of the ECO netlist with the
-  patched RTL, scan flush, reset, OCC, hold list, latency and clock report
-  pass; the 15 tie cells without a load are gone; the GDS is written without
-  dates; the hand-off views come from the ECO's database.
-- drc on the ECO's layout: the default draw and nine seeds, each without an
-  error, checked 72 of the 77 windows that hold an ECO cell or a rerouted
-  wire, and 248 of the 345 windows in all (r13).
+- The lock: release 1.2's RTL change and testbench cases are folded into
+  `rtl/` and `tb/`, `tb/` and `model/` equal the locked copies, and the list
+  of open items moved to `tb/pending` (empty).
+- The 15 tie cells without a load that the floorplan step of release 1.1
+  left on the scan outputs are removed in that step itself.
 
-- Release 1.2 at commit 2eea1f9: `make signoff` on a clean checkout (SIGNOFF
-  PASS, 29 passed) and the release run (SIGNOFF PASS, 30 passed, lock
-  compared, record 16 of 16 figures within tolerance), run r14.
+Open for release 2.0:
 
-Open:
-
-- Nothing in release 1.2. The known weaknesses below stay as they are.
-
-Known weaknesses:
-
-- The ECO swapped 1,784 cells of release 1.1 to a faster threshold voltage
-  in place. The router's netlist step keeps release 1.1's logic for the ac
-  word's claim and for the descriptor counter, both shaped for an early
-  accept, and the new acceptance path waits on both. SLVT rose from 2.3% to
-  3.7% of the cells.
-- Five windows with rerouted wires of two nets (`net3651`, `net2668`) over
-  the egress stores have not been checked by the drc deck: in 58 draws the
-  sign-off command never took a window over a store.
-- The testbench's probe, which confirms the stage of the previous word and
-  the free words at each type header, is built only by `tb/run_bench.sh`. The
-  sign-off bench checks the same cases at the pins and counters alone.
-- The bump map (40 um pitch, 16 um pads, rows shared by both rails) is our
-  package assumption, not a package drawing.
-- Sign-off counts each store at its Liberty power plus the specification's
-  1.5 mW, 4.5 mW in all, so its drop is pessimistic for a memory that draws
-  1.5 mW.
-- The test-mode power rests on one random pattern and one capture.
-- 142 of the 345 drc windows have never been checked by the deck on the
-  layout of release 1.1, by r11's count. That count placed each window by the
-  median centre of its layers, which can put a window over a store into its
-  neighbour, so it may be off by a few windows.
-- The worst setup slack fell from +59.9 ps to +23.4 ps with the new pin
-  placement (a counter increment in `u_core_counters`); it is met at every
-  corner.
+- Power analysis of release 1.2 by unit and class, and the enable duty of
+  each candidate bank, in the specification.
+- Clock gating in the RTL, with the enable rule checked in a bench file beside
+  the locked testbench.
+- Outline from 2.0's trial synthesis, spare cells, clock trees with the
+  gates, and the layout of release 2.0.
+- Release 2.0 sign-off, with power at most 50 mW as a goal, and every
+  target of release 1.2 held.
 
 ## Building
 
 The test command is `make -j2 ci` (what `.ci/run` calls on a clean checkout). It
 renders every document, runs the sign-off command's function checks (lock,
-design, bench, coverage, mutants) on the frozen design and (design, bench,
-coverage, mutants) on the ECO's patched design, synthesis, the flow through global
+design, bench, coverage, mutants), synthesis, the flow through global
 placement with the floorplan and scan check and its moved-pin fault run,
 equivalence of the placed netlist with the RTL, and the early sign-off run on
 the placed DEF. On a clean checkout of commit 7cc9d87, with an
 empty HOME and the machine otherwise idle, `.ci/run` took 11 min 52 s, and
 14 min 17 s on commit 9ab18dc with documents being edited beside it. On
 commit a259772 it took 9 min 26 s beside the two sign-off runs of r12, and
-on the release commit 2eea1f9, now with the ECO's function checks, 16 min
-6 s beside the two runs of r14. The two mutation checks run beside
-synthesis, placement and equivalence.
+on the release commit 2eea1f9, with the ECO's function checks as well, 16 min
+6 s beside the two runs of r14. The mutation check runs beside synthesis,
+placement and equivalence.
 
 | Target | What it does |
 |---|---|
 | `make synth` | Synthesis into `build/synth/` (`FIFO_DEPTH=N` for another depth) |
 | `make floorplan`, `make place` | The flow into `build/flow/`, checked against the floorplan and scan targets |
 | `make cts`, `make route`, `make final` | Clock trees, routing, fill and the flow's final database |
-| `make eco` | The ECO on the routed design (static test nets, hold in shift), its final database and GDS; `build/flow/results/final.def` and `final.gds`, the layout of release 1.1 |
-| `make eco-accept` | The functional ECO of release 1.2 on that database: patched sources in `build/eco_accept/src`, their synthesis, the netlist step, placement, repair and routing of the change; `build/flow/results/accept_final.def` and `accept_final.gds` |
+| `make eco` | The ECO on the routed design (static test nets, hold in shift), its final database and GDS; `build/flow/results/final.def` and `final.gds` |
 | `make placed-timing` | Worst setup and hold slack of each clock in each mode at the slow corner, after placement |
 | `make hold-list` | Endpoints under the 10 ps hold margin at FF, each mode timed alone |
 | `make netlist-checks` | Scan flush, four-state reset and OCC pulses on the netlists, and the design figures |
@@ -219,10 +140,8 @@ synthesis, placement and equivalence.
 | `make pin-table` | The pin table of the integration notes, from the final DEF |
 | `make bench` | The testbench in Verilator, every run or those named |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make function-eco` | The same function checks on the ECO's patched RTL, testbench and model |
 | `make equivalence` | Equivalence of the synthesized netlist, or of `NETLIST=path` with scan held off |
-| `make signoff` | Release 1.2 from a clean checkout: release 1.1 rebuilt to GDS, the functional ECO, our checks on the ECO design, equivalence of both netlists, and the whole sign-off run of `signoff/lumbyn_gfp_eco_accept.toml` (`SIGNOFF_ARGS=--record` to record its figures) |
-| `make signoff-base` | Release 1.1's level and the whole sign-off run of `signoff/lumbyn_gfp.toml` |
+| `make signoff` | The level from a clean checkout: synthesis to GDS with the routed-design ECO, our own checks, equivalence of the final netlist, and the whole sign-off run of `signoff/lumbyn_gfp.toml` (`SIGNOFF_ARGS=--record` to record its figures) |
 | `make ci` | What CI runs |
 
 A flow stage is redone when the content of its inputs changes. `build/` should
