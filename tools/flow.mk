@@ -7,5 +7,3 @@ PNR_BATCH = $(OPENROAD_EXE) -exit -no_splash
 # nothing, or an endpoint without a constraint
 PNR_LOG_FAILURES = not found\.|unconstrained endpoints
 
-# The functional ECO's netlist step, sourced by flow/eco_accept.tcl
-export ECO_NETLIST_HOOK := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/eco_netlist.tcl
