@@ -5,7 +5,8 @@ The plan was given, with the requirements alone, to reviewers who had no part
 in it. They worked concrete cases through it, recomputed its budgets and
 reported only faults they could show, each with its failing case. Findings 1
 to 9 came from that review, and cases A to D are later review cases that the
-project adopted. Every fix is in the specification and in *Interface*, and
+project adopted. Findings 10 to 13 came from the same kind of review of the
+release 2.0 plan, which cuts power by clock gating in the RTL. Every fix is in the specification and in *Interface*, and
 each row names the testbench run or netlist run that covers it.
 
 .. list-table::
@@ -141,3 +142,49 @@ each row names the testbench run or netlist run that covers it.
      - The 8-block spacing applies to changed sets too. The newest changed
        set is held as pending and forwarded when the spacing ends.
      - os_flood
+   * - 10
+     - Gate enables left out the synchronous reset and other writes. With the
+       write strobe or the client's turn as the enable, a gated bank is never
+       reset (the ring's control register stays X instead of 8'hFF), the hunt
+       state and the counters survive ``rst_core_n`` alone, and a drop counted
+       on a FIFO clear or a HEC error registered after its word is missed.
+     - high
+     - A bank's enable is the OR of every branch that writes it in release
+       1.2, the synchronous reset, FIFO clear, abort and error paths included.
+     - The four-state reset check on the RTL and both netlists, the bench's
+       resets run, and the enable checks of ``tests/gating/`` (``make
+       gate-bench``), each seen to fail with a term dropped
+   * - 11
+     - ICGx1 cannot stand in for a leaf buffer. At SS it takes about 167 ps
+       with 329 ps of slew into 23 fF, so a gated store pin or a 72-bit FIFO
+       entry would land 150 to 200 ps after the ungated sinks, failing
+       insertion, skew, the stores' input hold and shift hold at FF.
+     - high
+     - The wrapper takes the gate's drive and threshold. Banks use ICGx4DC
+       SLVT copies of at most 36 flip-flops each behind one enable, and each
+       store's gate is an ICGx8DC SLVT placed beside its clock pin on the
+       register tree.
+     - ``make clock-report`` with gated and ungated sinks apart at SS and FF,
+       sign-off slew, and ``make hold-list`` at FF
+   * - 12
+     - Gating pin registers broke the east port budget. The line_tx_data
+       register holds don't-care data while line_tx_valid is low, but an
+       ICG in its clock costs more than the 56 ps of margin that the 425 ps
+       budget leaves, and gating input registers would delay the capture
+       clock against a 0 ps minimum input delay.
+     - medium
+     - Pin registers on every edge stay ungated, and the first internal
+       stage is gated instead.
+     - Sign-off port budgets in func and capture at SS, and hold at FF on
+       every input port
+   * - 13
+     - The outline rule failed on both sides of its 1% window. Release 1.2's
+       die is 32,575 um2 against the limit of 32,600, so a netlist 1% larger
+       breaks the limit, and one 0.95% smaller keeps the old die at 53.49%,
+       under the floorplan check's 53.5%.
+     - medium
+     - The outline is sized from release 2.0's own synthesis at 54% on the
+       1.5:1 rectangle by the floorplan step, within 32,600 um2. Pin order,
+       ring pin pairs, store rows and bump pitch are kept, and the new
+       outline's coordinates are compared with release 1.2's final DEF.
+     - The floorplan check and ``make outline-compare``

@@ -609,6 +609,117 @@ square, so a 1.6 um strap has 0.25 ohm per um. The grid therefore fills M8
 and M9, which carry no signals, with 2 um straps at 2 um gaps, and M7 takes
 narrower straps at twice the density.
 
+Power by unit
+~~~~~~~~~~~~~
+
+Release 1.2 drew 71.38 mW at sign-off's workload (func, TT, every client at
+full rate, 24.5 us), against the specification's 50 mW for release 2.0.
+``make power-units`` sums sign-off's instance table by unit and by class.
+Synthesis flattens the design, so a logic cell or a repair buffer is counted
+in the unit of the nearest register or store that it feeds. The table below
+is from run r15, a rebuild of release 1.2 from its commit (the same final
+DEF as r13 and r14) and its sign-off power check.
+
+==========================  ======  ==========  =====  =====  ======
+Unit                        Stores  Flip-flops  Clock  Logic  Total
+==========================  ======  ==========  =====  =====  ======
+Egress stores (4)           18.05   0.78               0.29   19.12
+Ingress stores (4)          18.06   0.79               0.20   19.05
+Clock trees                                     8.43          8.43
+Deframer                            5.18               1.14   6.32
+Packer                              2.40               1.28   3.67
+Builders (4)                        3.13               0.23   3.36
+Hunt                                2.43               0.69   3.12
+Egress crossings (4)                2.56               0.39   2.96
+Ingress crossings (4)               1.91               0.55   2.45
+Core counters                       0.87               0.01   0.87
+Reader, parser, encoder             0.91               0.56   1.47
+Ports and the rest                  0.19        0.00   0.37   0.57
+Total                       36.10   21.14       8.43   5.71   71.38
+==========================  ======  ==========  =====  =====  ======
+
+Each store counts 1.5 mW from the specification and 3.0 mW of its own, and
+2.86 mW of that is the clock-pin energy of its Liberty view, which is spent on
+every edge whether the store is accessed or not. Leakage is 1.08 mW in all.
+Nothing below the two OCCs was gated in release 1.2.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 gates its register banks and store clock pins in the RTL, through
+the ``clk_gate`` wrapper. A bank is a group of registers that share one load
+enable. Its enable is the OR of every condition under which release 1.2 wrote
+any register of the bank, the synchronous reset, FIFO clear, abort and error
+paths included, because a gated bank whose enable misses the reset is never
+reset. Where the enable is exactly that OR, the bank's last write condition
+is dropped from its code, so synthesis drops the hold multiplexer too. A few
+enables open more often than their bank is written (the builder's and the
+deframer's descriptor queues, the hunt's gap counts, the reader's frame
+state), because the exact write condition sits behind arithmetic that an
+enable must not wait for. Those banks keep their write conditions inside.
+The gate's test enable is ``scan_en``, so every register is clocked in shift,
+and in capture the functional enables act.
+
+Pin registers stay on the ungated clock, because their latency sets the port
+budgets and the hold of inputs with no minimum delay. The first internal
+stage behind them is gated instead. Synchronizers, Gray pointers and their
+handshake, the reset synchronizers and the OCCs are never gated. The
+ingress FIFOs open the gate of the next entry whenever there is room and
+keep the push as a condition inside, because the parser's write enable
+arrives late in the clk_cli cycle and a gate sees its clock a leaf level
+before the registers do.
+
+A gate drives at most 36 flip-flops (``GATE_SINKS``). Banks use ICGx4DC
+SLVT, which drives 36 flip-flops in about the time of a leaf buffer of the
+tree, and a wider bank takes several copies behind one enable, each with its
+own latch. A store's gate is an ICGx8DC SLVT beside its clock pin, enabled by
+the store's registered access request, so the macro sees an edge only in the
+cycle that it samples ``ce_in`` high. Its ``ce_in`` stays connected. A gated
+store holds ``rd_out`` between accesses instead of driving X, and every
+reader uses it only with its valid.
+
+The duty of each enable below is the share of clock edges in which it is
+open during the workload run (``make gate-bench GATE_DUTY=1``, summed by
+``flow/report/gate_duty.py``, run r16). The expected saving is an estimate:
+each gated flip-flop saves its share of release 1.2's sequential power (1.3
+uW per flip-flop on clk_core and 0.85 uW on clk_cli, from the r15 table) in
+the cycles where its gate is shut, and each gate copy costs about four
+flip-flops' clock power. A store saves 2.86 mW of clock-pin power in each
+shut cycle. Power saved in the leaf nets below the gates is not counted.
+
+==========================================  ==========  =====  ==========  ======
+Bank class                                  Flip-flops  Gates  Duty        Saving
+==========================================  ==========  =====  ==========  ======
+Store clock pins (8)                        8 stores    8      25.0%       17.1
+Egress FIFO entries                         1,728       48     2.1%        1.95
+Ingress FIFO entries                        1,728       48     16.6%       1.06
+FIFO output registers                       576         16     13 / 21%    0.46
+Store write buffers and macro inputs        1,152       40     13 / 25%    1.09
+Builder descriptor queues                   1,536       44     0.0%        1.77
+Builder write and head banks                768         28     13 / 31%    0.69
+Packer read-ahead and per-client state      1,368       48     6 to 16%    1.32
+Packer read address and stages 2 and 3      230         7      50 / 62%    0.08
+Parser ordered-set history                  256         8      24.9%       0.14
+Deframer descriptor memories                1,536       44     0.0%        1.77
+Deframer byte queues                        1,024       32     4.2%        1.11
+Deframer descrambler and tail state         268         12     12.8%       0.24
+Deframer pipeline stages                    586         20     50.5%       0.27
+Hunt per-client words, gaps and carries     404         16     2 to 15%    0.38
+Hunt pipeline stages                        752         23     58.2%       0.29
+Reader and encoder                          340         14     22 to 50%   0.19
+Counters and snapshots                      856         26     0.3%        0.91
+Ring configuration and read data            101         5      0 / 0.3%    0.01
+Total                                       15,209      487                30.8
+==========================================  ==========  =====  ==========  ======
+
+Savings are in mW. The estimate puts release 2.0 near 41 mW, against the
+specification's 50 mW. Banks that were left ungated are pin registers,
+synchronizers and pointers, valid and control registers that change on most
+cycles, and banks of fewer than about eight flip-flops, whose gate would cost
+as much as it saves. The deframer's ac and wq stage fields and its
+descriptor counters also stay ungated, because an enable there would load
+the acceptance path, which had 27 ps of slack in release 1.2.
+
 Clock trees
 -----------
 

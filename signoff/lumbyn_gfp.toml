@@ -6,3 +6,8 @@ patience = 3
 synth = "build/synth/lumbyn_gfp.v"
 def = "build/flow/results/final.def"
 gds = "build/flow/results/final.gds"
+
+# Release 2.0: power at sign-off's workload, from 71.4 mW in release 1.2
+[[goal]]
+figure = "power_mw"
+max = 50
