@@ -27,7 +27,7 @@ FLOW = $(MAKE) -j1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 STAGE_INPUTS_2 := $(FLOW_NETLIST) $(sort $(wildcard $(PROJECT_DIR)/constraints/*.sdc)) \
-  $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl pins.tcl pdn.tcl scan_insert.tcl dead_ties.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl spare_cells.tcl pins.tcl pdn.tcl scan_insert.tcl dead_ties.tcl)
 STAGE_INPUTS_3 := $(PROJECT_DIR)/flow/scan_stitch.tcl
 STAGE_INPUTS_4 := $(wildcard $(PROJECT_DIR)/flow/cts.tcl $(PROJECT_DIR)/flow/post_cts.tcl \
   $(PROJECT_DIR)/flow/static_nets.tcl $(PROJECT_DIR)/flow/report/stage_timing.tcl)
@@ -180,6 +180,55 @@ bench:
 function:
 	signoff run signoff/lumbyn_gfp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
+# The testbench with the clock-gate checks bound into the design, as the
+# sign-off bench builds it (tests/gating/ is among its files). GATE_DUTY=1
+# prints every gate's enable duty at the end of each run.
+GATE_BENCH ?= $(BUILD_DIR)/gate_bench
+GATE_RUNS  ?= workload term_lanes collisions store_wrap big_frames egress_burst resets errors os_flood ring_regs occ accept_edge
+GATE_RTL   ?= $(PROJECT_DIR)/rtl
+
+.PHONY: gate-bench
+gate-bench:
+	mkdir -p $(GATE_BENCH)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module lumbyn_gfp_tb -Mdir $(GATE_BENCH)/obj -o lumbyn_gfp_tb \
+	  $(GATE_RTL)/lumbyn_pkg.sv $(filter-out %/lumbyn_pkg.sv,$(sort $(wildcard $(GATE_RTL)/*.sv))) \
+	  $(PROJECT_DIR)/sim/fakeram_256x64.v $(PROJECT_DIR)/sim/asap7_cells.v \
+	  $(PROJECT_DIR)/model/gfp_model_pkg.sv $(PROJECT_DIR)/tb/lumbyn_gfp_tb.sv \
+	  $(sort $(wildcard $(PROJECT_DIR)/tests/gating/*.sv)) > $(GATE_BENCH)/build.log 2>&1 || { tail -n 20 $(GATE_BENCH)/build.log; exit 1; }
+	status=0; for run in $(GATE_RUNS); do \
+	  $(GATE_BENCH)/obj/lumbyn_gfp_tb +test=$$run +period_ns=0.9412 $(if $(GATE_DUTY),+gate_duty) \
+	    > $(GATE_BENCH)/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(GATE_BENCH)/$$run.log | tail -n 1); \
+	  errors=$$(grep -cE '%Error|Assertion failed|^\[[0-9]+\] %Error' $(GATE_BENCH)/$$run.log); \
+	  echo "$$run: $${verdict:-no verdict}, $$errors errors"; \
+	  test "$$verdict" = "BENCH PASS" -a "$$errors" = 0 || status=1; \
+	done; exit $$status
+
+# The split counters against a plain 32-bit count through several wraps of
+# the low half, which the testbench's runs never reach. COUNTER_RTL points at
+# another copy of gfp_counters.sv for the fault run.
+COUNTER_RTL ?= $(PROJECT_DIR)/rtl/gfp_counters.sv
+COUNTER_DIR ?= $(BUILD_DIR)/counter_split
+
+.PHONY: counter-check counter-check-fault
+counter-check:
+	mkdir -p $(COUNTER_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module counter_split_tb \
+	  -Mdir $(COUNTER_DIR)/obj -o counter_split_tb $(PROJECT_DIR)/rtl/lumbyn_pkg.sv $(PROJECT_DIR)/sim/asap7_cells.v \
+	  $(PROJECT_DIR)/rtl/clk_gate.sv $(PROJECT_DIR)/rtl/sync_cell.sv $(COUNTER_RTL) \
+	  $(PROJECT_DIR)/tests/counter_split_tb.sv > $(COUNTER_DIR)/build.log 2>&1 || { tail -n 20 $(COUNTER_DIR)/build.log; exit 1; }
+	$(COUNTER_DIR)/obj/counter_split_tb > $(COUNTER_DIR)/run.log 2>&1 || true
+	grep -E 'COUNTER SPLIT (PASS|FAIL)|is [0-9a-f]+, expected' $(COUNTER_DIR)/run.log
+	grep -q 'COUNTER SPLIT PASS' $(COUNTER_DIR)/run.log
+
+# The same with the low half's full flag set one count early, which must fail
+counter-check-fault:
+	mkdir -p $(BUILD_DIR)/counter_fault
+	sed "s/low == 16'hFFFE/low == 16'hFFFD/" $(PROJECT_DIR)/rtl/gfp_counters.sv > $(BUILD_DIR)/counter_fault/gfp_counters.sv
+	! cmp -s $(PROJECT_DIR)/rtl/gfp_counters.sv $(BUILD_DIR)/counter_fault/gfp_counters.sv
+	! $(MAKE) counter-check COUNTER_RTL=$(BUILD_DIR)/counter_fault/gfp_counters.sv COUNTER_DIR=$(BUILD_DIR)/counter_fault
+
 # Continuous integration, the README's test command
 .PHONY: ci ci-equivalence ci-early
 ci-equivalence: ci-place
@@ -267,7 +316,9 @@ occ-check-fault: $(FLOW_NETLIST) $(SIM_CELLS) simulator
 	grep -q 'OCC PULSE FAIL' $(CHECKS_DIR)/occ_fault.log
 
 # Insertion delay and skew of the fast trees in func and capture, at the slow and fast corners,
-# from the routed database and its extracted parasitics, one corner to a session
+# from the routed database and its extracted parasitics, one corner to a session. Gated and
+# ungated flip-flops and store clock pins get rows of their own, and the limits apply to all
+# of them together.
 CLOCK_DB     ?= $(ECO_RESULTS)/6_final.odb
 CLOCK_REPORT ?= $(PROJECT_DIR)/runs/clock_tree.txt
 CLOCK_LIBS_ss = $(SYNTH_LIBS)
@@ -425,11 +476,32 @@ test-power: $(SIM_CELLS) simulator
 	  test -f passed || { tail -n 3 sim.log power.log ir.log; exit 1; }; \
 	done
 
+# Sign-off power by unit and class, from the instance table of a sign-off run
+POWER_RUN   ?= $(BUILD_DIR)/signoff/lumbyn_gfp
+POWER_UNITS ?= $(CHECKS_DIR)/power_units.txt
+
+.PHONY: power-units power-units-fault
+power-units:
+	mkdir -p $(dir $(POWER_UNITS))
+	python3 $(PROJECT_DIR)/flow/report/power_units.py $(POWER_RUN) $(PROJECT_DIR)/signoff/lumbyn_gfp.limits.toml $(POWER_UNITS)
+
+# The same on a copy of the run whose instance table has one store's power
+# doubled, which must fail
+power-units-fault:
+	rm -rf $(CHECKS_DIR)/power_fault && mkdir -p $(CHECKS_DIR)/power_fault/power $(CHECKS_DIR)/power_fault/layout
+	cp $(POWER_RUN)/report.json $(CHECKS_DIR)/power_fault/
+	ln -s $(POWER_RUN)/layout/final.v $(CHECKS_DIR)/power_fault/layout/final.v
+	awk -F'\t' -v OFS='\t' '!done && $$2 ~ /^fakeram/ {for (i = 3; i <= 6; i++) $$i = 2 * $$i; done = 1} 1' \
+	  $(POWER_RUN)/power/instances.tsv > $(CHECKS_DIR)/power_fault/power/instances.tsv
+	! python3 $(PROJECT_DIR)/flow/report/power_units.py $(CHECKS_DIR)/power_fault \
+	  $(PROJECT_DIR)/signoff/lumbyn_gfp.limits.toml $(CHECKS_DIR)/power_fault/units.txt \
+	  > $(CHECKS_DIR)/power_fault/units.log 2>&1
+	grep 'power_units: FAIL' $(CHECKS_DIR)/power_fault/units.log
+
 # Placed cells coloured by unit, for the README
 UNIT_DB  ?= $(ECO_RESULTS)/6_final.odb
 UNIT_DIR ?= $(BUILD_DIR)/unit_picture
 UNIT_PNG ?= $(PROJECT_DIR)/doc/images/placement_units.png
-UNIT_ECO_PREFIX ?=
 
 .PHONY: unit-picture
 unit-picture:
@@ -437,7 +509,33 @@ unit-picture:
 	UNIT_DB=$(UNIT_DB) UNIT_CSV=$(UNIT_DIR)/cells.csv $(PNR_BATCH) $(PROJECT_DIR)/flow/report/unit_picture.tcl \
 	  > $(UNIT_DIR)/unit_picture.log 2>&1 || { tail -n 20 $(UNIT_DIR)/unit_picture.log; exit 1; }
 	grep '^unit_picture:' $(UNIT_DIR)/unit_picture.log
-	UNIT_ECO_PREFIX='$(UNIT_ECO_PREFIX)' $(PYTHON_EXE) $(PROJECT_DIR)/flow/report/unit_picture.py $(UNIT_DIR)/cells.csv $(UNIT_PNG)
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/report/unit_picture.py $(UNIT_DIR)/cells.csv $(UNIT_PNG)
+
+# Outline, pin order, ring pairs, store rows and bump lattice against the final DEF of release 1.2
+OUTLINE_RELEASE ?= $(PROJECT_DIR)/tests/cases/release_1_2_outline.def
+OUTLINE_DEF     ?= $(FLOW_WORK)/results/final.def
+OUTLINE_SWAP    ?= cli_rx_block[3] cli_rx_block[4]
+
+.PHONY: outline-compare outline-compare-fault
+outline-compare:
+	mkdir -p $(CHECKS_DIR)
+	status=0; $(PYTHON_EXE) $(PROJECT_DIR)/flow/report/outline_compare.py $(OUTLINE_RELEASE) $(OUTLINE_DEF) \
+	  > $(CHECKS_DIR)/outline_compare.txt || status=1; cat $(CHECKS_DIR)/outline_compare.txt; exit $$status
+
+# The comparison on a bad input, the places of the two OUTLINE_SWAP pins exchanged
+outline-compare-fault:
+	mkdir -p $(CHECKS_DIR)
+	awk -v first='$(word 1,$(OUTLINE_SWAP))' -v second='$(word 2,$(OUTLINE_SWAP))' ' \
+	  /^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	  pins && $$1 == "-" { pin = $$2 } \
+	  pins && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") { \
+	    if (NR == FNR) { place[pin] = $$0; next } \
+	    if (pin == first) $$0 = place[second]; else if (pin == second) $$0 = place[first] } \
+	  NR != FNR { print }' $(OUTLINE_DEF) $(OUTLINE_DEF) > $(CHECKS_DIR)/outline_swapped.def
+	! cmp -s $(OUTLINE_DEF) $(CHECKS_DIR)/outline_swapped.def
+	! $(PYTHON_EXE) $(PROJECT_DIR)/flow/report/outline_compare.py $(OUTLINE_RELEASE) $(CHECKS_DIR)/outline_swapped.def \
+	  > $(CHECKS_DIR)/outline_fault.txt
+	grep '^FAIL' $(CHECKS_DIR)/outline_fault.txt
 
 # Layout picture of the final DEF, for the README
 .PHONY: picture

@@ -1,6 +1,6 @@
 // Dual-clock FIFO between two asynchronous domains. Entries sit in flip-flops written on
-// wr_clk and leave through a one-entry output register on rd_clk, which keeps the read side
-// shallow. Each side counts over 2*DEPTH Gray codes, and the other side sees that count
+// wr_clk, each behind its own clock gate, and leave through a one-entry output register on
+// rd_clk, which keeps the read side shallow. Each side counts over 2*DEPTH Gray codes, and the other side sees that count
 // through one sync_cell per bit. A reset on either side is passed to the other side by a
 // request and acknowledge handshake that clears both, and a side moves its pointer back to
 // zero only while the other side is known to ignore it.
@@ -8,9 +8,11 @@ module cdc_fifo
   import lumbyn_pkg::*;
 #(
   parameter int WIDTH = ENTRY_BITS,
-  parameter int DEPTH = FIFO_DEPTH
+  parameter int DEPTH = FIFO_DEPTH,
+  parameter bit EARLY_GATE = 0
 ) (
   input  logic             wr_clk,
+  input  logic             test_en,
   input  logic             wr_rst,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
@@ -175,9 +177,43 @@ module cdc_fifo
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      mem[wr_addr] <= wr_data;
+  // Entries, opened by a push to the entry
+  // With EARLY_GATE the gate opens for the next entry whenever there is room,
+  // and the push stays a condition inside. The ingress FIFOs need it, because
+  // their wr_en comes from deep in the parser's cycle and the gate sees its
+  // clock a leaf level before the registers do.
+  localparam int COPIES = gates_for(WIDTH);
+
+  logic [DEPTH-1:0]  entry_enable;
+  logic [COPIES-1:0] entry_clock [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    if (EARLY_GATE) begin : g_early
+      assign entry_enable[i] = wr_ready && wr_addr == AW'(i);
+    end else begin : g_late
+      assign entry_enable[i] = wr_push && wr_addr == AW'(i);
+    end
+
+    clk_gate #(
+      .DRIVE  (BANK_GATE_DRIVE),
+      .VT     (BANK_GATE_VT),
+      .COPIES (COPIES)
+    ) u_entry_gate (
+      .clk     (wr_clk),
+      .en      (entry_enable[i]),
+      .test_en (test_en),
+      .gclk    (entry_clock[i])
+    );
+
+    for (genvar g = 0; g < COPIES; g++) begin : g_slice
+      localparam int LOW = g * GATE_SINKS;
+      localparam int SIZE = (WIDTH - LOW < GATE_SINKS) ? WIDTH - LOW : GATE_SINKS;
+
+      always_ff @(posedge entry_clock[i][g]) begin
+        if (!EARLY_GATE || wr_en) begin
+          mem[i][LOW +: SIZE] <= wr_data[LOW +: SIZE];
+        end
+      end
     end
   end
 
@@ -250,9 +286,29 @@ module cdc_fifo
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_load) begin
-      out_data <= mem[rd_addr];
+  // Output register, opened by each load
+  logic              out_data_enable;
+  logic [COPIES-1:0] out_data_clock;
+
+  assign out_data_enable = rd_load;
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (COPIES)
+  ) u_out_data_gate (
+    .clk     (rd_clk),
+    .en      (out_data_enable),
+    .test_en (test_en),
+    .gclk    (out_data_clock)
+  );
+
+  for (genvar g = 0; g < COPIES; g++) begin : g_out_slice
+    localparam int LOW = g * GATE_SINKS;
+    localparam int SIZE = (WIDTH - LOW < GATE_SINKS) ? WIDTH - LOW : GATE_SINKS;
+
+    always_ff @(posedge out_data_clock[g]) begin
+      out_data[LOW +: SIZE] <= mem[rd_addr][LOW +: SIZE];
     end
   end
 

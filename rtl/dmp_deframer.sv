@@ -13,6 +13,7 @@ module dmp_deframer
   import lumbyn_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst,
 
   // Delineated words from the hunt
@@ -141,12 +142,51 @@ module dmp_deframer
 
   always_ff @(posedge clk) begin
     gp_tag <= dl_tag;
-    gp_count <= count_ones(dl_area);
-    gp_lane <= pack_lane[1];
-    gp_shift <= pack_shift[1];
-    gp_full <= pack_full[1];
     gp_pli <= dl_pli;
     gp_keep <= dl_keep;
+  end
+
+  // Packed lanes, three per gate copy, loaded with the stage valid
+  localparam int LANE_GROUP = GATE_SINKS / 10;
+  localparam int LANE_GATES = gates_for(8 * 10);
+
+  logic                  gp_lane_enable;
+  logic [LANE_GATES-1:0] gp_lane_clock;
+
+  assign gp_lane_enable = dl_valid && (|dl_area);
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(LANE_GATES)) u_gp_lane_gate (
+    .clk     (clk),
+    .en      (gp_lane_enable),
+    .test_en (test_en),
+    .gclk    (gp_lane_clock)
+  );
+
+  for (genvar g = 0; g < LANE_GATES; g++) begin : g_gp_lane
+    always_ff @(posedge gp_lane_clock[g]) begin
+      for (int j = g * LANE_GROUP; j < 8 && j < (g + 1) * LANE_GROUP; j++) begin
+        gp_lane[j] <= pack_lane[1][j];
+      end
+    end
+  end
+
+  // Shifts, lane flags and byte count
+  logic gp_shift_enable;
+  logic gp_shift_clock;
+
+  assign gp_shift_enable = dl_valid && (|dl_area);
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(8 * 4 + 4))) u_gp_shift_gate (
+    .clk     (clk),
+    .en      (gp_shift_enable),
+    .test_en (test_en),
+    .gclk    (gp_shift_clock)
+  );
+
+  always_ff @(posedge gp_shift_clock) begin
+    gp_shift <= pack_shift[1];
+    gp_full <= pack_full[1];
+    gp_count <= count_ones(dl_area);
   end
 
   // Last two steps
@@ -206,15 +246,55 @@ module dmp_deframer
 
   always_ff @(posedge clk) begin
     pk_tag <= gp_tag;
-    pk_data <= pack_data;
+  end
+
+  // Lane marks, counts and PLI
+  logic       pk_fields_enable;
+  logic [1:0] pk_fields_clock;
+
+  assign pk_fields_enable = gp_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(4 + 8 + 8 + 8 + 16 + 1))) u_pk_fields_gate (
+    .clk     (clk),
+    .en      (pk_fields_enable),
+    .test_en (test_en),
+    .gclk    (pk_fields_clock)
+  );
+
+  always_ff @(posedge pk_fields_clock[0]) begin
     pk_count <= gp_count;
     for (int n = 1; n <= 8; n++) begin
       pk_take[n] <= gp_count == 4'(n);
     end
     pk_thend <= pack_thend;
     pk_last <= pack_last;
+  end
+
+  always_ff @(posedge pk_fields_clock[1]) begin
     pk_pli <= gp_pli;
     pk_keep <= gp_keep;
+  end
+
+  // Stage data words, two halves per word, each loaded with its stage valid
+  localparam int WORD_GATES = gates_for(64);
+  localparam int WORD_SLICE = 64 / WORD_GATES;
+
+  logic                  pk_data_enable;
+  logic [WORD_GATES-1:0] pk_data_clock;
+
+  assign pk_data_enable = gp_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(WORD_GATES)) u_pk_data_gate (
+    .clk     (clk),
+    .en      (pk_data_enable),
+    .test_en (test_en),
+    .gclk    (pk_data_clock)
+  );
+
+  for (genvar g = 0; g < WORD_GATES; g++) begin : g_pk_data
+    always_ff @(posedge pk_data_clock[g]) begin
+      pk_data[g * WORD_SLICE +: WORD_SLICE] <= pack_data[g * WORD_SLICE +: WORD_SLICE];
+    end
   end
 
   // Descrambler and type header
@@ -250,17 +330,48 @@ module dmp_deframer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      scr_hist <= '{default: '0};
-    end else if (pk_valid) begin
-      scr_hist[pk_tag] <= next_hist;
-    end
-  end
+  // Descrambler history and plain tail per client
+  localparam int HIST_GATES = gates_for(43);
 
-  always_ff @(posedge clk) begin
-    if (pk_valid) begin
-      plain_tail[pk_tag] <= next_tail;
+  logic [3:0] scr_hist_enable;
+  logic [3:0] plain_tail_enable;
+
+  for (genvar c = 0; c < 4; c++) begin : g_client_hist
+    logic [HIST_GATES-1:0] scr_hist_clock;
+    logic                  plain_tail_clock;
+
+    assign scr_hist_enable[c] = rst || (pk_valid && pk_tag == 2'(c));
+    assign plain_tail_enable[c] = pk_valid && pk_tag == 2'(c);
+
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(HIST_GATES)) u_scr_hist_gate (
+      .clk     (clk),
+      .en      (scr_hist_enable[c]),
+      .test_en (test_en),
+      .gclk    (scr_hist_clock)
+    );
+
+    for (genvar g = 0; g < HIST_GATES; g++) begin : g_slice
+      localparam int LOW = g * GATE_SINKS;
+      localparam int WIDTH = (43 - LOW < GATE_SINKS) ? 43 - LOW : GATE_SINKS;
+
+      always_ff @(posedge scr_hist_clock[g]) begin
+        if (rst) begin
+          scr_hist[c][LOW +: WIDTH] <= '0;
+        end else begin
+          scr_hist[c][LOW +: WIDTH] <= next_hist[LOW +: WIDTH];
+        end
+      end
+    end
+
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(24))) u_plain_tail_gate (
+      .clk     (clk),
+      .en      (plain_tail_enable[c]),
+      .test_en (test_en),
+      .gclk    (plain_tail_clock)
+    );
+
+    always_ff @(posedge plain_tail_clock) begin
+      plain_tail[c] <= next_tail;
     end
   end
 
@@ -284,13 +395,61 @@ module dmp_deframer
 
   always_ff @(posedge clk) begin
     ds_tag <= pk_tag;
-    ds_data <= plain;
+  end
+
+  logic       ds_fields_enable;
+  logic [1:0] ds_fields_clock;
+
+  assign ds_fields_enable = pk_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(4 + 8 + 8 + 16 + 1))) u_ds_fields_gate (
+    .clk     (clk),
+    .en      (ds_fields_enable),
+    .test_en (test_en),
+    .gclk    (ds_fields_clock)
+  );
+
+  always_ff @(posedge ds_fields_clock[0]) begin
     ds_count <= pk_count;
     ds_thend <= pk_thend;
     ds_last <= pk_last;
-    ds_type <= type_hdr;
+  end
+
+  always_ff @(posedge ds_fields_clock[1]) begin
     ds_pli <= pk_pli;
     ds_keep <= pk_keep;
+  end
+
+  logic                  ds_data_enable;
+  logic [WORD_GATES-1:0] ds_data_clock;
+  logic                  ds_type_enable;
+  logic                  ds_type_clock;
+
+  assign ds_data_enable = pk_valid;
+  assign ds_type_enable = pk_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(WORD_GATES)) u_ds_data_gate (
+    .clk     (clk),
+    .en      (ds_data_enable),
+    .test_en (test_en),
+    .gclk    (ds_data_clock)
+  );
+
+  for (genvar g = 0; g < WORD_GATES; g++) begin : g_ds_data
+    always_ff @(posedge ds_data_clock[g]) begin
+      ds_data[g * WORD_SLICE +: WORD_SLICE] <= plain[g * WORD_SLICE +: WORD_SLICE];
+    end
+  end
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(32))) u_ds_type_gate (
+    .clk     (clk),
+    .en      (ds_type_enable),
+    .test_en (test_en),
+    .gclk    (ds_type_clock)
+  );
+
+  always_ff @(posedge ds_type_clock) begin
+    ds_type <= type_hdr;
   end
 
   // Type, length and payload segment
@@ -351,7 +510,6 @@ module dmp_deframer
 
   always_ff @(posedge clk) begin
     ck_tag <= ds_tag;
-    ck_data <= ds_data;
     ck_new <= |ds_thend;
     ck_end <= |ds_last;
     ck_keep <= ds_keep;
@@ -363,6 +521,25 @@ module dmp_deframer
     ck_need_all <= need_all;
     ck_seg_start <= seg_start[2:0];
     ck_seg_bytes <= seg_end - seg_start;
+  end
+
+  // Kept off the ck registers that start the acceptance path
+  logic                  ck_data_enable;
+  logic [WORD_GATES-1:0] ck_data_clock;
+
+  assign ck_data_enable = ds_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(WORD_GATES)) u_ck_data_gate (
+    .clk     (clk),
+    .en      (ck_data_enable),
+    .test_en (test_en),
+    .gclk    (ck_data_clock)
+  );
+
+  for (genvar g = 0; g < WORD_GATES; g++) begin : g_ck_data
+    always_ff @(posedge ck_data_clock[g]) begin
+      ck_data[g * WORD_SLICE +: WORD_SLICE] <= ds_data[g * WORD_SLICE +: WORD_SLICE];
+    end
   end
 
   // Free words and descriptors per client
@@ -497,9 +674,43 @@ module dmp_deframer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      desc_mem[ck_tag][desc_wr[ck_tag]] <= {ck_os, ck_nbytes};
+  // Descriptor memory, three entries per gate
+  //
+  // The enable holds every good frame start at the group's write entry, a
+  // superset of accept. We keep accept itself off the enable and inside the
+  // body because the acceptance path has no slack to give.
+  localparam int DESC_GROUP = GATE_SINKS / 12;
+  localparam int DESC_GROUPS = (DESC_DEPTH + DESC_GROUP - 1) / DESC_GROUP;
+
+  logic                        desc_start;
+  logic [3:0][DESC_GROUPS-1:0] desc_mem_enable;
+
+  assign desc_start = ck_valid && ck_new && ck_keep && ck_good;
+
+  for (genvar c = 0; c < 4; c++) begin : g_desc_client
+    for (genvar k = 0; k < DESC_GROUPS; k++) begin : g_group
+      localparam int FIRST = k * DESC_GROUP;
+      localparam int LAST = (FIRST + DESC_GROUP > DESC_DEPTH) ? DESC_DEPTH - 1 : FIRST + DESC_GROUP - 1;
+
+      logic desc_mem_clock;
+
+      assign desc_mem_enable[c][k] = desc_start && ck_tag == 2'(c)
+                                     && desc_wr[c] >= 5'(FIRST) && desc_wr[c] <= 5'(LAST);
+
+      clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(12 * (LAST - FIRST + 1)))) u_desc_mem_gate (
+        .clk     (clk),
+        .en      (desc_mem_enable[c][k]),
+        .test_en (test_en),
+        .gclk    (desc_mem_clock)
+      );
+
+      always_ff @(posedge desc_mem_clock) begin
+        for (int e = FIRST; e <= LAST; e++) begin
+          if (accept && desc_wr[c] == 5'(e)) begin
+            desc_mem[c][e] <= {ck_os, ck_nbytes};
+          end
+        end
+      end
     end
   end
 
@@ -540,13 +751,30 @@ module dmp_deframer
 
   always_ff @(posedge clk) begin
     ac_tag <= ck_tag;
-    ac_data <= ck_data;
     ac_new <= ck_new;
     ac_accept <= accept;
     ac_drop <= frame_new && !accept;
     ac_end <= ck_end;
     ac_seg_start <= ck_seg_start;
     ac_seg_bytes <= ck_seg_bytes;
+  end
+
+  logic                  ac_data_enable;
+  logic [WORD_GATES-1:0] ac_data_clock;
+
+  assign ac_data_enable = ck_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(WORD_GATES)) u_ac_data_gate (
+    .clk     (clk),
+    .en      (ac_data_enable),
+    .test_en (test_en),
+    .gclk    (ac_data_clock)
+  );
+
+  for (genvar g = 0; g < WORD_GATES; g++) begin : g_ac_data
+    always_ff @(posedge ac_data_clock[g]) begin
+      ac_data[g * WORD_SLICE +: WORD_SLICE] <= ck_data[g * WORD_SLICE +: WORD_SLICE];
+    end
   end
 
   // Fill position per client
@@ -623,12 +851,29 @@ module dmp_deframer
 
   always_ff @(posedge clk) begin
     wq_tag <= ac_tag;
-    wq_data <= ac_data;
     wq_rotate <= ac_seg_start - fill_now;
     wq_tail <= tail[ac_tag];
     wq_lanes_tail <= lanes_tail;
     wq_lanes_next <= lanes_next;
     wq_cut <= cut;
+  end
+
+  logic                  wq_data_enable;
+  logic [WORD_GATES-1:0] wq_data_clock;
+
+  assign wq_data_enable = ac_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(WORD_GATES)) u_wq_data_gate (
+    .clk     (clk),
+    .en      (wq_data_enable),
+    .test_en (test_en),
+    .gclk    (wq_data_clock)
+  );
+
+  for (genvar g = 0; g < WORD_GATES; g++) begin : g_wq_data
+    always_ff @(posedge wq_data_clock[g]) begin
+      wq_data[g * WORD_SLICE +: WORD_SLICE] <= ac_data[g * WORD_SLICE +: WORD_SLICE];
+    end
   end
 
   // Frame events
@@ -670,14 +915,38 @@ module dmp_deframer
     taken = st_wr_valid & st_wr_ready;
   end
 
-  always_ff @(posedge clk) begin
-    if (wq_valid) begin
-      for (int i = 0; i < 8; i++) begin
-        if (wq_lanes_tail[i]) begin
-          queue[wq_tag][wq_tail][63 - 8 * i -: 8] <= rotated[63 - 8 * i -: 8];
-        end
-        if (wq_lanes_next[i]) begin
-          queue[wq_tag][wq_after][63 - 8 * i -: 8] <= rotated[63 - 8 * i -: 8];
+  // Queue words, one gate per half word of four lanes
+  localparam int HALF_LANES = 4;
+
+  logic [3:0][QUEUE_WORDS-1:0][1:0] queue_enable;
+
+  for (genvar c = 0; c < 4; c++) begin : g_queue_client
+    for (genvar w = 0; w < QUEUE_WORDS; w++) begin : g_word
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        localparam int LANE = h * HALF_LANES;
+
+        logic queue_clock;
+
+        assign queue_enable[c][w][h] = wq_valid && wq_tag == 2'(c)
+                                       && (((|wq_lanes_tail[LANE +: HALF_LANES]) && wq_tail == 2'(w))
+                                           || ((|wq_lanes_next[LANE +: HALF_LANES]) && wq_after == 2'(w)));
+
+        clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(8 * HALF_LANES))) u_queue_gate (
+          .clk     (clk),
+          .en      (queue_enable[c][w][h]),
+          .test_en (test_en),
+          .gclk    (queue_clock)
+        );
+
+        always_ff @(posedge queue_clock) begin
+          for (int i = LANE; i < LANE + HALF_LANES; i++) begin
+            if (wq_lanes_tail[i] && wq_tail == 2'(w)) begin
+              queue[c][w][63 - 8 * i -: 8] <= rotated[63 - 8 * i -: 8];
+            end
+            if (wq_lanes_next[i] && wq_after == 2'(w)) begin
+              queue[c][w][63 - 8 * i -: 8] <= rotated[63 - 8 * i -: 8];
+            end
+          end
         end
       end
     end
@@ -689,7 +958,6 @@ module dmp_deframer
       queue_ready <= '{default: '0};
       sent <= '{default: '0};
       committed <= '0;
-      wr_ptr <= '{default: '0};
     end else begin
       for (int c = 0; c < 4; c++) begin
         logic [2:0] added;
@@ -703,6 +971,28 @@ module dmp_deframer
         // Commit a word one cycle after the store takes it. Until then it
         // can still sit in the store's write buffer, where a read misses it.
         committed[c] <= taken[c];
+      end
+    end
+  end
+
+  // Write pointers of all four clients behind one gate
+  logic wr_ptr_enable;
+  logic wr_ptr_clock;
+
+  assign wr_ptr_enable = rst || (|committed);
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(4 * 9))) u_wr_ptr_gate (
+    .clk     (clk),
+    .en      (wr_ptr_enable),
+    .test_en (test_en),
+    .gclk    (wr_ptr_clock)
+  );
+
+  always_ff @(posedge wr_ptr_clock) begin
+    if (rst) begin
+      wr_ptr <= '{default: '0};
+    end else begin
+      for (int c = 0; c < 4; c++) begin
         if (committed[c]) begin
           wr_ptr[c] <= wr_ptr[c] + 9'd1;
         end

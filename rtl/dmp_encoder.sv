@@ -7,6 +7,7 @@ module dmp_encoder
   import lumbyn_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst,
   input  logic [3:0]  fifo_valid,
   input  blk_entry_t  fifo_data [4],
@@ -235,7 +236,35 @@ module dmp_encoder
     if (rst) begin
       slot <= 2'd0;
       clear_seen <= '0;
+    end else begin
+      slot <= slot + 2'd1;
       for (int c = 0; c < 4; c++) begin
+        clear_seen[c] <= fifo_clear[c] || (clear_seen[c] && slot != 2'(c));
+      end
+    end
+  end
+
+  // Client state, clocked in the client's slot. resid is written in every
+  // slot, reset included, so its gate leaves out rst.
+  logic [3:0] state_enable;
+  logic [3:0] resid_enable;
+
+  for (genvar c = 0; c < 4; c++) begin : g_client
+    logic state_clock;
+    logic resid_clock;
+
+    assign state_enable[c] = rst || slot == 2'(c);
+    assign resid_enable[c] = slot == 2'(c);
+
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(17))) u_state_gate (
+      .clk     (clk),
+      .en      (state_enable[c]),
+      .test_en (test_en),
+      .gclk    (state_clock)
+    );
+
+    always_ff @(posedge state_clock) begin
+      if (rst) begin
         busy[c] <= 1'b0;
         shift4[c] <= 1'b0;
         term_due[c] <= 1'b0;
@@ -244,25 +273,28 @@ module dmp_encoder
         gap_lane4[c] <= 1'b1;
         owed[c] <= '0;
         block_count[c] <= '0;
+      end else begin
+        busy[c] <= n_busy;
+        shift4[c] <= n_shift4;
+        term_due[c] <= n_term_due;
+        term_bytes[c] <= n_term_bytes;
+        gap_lane0[c] <= n_gap_lane0;
+        gap_lane4[c] <= n_gap_lane4;
+        owed[c] <= n_owed;
+        block_count[c] <= s_block_count + 5'd1;
       end
-    end else begin
-      slot <= slot + 2'd1;
-      for (int c = 0; c < 4; c++) begin
-        clear_seen[c] <= fifo_clear[c] || (clear_seen[c] && slot != 2'(c));
-      end
-      busy[slot] <= n_busy;
-      shift4[slot] <= n_shift4;
-      term_due[slot] <= n_term_due;
-      term_bytes[slot] <= n_term_bytes;
-      gap_lane0[slot] <= n_gap_lane0;
-      gap_lane4[slot] <= n_gap_lane4;
-      owed[slot] <= n_owed;
-      block_count[slot] <= s_block_count + 5'd1;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    resid[slot] <= n_resid;
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(32))) u_resid_gate (
+      .clk     (clk),
+      .en      (resid_enable[c]),
+      .test_en (test_en),
+      .gclk    (resid_clock)
+    );
+
+    always_ff @(posedge resid_clock) begin
+      resid[c] <= n_resid;
+    end
   end
 
   // Output register

@@ -10,6 +10,7 @@ module dmp_hunt
   import lumbyn_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst,
 
   // Line RX pins
@@ -99,12 +100,65 @@ module dmp_hunt
     end
   end
 
+  // The low 40 window bits are never read and are trimmed in synthesis, so
+  // they stay here and only [127:40] is gated.
+  localparam int WINDOW_LOW = 40;
+  localparam int WINDOW_GATES = gates_for(128 - WINDOW_LOW);
+
+  logic [127:0] win_next;
+
+  assign win_next = {prev_word[in_tag], in_data};
+
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      prev_word[in_tag] <= in_data;
-    end
     win_tag <= in_tag;
-    win_bytes <= {prev_word[in_tag], in_data};
+    win_bytes[WINDOW_LOW-1:0] <= win_next[WINDOW_LOW-1:0];
+  end
+
+  // Previous word per client, first stage behind the pin registers
+  localparam int WORD_GATES = gates_for(64);
+  localparam int WORD_SLICE = 64 / WORD_GATES;
+
+  logic [3:0] prev_word_enable;
+
+  for (genvar c = 0; c < 4; c++) begin : g_prev_word
+    logic [WORD_GATES-1:0] prev_word_clock;
+
+    assign prev_word_enable[c] = in_valid && in_tag == 2'(c);
+
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(WORD_GATES)) u_prev_word_gate (
+      .clk     (clk),
+      .en      (prev_word_enable[c]),
+      .test_en (test_en),
+      .gclk    (prev_word_clock)
+    );
+
+    for (genvar g = 0; g < WORD_GATES; g++) begin : g_slice
+      always_ff @(posedge prev_word_clock[g]) begin
+        prev_word[c][g * WORD_SLICE +: WORD_SLICE] <= in_data[g * WORD_SLICE +: WORD_SLICE];
+      end
+    end
+  end
+
+  // Window, loaded with in_valid
+  logic                    win_bytes_enable;
+  logic [WINDOW_GATES-1:0] win_bytes_clock;
+
+  assign win_bytes_enable = in_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(WINDOW_GATES)) u_win_bytes_gate (
+    .clk     (clk),
+    .en      (win_bytes_enable),
+    .test_en (test_en),
+    .gclk    (win_bytes_clock)
+  );
+
+  for (genvar g = 0; g < WINDOW_GATES; g++) begin : g_win_bytes
+    localparam int LOW = WINDOW_LOW + g * GATE_SINKS;
+    localparam int WIDTH = (128 - LOW < GATE_SINKS) ? 128 - LOW : GATE_SINKS;
+
+    always_ff @(posedge win_bytes_clock[g]) begin
+      win_bytes[LOW +: WIDTH] <= win_next[LOW +: WIDTH];
+    end
   end
 
   // Header check at the eight alignments of the previous word
@@ -157,12 +211,68 @@ module dmp_hunt
 
   always_ff @(posedge clk) begin
     chk_tag <= win_tag;
-    chk_bytes <= win_bytes[127:56];
+  end
+
+  // Check stage data, loaded with win_valid
+  localparam int BYTE_GATES = gates_for(72);
+  localparam int BYTE_SLICE = 72 / BYTE_GATES;
+  localparam int GAP_GATES = gates_for(8 * 17);
+  localparam int GAP_GROUP = 8 / GAP_GATES;
+
+  logic                  chk_bytes_enable;
+  logic [BYTE_GATES-1:0] chk_bytes_clock;
+  logic                  chk_flags_enable;
+  logic [1:0]            chk_flags_clock;
+  logic                  chk_next_gap_enable;
+  logic [GAP_GATES-1:0]  chk_next_gap_clock;
+
+  assign chk_bytes_enable = win_valid;
+  assign chk_flags_enable = win_valid;
+  assign chk_next_gap_enable = win_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(BYTE_GATES)) u_chk_bytes_gate (
+    .clk     (clk),
+    .en      (chk_bytes_enable),
+    .test_en (test_en),
+    .gclk    (chk_bytes_clock)
+  );
+
+  for (genvar g = 0; g < BYTE_GATES; g++) begin : g_chk_bytes
+    always_ff @(posedge chk_bytes_clock[g]) begin
+      chk_bytes[g * BYTE_SLICE +: BYTE_SLICE] <= win_bytes[56 + g * BYTE_SLICE +: BYTE_SLICE];
+    end
+  end
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(6 * 8))) u_chk_flags_gate (
+    .clk     (clk),
+    .en      (chk_flags_enable),
+    .test_en (test_en),
+    .gclk    (chk_flags_clock)
+  );
+
+  always_ff @(posedge chk_flags_clock[0]) begin
     chk_fits <= hdr_fits;
     chk_short <= hdr_short;
     chk_area <= hdr_area;
+  end
+
+  always_ff @(posedge chk_flags_clock[1]) begin
     chk_next_pos <= hdr_next_pos;
-    chk_next_gap <= hdr_next_gap;
+  end
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(GAP_GATES)) u_chk_next_gap_gate (
+    .clk     (clk),
+    .en      (chk_next_gap_enable),
+    .test_en (test_en),
+    .gclk    (chk_next_gap_clock)
+  );
+
+  for (genvar g = 0; g < GAP_GATES; g++) begin : g_chk_next_gap
+    always_ff @(posedge chk_next_gap_clock[g]) begin
+      for (int p = g * GAP_GROUP; p < (g + 1) * GAP_GROUP; p++) begin
+        chk_next_gap[p] <= hdr_next_gap[p];
+      end
+    end
   end
 
   // Outcome per alignment, with a second header
@@ -212,14 +322,65 @@ module dmp_hunt
 
   always_ff @(posedge clk) begin
     cand_tag <= chk_tag;
-    cand_bytes <= chk_bytes;
+  end
+
+  // Candidate stage data, loaded with chk_valid
+  logic                  cand_bytes_enable;
+  logic [BYTE_GATES-1:0] cand_bytes_clock;
+  logic                  cand_flags_enable;
+  logic [1:0]            cand_flags_clock;
+  logic                  cand_gap_enable;
+  logic [GAP_GATES-1:0]  cand_gap_clock;
+
+  assign cand_bytes_enable = chk_valid;
+  assign cand_flags_enable = chk_valid;
+  assign cand_gap_enable = chk_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(BYTE_GATES)) u_cand_bytes_gate (
+    .clk     (clk),
+    .en      (cand_bytes_enable),
+    .test_en (test_en),
+    .gclk    (cand_bytes_clock)
+  );
+
+  for (genvar g = 0; g < BYTE_GATES; g++) begin : g_cand_bytes
+    always_ff @(posedge cand_bytes_clock[g]) begin
+      cand_bytes[g * BYTE_SLICE +: BYTE_SLICE] <= chk_bytes[g * BYTE_SLICE +: BYTE_SLICE];
+    end
+  end
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(8 * 8))) u_cand_flags_gate (
+    .clk     (clk),
+    .en      (cand_flags_enable),
+    .test_en (test_en),
+    .gclk    (cand_flags_clock)
+  );
+
+  always_ff @(posedge cand_flags_clock[0]) begin
     cand_fits <= chk_fits;
     cand_short <= chk_short;
     cand_area1 <= chk_area;
     cand_ok2 <= out_ok2;
+  end
+
+  always_ff @(posedge cand_flags_clock[1]) begin
     cand_area <= out_area;
     cand_pos <= out_pos;
-    cand_gap <= out_gap;
+  end
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(GAP_GATES)) u_cand_gap_gate (
+    .clk     (clk),
+    .en      (cand_gap_enable),
+    .test_en (test_en),
+    .gclk    (cand_gap_clock)
+  );
+
+  for (genvar g = 0; g < GAP_GATES; g++) begin : g_cand_gap
+    always_ff @(posedge cand_gap_clock[g]) begin
+      for (int p = g * GAP_GROUP; p < (g + 1) * GAP_GROUP; p++) begin
+        cand_gap[p] <= out_gap[p];
+      end
+    end
   end
 
   // Delineation state per client
@@ -265,14 +426,38 @@ module dmp_hunt
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= '{default: HUNT};
-    end else if (cand_valid) begin
-      if (!found) begin
-        gap[cand_tag] <= cur_gap - 17'd8;
-      end else if (passed) begin
+    end else if (cand_valid && found) begin
+      if (passed) begin
         state[cand_tag] <= (hunting && !two) ? PRESYNC : SYNC;
-        gap[cand_tag] <= cand_gap[h1];
       end else begin
         state[cand_tag] <= HUNT;
+      end
+    end
+  end
+
+  // Gap per client. found and passed are too deep for the enable, so it
+  // takes every word of the client and the body keeps its conditions.
+  logic [3:0] gap_enable;
+
+  for (genvar c = 0; c < 4; c++) begin : g_gap
+    logic gap_clock;
+
+    assign gap_enable[c] = cand_valid && cand_tag == 2'(c);
+
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(17))) u_gap_gate (
+      .clk     (clk),
+      .en      (gap_enable[c]),
+      .test_en (test_en),
+      .gclk    (gap_clock)
+    );
+
+    always_ff @(posedge gap_clock) begin
+      if (!rst) begin
+        if (!found) begin
+          gap[c] <= cur_gap - 17'd8;
+        end else if (passed) begin
+          gap[c] <= cand_gap[h1];
+        end
       end
     end
   end
@@ -317,9 +502,26 @@ module dmp_hunt
     end
   end
 
+  logic                  dec_bytes_enable;
+  logic [BYTE_GATES-1:0] dec_bytes_clock;
+
+  assign dec_bytes_enable = cand_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(BYTE_GATES)) u_dec_bytes_gate (
+    .clk     (clk),
+    .en      (dec_bytes_enable),
+    .test_en (test_en),
+    .gclk    (dec_bytes_clock)
+  );
+
+  for (genvar g = 0; g < BYTE_GATES; g++) begin : g_dec_bytes
+    always_ff @(posedge dec_bytes_clock[g]) begin
+      dec_bytes[g * BYTE_SLICE +: BYTE_SLICE] <= cand_bytes[g * BYTE_SLICE +: BYTE_SLICE];
+    end
+  end
+
   always_ff @(posedge clk) begin
     dec_tag <= cand_tag;
-    dec_bytes <= cand_bytes;
     dec_hunting <= hunting;
     dec_found <= found;
     dec_passed <= passed;
@@ -413,11 +615,24 @@ module dmp_hunt
   end
 
   // Type header end carried over
-  always_ff @(posedge clk) begin
-    if (dec_valid && dec_found && dec_passed) begin
-      carry_lane[dec_tag] <= dec_last_pos - 3'd1;
-      carry_pli[dec_tag] <= pli_last;
-      carry_keep[dec_tag] <= dec_two || !dec_hunting;
+  logic [3:0] carry_enable;
+
+  for (genvar c = 0; c < 4; c++) begin : g_carry
+    logic carry_clock;
+
+    assign carry_enable[c] = dec_valid && dec_found && dec_passed && dec_tag == 2'(c);
+
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(3 + 16 + 1))) u_carry_gate (
+      .clk     (clk),
+      .en      (carry_enable[c]),
+      .test_en (test_en),
+      .gclk    (carry_clock)
+    );
+
+    always_ff @(posedge carry_clock) begin
+      carry_lane[c] <= dec_last_pos - 3'd1;
+      carry_pli[c] <= pli_last;
+      carry_keep[c] <= dec_two || !dec_hunting;
     end
   end
 
@@ -430,9 +645,26 @@ module dmp_hunt
     end
   end
 
+  logic                  dl_data_enable;
+  logic [WORD_GATES-1:0] dl_data_clock;
+
+  assign dl_data_enable = dec_valid;
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(WORD_GATES)) u_dl_data_gate (
+    .clk     (clk),
+    .en      (dl_data_enable),
+    .test_en (test_en),
+    .gclk    (dl_data_clock)
+  );
+
+  for (genvar g = 0; g < WORD_GATES; g++) begin : g_dl_data
+    always_ff @(posedge dl_data_clock[g]) begin
+      dl_data[g * WORD_SLICE +: WORD_SLICE] <= dec_bytes[8 + g * WORD_SLICE +: WORD_SLICE];
+    end
+  end
+
   always_ff @(posedge clk) begin
     dl_tag <= dec_tag;
-    dl_data <= dec_bytes[71:8];
     dl_area <= mark_area;
     dl_thend <= mark_thend;
     dl_last <= mark_last;

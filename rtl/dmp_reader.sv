@@ -9,6 +9,7 @@ module dmp_reader
   import lumbyn_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst,
 
   // Descriptors and pointers from the deframer
@@ -138,8 +139,24 @@ module dmp_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
+  // Frame fields per client. st_rd_valid comes from the store and FIFO
+  // ready inputs, so the enable takes the client's slot while it is active
+  // and the body keeps both conditions.
+  logic [3:0] frame_enable;
+
+  for (genvar c = 0; c < 4; c++) begin : g_frame
+    logic frame_clock;
+
+    assign frame_enable[c] = desc_pop[c] || (active[c] && slot == 2'(c));
+
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(8 + 4 + 1 + 5))) u_frame_gate (
+      .clk     (clk),
+      .en      (frame_enable[c]),
+      .test_en (test_en),
+      .gclk    (frame_clock)
+    );
+
+    always_ff @(posedge frame_clock) begin
       if (desc_pop[c]) begin
         logic [7:0] words;
         words = desc_nbytes[c][10:3] + {7'd0, |desc_nbytes[c][2:0]};
@@ -194,14 +211,35 @@ module dmp_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight_valid[1]) begin
-      fifo_wr_data.os <= flight_meta[1][6];
-      fifo_wr_data.err <= flight_meta[1][7];
-      fifo_wr_data.eof <= flight_meta[1][5];
-      fifo_wr_data.sof <= flight_meta[1][4];
-      fifo_wr_data.nbytes <= flight_meta[1][3:0];
-      fifo_wr_data.data <= st_rd_data[flight_client[1]];
+  // FIFO entry, loaded with flight_valid[1]
+  localparam int ENTRY_GATES = gates_for(ENTRY_BITS);
+  localparam int ENTRY_SLICE = ENTRY_BITS / ENTRY_GATES;
+
+  blk_entry_t             entry_next;
+  logic                   entry_enable;
+  logic [ENTRY_GATES-1:0] entry_clock;
+
+  always_comb begin
+    entry_next.os = flight_meta[1][6];
+    entry_next.err = flight_meta[1][7];
+    entry_next.eof = flight_meta[1][5];
+    entry_next.sof = flight_meta[1][4];
+    entry_next.nbytes = flight_meta[1][3:0];
+    entry_next.data = st_rd_data[flight_client[1]];
+  end
+
+  assign entry_enable = flight_valid[1];
+
+  clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(ENTRY_GATES)) u_entry_gate (
+    .clk     (clk),
+    .en      (entry_enable),
+    .test_en (test_en),
+    .gclk    (entry_clock)
+  );
+
+  for (genvar g = 0; g < ENTRY_GATES; g++) begin : g_entry
+    always_ff @(posedge entry_clock[g]) begin
+      fifo_wr_data[g * ENTRY_SLICE +: ENTRY_SLICE] <= entry_next[g * ENTRY_SLICE +: ENTRY_SLICE];
     end
   end
 

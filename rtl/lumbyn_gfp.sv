@@ -162,6 +162,7 @@ module lumbyn_gfp (
 
   map_parser u_parser (
     .clk           (cli_clk),
+    .test_en       (scan_en),
     .rst           (cli_rst),
     .rx_block      (cli_rx_block),
     .rx_valid      (cli_rx_valid),
@@ -194,10 +195,12 @@ module lumbyn_gfp (
 
   for (genvar c = 0; c < CLIENTS; c++) begin : u_ing
     cdc_fifo #(
-      .WIDTH (ENTRY_BITS),
-      .DEPTH (FIFO_DEPTH)
+      .WIDTH      (ENTRY_BITS),
+      .DEPTH      (FIFO_DEPTH),
+      .EARLY_GATE (1'b1)
     ) u_fifo (
       .wr_clk   (cli_clk),
+      .test_en  (scan_en),
       .wr_rst   (cli_rst),
       .wr_en    (ing_wr_en[c]),
       .wr_data  (ing_wr_data),
@@ -212,6 +215,7 @@ module lumbyn_gfp (
 
     map_builder u_builder (
       .clk           (core_clk),
+      .test_en       (scan_en),
       .rst           (core_rst),
       .fifo_valid    (ing_rd_valid[c]),
       .fifo_data     (ing_rd_data[c]),
@@ -233,6 +237,7 @@ module lumbyn_gfp (
 
     gfp_store u_store (
       .clk           (core_clk),
+      .test_en       (scan_en),
       .rst           (core_rst),
       .wr_valid      (ing_st_wr_valid[c]),
       .wr_addr       (ing_st_wr_addr[c]),
@@ -248,6 +253,7 @@ module lumbyn_gfp (
 
   map_packer u_packer (
     .clk              (core_clk),
+    .test_en          (scan_en),
     .rst              (core_rst),
     .line_tx_req      (line_tx_req),
     .line_tx_data     (line_tx_data),
@@ -282,6 +288,7 @@ module lumbyn_gfp (
 
   dmp_hunt u_hunt (
     .clk           (core_clk),
+    .test_en       (scan_en),
     .rst           (core_rst),
     .line_rx_data  (line_rx_data),
     .line_rx_valid (line_rx_valid),
@@ -320,6 +327,7 @@ module lumbyn_gfp (
 
   dmp_deframer u_deframer (
     .clk         (core_clk),
+    .test_en     (scan_en),
     .rst         (core_rst),
     .dl_valid    (dl_valid),
     .dl_tag      (dl_tag),
@@ -360,6 +368,7 @@ module lumbyn_gfp (
   for (genvar c = 0; c < CLIENTS; c++) begin : u_egr
     gfp_store u_store (
       .clk           (core_clk),
+      .test_en       (scan_en),
       .rst           (core_rst),
       .wr_valid      (egr_st_wr_valid[c]),
       .wr_addr       (egr_st_wr_addr[c]),
@@ -377,6 +386,7 @@ module lumbyn_gfp (
       .DEPTH (FIFO_DEPTH)
     ) u_fifo (
       .wr_clk   (core_clk),
+      .test_en  (scan_en),
       .wr_rst   (core_rst),
       .wr_en    (egr_wr_en[c]),
       .wr_data  (egr_wr_data),
@@ -392,6 +402,7 @@ module lumbyn_gfp (
 
   dmp_reader u_reader (
     .clk              (core_clk),
+    .test_en          (scan_en),
     .rst              (core_rst),
     .desc_valid       (dmp_desc_valid),
     .desc_os          (dmp_desc_os),
@@ -415,6 +426,7 @@ module lumbyn_gfp (
 
   dmp_encoder u_encoder (
     .clk        (cli_clk),
+    .test_en    (scan_en),
     .rst        (cli_rst),
     .fifo_valid (egr_rd_valid),
     .fifo_data  (egr_rd_data),
@@ -443,6 +455,7 @@ module lumbyn_gfp (
     .COUNT (20)
   ) u_core_counters (
     .clk       (core_clk),
+    .test_en   (scan_en),
     .rst       (core_rst),
     .inc       (core_count_inc),
     .snap_req  (core_snap_req),
@@ -455,6 +468,7 @@ module lumbyn_gfp (
     .COUNT (4)
   ) u_cli_counters (
     .clk       (cli_clk),
+    .test_en   (scan_en),
     .rst       (cli_rst),
     .inc       (ev_blk_err),
     .snap_req  (cli_snap_req),
@@ -466,6 +480,7 @@ module lumbyn_gfp (
   // Register ring
   ring_node u_ring (
     .clk            (ring_clk),
+    .test_en        (scan_en),
     .rst            (ring_rst),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

@@ -11,6 +11,23 @@ package lumbyn_pkg;
   localparam int ACCEPT_WORDS = 32;
   localparam int SNAPSHOT_TIMEOUT = 64;
 
+  // Clock gates
+  // A bank gate drives at most GATE_SINKS flip-flops, so a wide bank takes
+  // gates_for(bits) copies of its gate. Drive 4 (ICGx4DC) in SLVT lands a
+  // bank about where a leaf buffer of the tree would. A store's gate drives
+  // its clock pin alone and is the x8 cell.
+  localparam int VT_RVT = 0;
+  localparam int VT_LVT = 1;
+  localparam int VT_SLVT = 2;
+  localparam int GATE_SINKS = 36;
+  localparam int BANK_GATE_DRIVE = 4;
+  localparam int BANK_GATE_VT = VT_SLVT;
+  localparam int STORE_GATE_DRIVE = 8;
+
+  function automatic int gates_for(input int bits);
+    return (bits + GATE_SINKS - 1) / GATE_SINKS;
+  endfunction
+
   // GFP constants
   localparam logic [7:0] UPI_DATA = 8'h13;
   localparam logic [7:0] UPI_OS = 8'h14;

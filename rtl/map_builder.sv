@@ -8,6 +8,7 @@ module map_builder
   import lumbyn_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst,
 
   input  logic        fifo_valid,
@@ -95,6 +96,12 @@ module map_builder
   logic [11:0]           push_entry;
   logic [11:0]           next_entry;
   logic [15:0]           next_pli;
+
+  localparam int QUEUE_GROUP = GATE_SINKS / 12;
+  localparam int QUEUE_GATES = (DESC_DEPTH + QUEUE_GROUP - 1) / QUEUE_GROUP;
+
+  logic                   push_early;
+  logic [QUEUE_GATES-1:0] queue_enable;
 
   assign entry_bytes = (fifo_data.nbytes > 4'd8) ? 4'd8 : fifo_data.nbytes;
   assign base_fill = fifo_data.sof ? 4'd0 : {1'b0, fill};
@@ -211,18 +218,52 @@ module map_builder
     end
   end
 
-  // Store write register
-  always_ff @(posedge clk) begin
+  // Store write word and the frame's running fields
+  // The enable takes every taken entry, bad ones too, because bad sits behind
+  // the byte count and space arithmetic. The write conditions stay in the body.
+  localparam int WRITE_BITS = 64 + 64 + 8 + 11 + 1;
+
+  logic                             write_enable;
+  logic [gates_for(WRITE_BITS)-1:0] write_clock;
+
+  assign write_enable = take || (write_accepted && tail_pending);
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(WRITE_BITS))
+  ) u_write_gate (
+    .clk     (clk),
+    .en      (write_enable),
+    .test_en (test_en),
+    .gclk    (write_clock)
+  );
+
+  // Copies 0 and 1 take the data halves, 2 and 3 the accumulator halves
+  for (genvar h = 0; h < 2; h++) begin : g_write_half
+    always_ff @(posedge write_clock[h]) begin
+      if (take && !bad && !fifo_clear) begin
+        st_wr_data[32*h +: 32] <= merged[32*h +: 32];
+      end else if (write_accepted && tail_pending) begin
+        st_wr_data[32*h +: 32] <= acc[32*h +: 32];
+      end
+    end
+
+    always_ff @(posedge write_clock[2 + h]) begin
+      if (take && !bad && !fifo_clear) begin
+        acc[32*h +: 32] <= word_full ? carry[32*h +: 32] : merged[32*h +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge write_clock[4]) begin
     if (take && !bad && !fifo_clear) begin
       if (fifo_data.sof) begin
         frame_os <= fifo_data.os;
       end
       frame_bytes <= new_bytes[10:0];
-      st_wr_data <= merged;
       st_wr_addr <= base_ptr;
-      acc <= word_full ? carry : merged;
     end else if (write_accepted && tail_pending) begin
-      st_wr_data <= acc;
       st_wr_addr <= wr_ptr;
     end
   end
@@ -247,9 +288,36 @@ module map_builder
   assign frame_os_final = (take && fifo_data.sof) ? fifo_data.os : frame_os;
   assign frame_bytes_final = take ? new_bytes[10:0] : frame_bytes;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_wr] <= push_entry;
+  // Queue entries, three to a gate
+  // The enable leaves out bad, which sits behind the byte count and space
+  // arithmetic, and so also opens for an empty last entry that is dropped.
+  // Each entry keeps its own write condition.
+  assign push_early = push_closed
+                      || (take && fifo_data.eof && fifo_data.nbytes == 4'd0
+                          && (fifo_data.sof || fill == 3'd0));
+
+  for (genvar g = 0; g < QUEUE_GATES; g++) begin : g_queue
+    logic queue_clock;
+
+    assign queue_enable[g] = push_early && int'(queue_wr) / QUEUE_GROUP == g;
+
+    clk_gate #(
+      .DRIVE  (BANK_GATE_DRIVE),
+      .VT     (BANK_GATE_VT),
+      .COPIES (1)
+    ) u_queue_gate (
+      .clk     (clk),
+      .en      (queue_enable[g]),
+      .test_en (test_en),
+      .gclk    (queue_clock)
+    );
+
+    for (genvar k = 0; k < QUEUE_GROUP && g * QUEUE_GROUP + k < DESC_DEPTH; k++) begin : g_entry
+      always_ff @(posedge queue_clock) begin
+        if (push && queue_wr == QUEUE_BITS'(g * QUEUE_GROUP + k)) begin
+          queue[g * QUEUE_GROUP + k] <= push_entry;
+        end
+      end
     end
   end
 
@@ -272,12 +340,32 @@ module map_builder
                       : (head_pop ? queue[queue_rd + QUEUE_BITS'(1)] : queue[queue_rd]);
   assign next_pli = 16'(next_entry[10:0]) + 16'd4;
 
-  always_ff @(posedge clk) begin
-    if (head_pop || !desc_valid) begin
-      desc_os <= next_entry[11];
-      desc_nbytes <= next_entry[10:0];
-      desc_core_hdr <= {next_pli, crc16(next_pli)} ^ CORE_XOR;
-    end
+  // Head gate, core header on copy 0
+  localparam int HEAD_BITS = 32 + 1 + 11;
+
+  logic                            head_enable;
+  logic [gates_for(HEAD_BITS)-1:0] head_clock;
+
+  assign head_enable = head_pop || !desc_valid;
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(HEAD_BITS))
+  ) u_head_gate (
+    .clk     (clk),
+    .en      (head_enable),
+    .test_en (test_en),
+    .gclk    (head_clock)
+  );
+
+  always_ff @(posedge head_clock[0]) begin
+    desc_core_hdr <= {next_pli, crc16(next_pli)} ^ CORE_XOR;
+  end
+
+  always_ff @(posedge head_clock[1]) begin
+    desc_os <= next_entry[11];
+    desc_nbytes <= next_entry[10:0];
   end
 
 endmodule

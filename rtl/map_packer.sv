@@ -9,6 +9,7 @@ module map_packer
   import lumbyn_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst,
 
   input  logic [3:0]  line_tx_req,
@@ -132,6 +133,28 @@ module map_packer
   logic [63:0] s3_word;
   logic [7:0]  s3_scr;
   logic [2:0]  s3_rank [8];
+
+  // Gate enables
+  localparam int WORD_GATES = gates_for(64);
+  localparam int POSITION_BITS = 1 + 11 + 8 + 1 + 2;
+  localparam int OLDER_BITS = 64 + 3;
+  localparam int STATE_BITS = 43;
+  localparam int STAGE2_BITS = 2 + 64 + 8 + 24 + 1 + 1;
+  localparam int STAGE3_BITS = 2 + 64 + 8 + 24;
+  localparam int COUNT_BITS = 8 + 9;
+  localparam int ADDRESS_BITS = 4 * 8;
+
+  logic        ahead_enable [4][2];
+  logic [3:0]  next_enable;
+  logic [3:0]  older_enable;
+  logic [3:0]  position_enable;
+  logic [3:0]  state_enable;
+  logic        stage2_enable;
+  logic        stage3_enable;
+  logic [3:0]  launch_early;
+  logic        address_enable;
+  logic        address_clock;
+  logic [3:0]  count_enable;
 
   // Request pins
   always_ff @(posedge clk) begin
@@ -285,10 +308,35 @@ module map_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    s2_client <= s1_client;
-    s2_word <= merge_word;
+  // Stage 2, loaded behind a valid stage 1
+  // Every reader of stages 2 and 3 is qualified by that stage's valid, so a
+  // value held while the valid is low is never seen.
+  logic [gates_for(STAGE2_BITS)-1:0] stage2_clock;
+
+  assign stage2_enable = s1_valid;
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(STAGE2_BITS))
+  ) u_stage2_gate (
+    .clk     (clk),
+    .en      (stage2_enable),
+    .test_en (test_en),
+    .gclk    (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock[0]) begin
+    s2_word[35:0] <= merge_word[35:0];
+  end
+
+  always_ff @(posedge stage2_clock[1]) begin
+    s2_word[63:36] <= merge_word[63:36];
     s2_scr <= merge_scr;
+  end
+
+  always_ff @(posedge stage2_clock[2]) begin
+    s2_client <= s1_client;
     s2_rank <= merge_rank;
     s2_hdr <= start_new || (b_active && b_spill);
     s2_idle <= !b_active && !start_new;
@@ -303,14 +351,30 @@ module map_packer
 
     assign here = s1_valid && s1_client == 2'(c);
 
-    always_ff @(posedge clk) begin
+    // Frame position
+    logic position_clock;
+
+    assign position_enable[c] = rst || here;
+
+    clk_gate #(
+      .DRIVE  (BANK_GATE_DRIVE),
+      .VT     (BANK_GATE_VT),
+      .COPIES (gates_for(POSITION_BITS))
+    ) u_position_gate (
+      .clk     (clk),
+      .en      (position_enable[c]),
+      .test_en (test_en),
+      .gclk    (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
       if (rst) begin
         fr_active[c] <= 1'b0;
         fr_left[c] <= 11'd0;
         fr_words[c] <= 8'd0;
         fr_spill[c] <= 1'b0;
         idle_phase[c] <= 2'd0;
-      end else if (here) begin
+      end else begin
         if (start_new) begin
           fr_active[c] <= new_left != 11'd0;
           fr_left[c] <= new_left;
@@ -331,14 +395,39 @@ module map_packer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (here) begin
-        if (start_new) begin
-          fr_shift[c] <= new_shift;
-          fr_older[c] <= b_header;
-        end else if (uses_newer) begin
-          fr_older[c] <= b_newer;
-        end
+    // Older word and shift, loaded at a frame start or a payload step
+    // The enable reads this client's own registers rather than the stage 1
+    // muxes, which is the same thing whenever here is high and is shallower.
+    logic [gates_for(OLDER_BITS)-1:0] older_clock;
+
+    assign older_enable[c] = here && ((desc_valid[c] && (!fr_active[c] || fr_left[c] < 11'd8))
+                                      || (fr_active[c] && fr_words[c] != 8'd0));
+
+    clk_gate #(
+      .DRIVE  (BANK_GATE_DRIVE),
+      .VT     (BANK_GATE_VT),
+      .COPIES (gates_for(OLDER_BITS))
+    ) u_older_gate (
+      .clk     (clk),
+      .en      (older_enable[c]),
+      .test_en (test_en),
+      .gclk    (older_clock)
+    );
+
+    always_ff @(posedge older_clock[0]) begin
+      if (start_new) begin
+        fr_older[c][35:0] <= b_header[35:0];
+      end else begin
+        fr_older[c][35:0] <= b_newer[35:0];
+      end
+    end
+
+    always_ff @(posedge older_clock[1]) begin
+      if (start_new) begin
+        fr_shift[c] <= new_shift;
+        fr_older[c][63:36] <= b_header[63:36];
+      end else begin
+        fr_older[c][63:36] <= b_newer[63:36];
       end
     end
   end
@@ -404,9 +493,28 @@ module map_packer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (written) begin
-        next_word[c] <= scrambled;
+    // Next word
+    logic [WORD_GATES-1:0] next_clock;
+
+    assign next_enable[c] = written;
+
+    clk_gate #(
+      .DRIVE  (BANK_GATE_DRIVE),
+      .VT     (BANK_GATE_VT),
+      .COPIES (WORD_GATES)
+    ) u_next_gate (
+      .clk     (clk),
+      .en      (next_enable[c]),
+      .test_en (test_en),
+      .gclk    (next_clock)
+    );
+
+    for (genvar g = 0; g < WORD_GATES; g++) begin : g_slice
+      localparam int LOW = g * GATE_SINKS;
+      localparam int HIGH = (LOW + GATE_SINKS > 64 ? 64 : LOW + GATE_SINKS) - 1;
+
+      always_ff @(posedge next_clock[g]) begin
+        next_word[c][HIGH:LOW] <= scrambled[HIGH:LOW];
       end
     end
   end
@@ -420,10 +528,33 @@ module map_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    s3_client <= s2_client;
-    s3_word <= scrambled;
+  // Stage 3, loaded behind a valid stage 2
+  logic [gates_for(STAGE3_BITS)-1:0] stage3_clock;
+
+  assign stage3_enable = s2_valid;
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(STAGE3_BITS))
+  ) u_stage3_gate (
+    .clk     (clk),
+    .en      (stage3_enable),
+    .test_en (test_en),
+    .gclk    (stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock[0]) begin
+    s3_word[35:0] <= scrambled[35:0];
+  end
+
+  always_ff @(posedge stage3_clock[1]) begin
+    s3_word[63:36] <= scrambled[63:36];
     s3_scr <= s2_scr;
+  end
+
+  always_ff @(posedge stage3_clock[2]) begin
+    s3_client <= s2_client;
     s3_rank <= s2_rank;
   end
 
@@ -456,12 +587,36 @@ module map_packer
   assign state_stream = {scr_state[s3_client], by_rank};
   assign state_after = 43'(state_stream >> {4'd8 - scr_total, 3'b000});
 
+  // Scrambler state
   for (genvar c = 0; c < 4; c++) begin : g_state
-    always_ff @(posedge clk) begin
+    logic [gates_for(STATE_BITS)-1:0] state_clock;
+
+    assign state_enable[c] = rst || (s3_valid && s3_client == 2'(c));
+
+    clk_gate #(
+      .DRIVE  (BANK_GATE_DRIVE),
+      .VT     (BANK_GATE_VT),
+      .COPIES (gates_for(STATE_BITS))
+    ) u_state_gate (
+      .clk     (clk),
+      .en      (state_enable[c]),
+      .test_en (test_en),
+      .gclk    (state_clock)
+    );
+
+    always_ff @(posedge state_clock[0]) begin
       if (rst) begin
-        scr_state[c] <= 43'd0;
-      end else if (s3_valid && s3_client == 2'(c)) begin
-        scr_state[c] <= state_after;
+        scr_state[c][35:0] <= '0;
+      end else begin
+        scr_state[c][35:0] <= state_after[35:0];
+      end
+    end
+
+    always_ff @(posedge state_clock[1]) begin
+      if (rst) begin
+        scr_state[c][42:36] <= '0;
+      end else begin
+        scr_state[c][42:36] <= state_after[42:36];
       end
     end
   end
@@ -478,44 +633,109 @@ module map_packer
     assign launch[c] = (!st_rd_valid[c] || accepted) && ra_reserved[c] != 2'd2
                        && (avail[c] != 9'd0 || (head_new && head_words != 8'd0));
 
+    // Launch without the head word count, which sits behind an adder
+    assign launch_early[c] = (!st_rd_valid[c] || accepted) && ra_reserved[c] != 2'd2
+                             && (avail[c] != 9'd0 || head_new);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         st_rd_valid[c] <= 1'b0;
-        rd_ptr[c] <= 8'd0;
         ra_reserved[c] <= 2'd0;
         ra_count[c] <= 2'd0;
         ra_head[c] <= 1'b0;
         ra_tail[c] <= 1'b0;
-        avail[c] <= 9'd0;
         head_counted[c] <= 1'b0;
         word_release[c] <= 1'b0;
         desc_pop[c] <= 1'b0;
       end else begin
         st_rd_valid[c] <= launch[c] || (st_rd_valid[c] && !accepted);
-        rd_ptr[c] <= rd_ptr[c] + {7'd0, launch[c]};
         ra_reserved[c] <= ra_reserved[c] + {1'b0, launch[c]} - {1'b0, consume[c]};
         ra_count[c] <= ra_count[c] + {1'b0, st_rd_data_valid[c]} - {1'b0, consume[c]};
         ra_head[c] <= ra_head[c] ^ consume[c];
         ra_tail[c] <= ra_tail[c] ^ st_rd_data_valid[c];
-        avail[c] <= avail[c] + (head_new ? {1'b0, head_words} : 9'd0) - {8'd0, launch[c]};
         head_counted[c] <= !desc_pop[c] && (desc_valid[c] || head_counted[c]);
         word_release[c] <= accepted;
         desc_pop[c] <= pop_now[c];
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Read pointer and words still to read
+    // Both registers keep their value unless a read is launched or a new
+    // head is counted, so the gate may stay shut in every other cycle.
+    logic count_clock;
+
+    assign count_enable[c] = rst || launch_early[c] || head_new;
+
+    clk_gate #(
+      .DRIVE  (BANK_GATE_DRIVE),
+      .VT     (BANK_GATE_VT),
+      .COPIES (gates_for(COUNT_BITS))
+    ) u_count_gate (
+      .clk     (clk),
+      .en      (count_enable[c]),
+      .test_en (test_en),
+      .gclk    (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      if (rst) begin
+        rd_ptr[c] <= 8'd0;
+        avail[c] <= 9'd0;
+      end else begin
+        rd_ptr[c] <= rd_ptr[c] + {7'd0, launch[c]};
+        avail[c] <= avail[c] + (head_new ? {1'b0, head_words} : 9'd0) - {8'd0, launch[c]};
+      end
+    end
+
+    // Read address, on the gate shared by all clients
+    always_ff @(posedge address_clock) begin
       if (launch[c]) begin
         st_rd_addr[c] <= rd_ptr[c];
       end
     end
 
-    // Read data straight from the macro, captured without further logic
-    always_ff @(posedge clk) begin
-      if (st_rd_data_valid[c]) begin
-        ra_word[c][ra_tail[c]] <= st_rd_data[c];
+    // Read-ahead entries
+    // Read data straight from the macro, captured without further logic. The
+    // enable comes from registers only and stays off the data path.
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic [WORD_GATES-1:0] ahead_clock;
+
+      assign ahead_enable[c][e] = st_rd_data_valid[c] && ra_tail[c] == 1'(e);
+
+      clk_gate #(
+        .DRIVE  (BANK_GATE_DRIVE),
+        .VT     (BANK_GATE_VT),
+        .COPIES (WORD_GATES)
+      ) u_ahead_gate (
+        .clk     (clk),
+        .en      (ahead_enable[c][e]),
+        .test_en (test_en),
+        .gclk    (ahead_clock)
+      );
+
+      for (genvar g = 0; g < WORD_GATES; g++) begin : g_slice
+        localparam int LOW = g * GATE_SINKS;
+        localparam int HIGH = (LOW + GATE_SINKS > 64 ? 64 : LOW + GATE_SINKS) - 1;
+
+        always_ff @(posedge ahead_clock[g]) begin
+          ra_word[c][e][HIGH:LOW] <= st_rd_data[c][HIGH:LOW];
+        end
       end
     end
   end
+
+  // Store read addresses of all four clients on one gate
+  assign address_enable = |launch_early;
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(ADDRESS_BITS))
+  ) u_address_gate (
+    .clk     (clk),
+    .en      (address_enable),
+    .test_en (test_en),
+    .gclk    (address_clock)
+  );
 
 endmodule

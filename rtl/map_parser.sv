@@ -8,6 +8,7 @@ module map_parser
   import lumbyn_pkg::*;
 (
   input  logic             clk,
+  input  logic             test_en,
   input  logic             rst,
   input  logic [65:0]      rx_block,
   input  logic             rx_valid,
@@ -352,10 +353,31 @@ module map_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (blk_valid) begin
-      last_os[tag] <= n_last_os;
-      pend_os[tag] <= n_pend_os;
+  // Ordered set history of each client, last sent on copy 0, pending on copy 1
+  logic [3:0] history_enable;
+
+  for (genvar c = 0; c < 4; c++) begin : g_history
+    logic [gates_for(64)-1:0] history_clock;
+
+    assign history_enable[c] = blk_valid && tag == 2'(c);
+
+    clk_gate #(
+      .DRIVE  (BANK_GATE_DRIVE),
+      .VT     (BANK_GATE_VT),
+      .COPIES (gates_for(64))
+    ) u_history_gate (
+      .clk     (clk),
+      .en      (history_enable[c]),
+      .test_en (test_en),
+      .gclk    (history_clock)
+    );
+
+    always_ff @(posedge history_clock[0]) begin
+      last_os[c] <= n_last_os;
+    end
+
+    always_ff @(posedge history_clock[1]) begin
+      pend_os[c] <= n_pend_os;
     end
   end
 

@@ -7,6 +7,7 @@ module ring_node
   import lumbyn_pkg::*;
 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        rst,
 
   // Ring pins
@@ -80,6 +81,14 @@ module ring_node
   logic [31:0] read_data;
   logic [31:0] scratch;
   logic [7:0] control;
+  logic write_high_enable;
+  logic [gates_for(16)-1:0] write_high_clock;
+  logic scratch_enable;
+  logic [gates_for(32)-1:0] scratch_clock;
+  logic control_enable;
+  logic [gates_for(8)-1:0] control_clock;
+  logic read_data_enable;
+  logic [gates_for(32)-1:0] read_data_clock;
 
   snap_state_t snap_state;
   logic snap_cli;
@@ -89,6 +98,8 @@ module ring_node
   logic snap_acked;
   logic snap_done;
   logic snap_word;
+  logic snap_target_enable;
+  logic [gates_for(13)-1:0] snap_target_clock;
 
   // Pin registers
   // skip marks the rest of a packet that was already passing during reset or
@@ -187,24 +198,67 @@ module ring_node
     end
   end
 
-  // Registers
-  always_ff @(posedge clk) begin
-    if (take && word_index == 2'd1) begin
-      write_high <= in_data;
+  // High word of a write
+  // It loads on the second word of every packet taken, own or not.
+  assign write_high_enable = take && word_index == 2'd1;
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(16))
+  ) u_write_high_gate (
+    .clk     (clk),
+    .en      (write_high_enable),
+    .test_en (test_en),
+    .gclk    (write_high_clock)
+  );
+
+  always_ff @(posedge write_high_clock[0]) begin
+    write_high <= in_data;
+  end
+
+  // Scratch register
+  assign scratch_enable = rst || (take && word_index == 2'd2 && write_scratch);
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(32))
+  ) u_scratch_gate (
+    .clk     (clk),
+    .en      (scratch_enable),
+    .test_en (test_en),
+    .gclk    (scratch_clock)
+  );
+
+  always_ff @(posedge scratch_clock[0]) begin
+    if (rst) begin
+      scratch <= 32'd0;
+    end else begin
+      scratch <= {write_high, in_data};
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Control register
+  // The gate must open on reset, which sets every enable bit (8'hFF).
+  assign control_enable = rst || (take && word_index == 2'd2 && write_control);
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(8))
+  ) u_control_gate (
+    .clk     (clk),
+    .en      (control_enable),
+    .test_en (test_en),
+    .gclk    (control_clock)
+  );
+
+  always_ff @(posedge control_clock[0]) begin
     if (rst) begin
-      scratch <= 32'd0;
       control <= 8'hFF;
-    end else if (take && word_index == 2'd2) begin
-      if (write_scratch) begin
-        scratch <= {write_high, in_data};
-      end
-      if (write_control) begin
-        control <= in_data[7:0];
-      end
+    end else begin
+      control <= in_data[7:0];
     end
   end
 
@@ -263,19 +317,45 @@ module ring_node
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_snapshot) begin
-      snap_target <= in_data[12:0];
-    end
+  // Target of the open counter read
+  assign snap_target_enable = start_snapshot;
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(13))
+  ) u_snap_target_gate (
+    .clk     (clk),
+    .en      (snap_target_enable),
+    .test_en (test_en),
+    .gclk    (snap_target_clock)
+  );
+
+  always_ff @(posedge snap_target_clock[0]) begin
+    snap_target <= in_data[12:0];
   end
 
   assign snap_word = snap_state == SNAP_HIGH || snap_state == SNAP_LOW || (snap_state == SNAP_WAIT && snap_done);
 
   // Read data
-  always_ff @(posedge clk) begin
+  // It loads on every header taken and when a counter read ends.
+  assign read_data_enable = (take && word_index == 2'd0) || (snap_state == SNAP_WAIT && snap_done);
+
+  clk_gate #(
+    .DRIVE  (BANK_GATE_DRIVE),
+    .VT     (BANK_GATE_VT),
+    .COPIES (gates_for(32))
+  ) u_read_data_gate (
+    .clk     (clk),
+    .en      (read_data_enable),
+    .test_en (test_en),
+    .gclk    (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock[0]) begin
     if (take && word_index == 2'd0) begin
       read_data <= status ? 32'd0 : register_value;
-    end else if (snap_state == SNAP_WAIT && snap_done) begin
+    end else begin
       if (snap_in_reset || !snap_acked) begin
         read_data <= 32'd0;
       end else begin

@@ -1,27 +1,38 @@
 // Simulation models of the ASAP7 cells instantiated in the RTL
 /* verilator lint_off DECLFILENAME */
 
-module ICGx1_ASAP7_75t_R (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
-
-  reg enable_latch;
-
-  // Latch open while CLK is low
-  /* verilator lint_off LATCH */
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-  /* verilator lint_on LATCH */
-
-  assign GCLK = CLK & enable_latch;
-
+// Integrated clock gates, every drive and threshold that clk_gate can pick.
+// The enable latch is open while CLK is low.
+`define LUMBYN_ICG_MODEL(NAME) \
+module NAME ( \
+  input  CLK, \
+  input  ENA, \
+  input  SE, \
+  output GCLK \
+); \
+  reg enable_latch; \
+  always @(CLK or ENA or SE) begin \
+    if (!CLK) begin \
+      enable_latch = ENA | SE; \
+    end \
+  end \
+  assign GCLK = CLK & enable_latch; \
 endmodule
+
+/* verilator lint_off LATCH */
+`LUMBYN_ICG_MODEL(ICGx1_ASAP7_75t_R)
+`LUMBYN_ICG_MODEL(ICGx1_ASAP7_75t_L)
+`LUMBYN_ICG_MODEL(ICGx1_ASAP7_75t_SL)
+`LUMBYN_ICG_MODEL(ICGx2_ASAP7_75t_R)
+`LUMBYN_ICG_MODEL(ICGx2_ASAP7_75t_L)
+`LUMBYN_ICG_MODEL(ICGx2_ASAP7_75t_SL)
+`LUMBYN_ICG_MODEL(ICGx4DC_ASAP7_75t_R)
+`LUMBYN_ICG_MODEL(ICGx4DC_ASAP7_75t_L)
+`LUMBYN_ICG_MODEL(ICGx4DC_ASAP7_75t_SL)
+`LUMBYN_ICG_MODEL(ICGx8DC_ASAP7_75t_R)
+`LUMBYN_ICG_MODEL(ICGx8DC_ASAP7_75t_L)
+`LUMBYN_ICG_MODEL(ICGx8DC_ASAP7_75t_SL)
+/* verilator lint_on LATCH */
 
 module AO22x1_ASAP7_75t_R (
   input  A1,
