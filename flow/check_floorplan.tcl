@@ -412,6 +412,78 @@ foreach inst $cells {
     fail "[$inst getName] is on no chain"
   }
 }
+
+# Spare cells, each where the floorplan fixed it and on no chain
+set record [odb::dbStringProperty_find $block spare_cells]
+if {$record eq "NULL" || [$record getValue] eq ""} {
+  fail "no record of spare cells in the database"
+  set record {}
+} else {
+  set record [$record getValue]
+}
+set recorded [dict create]
+set present 0
+set spare_area 0.0
+set halves [dict create west 0 east 0 south 0 north 0]
+foreach {name master_name x y orient} $record {
+  dict set recorded $name 1
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "spare cell $name is missing"
+    continue
+  }
+  incr present
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  lassign [$inst getLocation] at_x at_y
+  if {[$master getName] ne $master_name} {
+    fail "spare cell $name is [$master getName], not $master_name"
+  }
+  if {$at_x != $x || $at_y != $y || [$inst getOrient] ne $orient} {
+    fail [format "spare cell %s moved to (%.3f, %.3f) %s from (%.3f, %.3f) %s" $name \
+      [um $at_x] [um $at_y] [$inst getOrient] [um $x] [um $y] $orient]
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    fail "spare cell $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[string match SDF* [$master getName]] || [dict exists $on_chain $name]} {
+    fail "spare cell $name is a scan cell or on a chain"
+  }
+  regexp {^spare_(\d+)_} $name -> group
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && ![string match *_tie $name]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        fail "spare cell $name drives [$net getName]"
+      }
+    } elseif {[$net getName] ne "spare_${group}_low"} {
+      fail "spare cell $name pin [[$iterm getMTerm] getName] is on [$net getName], not its tie"
+    }
+  }
+  if {[string match *_tie $name]} {
+    set box [$inst getBBox]
+    dict incr halves [expr {([$box xMin] + [$box xMax]) / 2 < ([$core xMin] + [$core xMax]) / 2 ? "west" : "east"}]
+    dict incr halves [expr {([$box yMin] + [$box yMax]) / 2 < ([$core yMin] + [$core yMax]) / 2 ? "south" : "north"}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![dict exists $recorded [$inst getName]]} {
+    fail "spare cell [$inst getName] is not in the record"
+  }
+}
+set groups [expr {[dict get $halves west] + [dict get $halves east]}]
+puts [format "spare cells: %d in %d groups, %.1f um2, %.2f%% of %d cells (west %d, east %d, south %d, north %d groups)" \
+  $present $groups $spare_area [expr {100.0 * $present / max(1, [llength $cells])}] \
+  [llength $cells] {*}[dict values $halves]]
+foreach half {west east south north} {
+  if {[dict get $halves $half] == 0} {
+    fail "no spare group in the $half half"
+  }
+}
+
 set fanout 0
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -62,7 +62,13 @@ export CTS_BUFFERS        = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
                             BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS           = -buf_list {$(CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL \
                             -max_skew 60 -apply_ndr none
-export STORE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+
+# Sizes that each store's clock gate may take in post_cts.tcl. A gate keeps
+# its synthesized cell unless another one lands the store pin nearer the
+# registers that feed the store.
+export STORE_GATE_CELLS = ICGx4DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL \
+                          ICGx8DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L \
+                          ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 
 # The routing layers are unset in the tree step, so the builder gets the
 # trunks' layers under a name of our own.

@@ -29,21 +29,30 @@ detailed_placement
 set_wire_rc -clock -layer M5
 set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
 
-# Store clock pins off the tree
+# Store gates off the tree
 # The tree builder would give the stores a macro tree of their own and clock
-# them well before the registers. Their clock pins leave the net here, and
-# post_cts.tcl hangs them on the register tree.
-set ::store_clocks {}
+# them well before the registers. Each store's clock gate keeps driving the
+# store, and its CLK pin leaves the net here. post_cts.tcl hangs it on the
+# register tree.
+set ::store_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
+  set net [[$inst findITerm clk] getNet]
   if {$net eq "NULL"} {
     utl::error FLW 920 "Store [$inst getName] has no clock"
   }
-  lappend ::store_clocks [list [$inst getName] [$net getName]]
-  $pin disconnect
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 921 "Store [$inst getName] is not clocked by a clock gate"
+  }
+  if {[llength [$net getITerms]] != 2} {
+    utl::error FLW 922 "Gate [[$driver getInst] getName] drives more than the store [$inst getName]"
+  }
+  set gate [$driver getInst]
+  set gate_clock [$gate findITerm CLK]
+  lappend ::store_gates [list [$inst getName] [$gate getName] [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-utl::report "Clock trees: [llength $::store_clocks] store clock pins taken off their nets"
+utl::report "Clock trees: [llength $::store_gates] store gates taken off their nets"

@@ -8,9 +8,16 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set db [ord::get_db]
 
+# Spare cells
+# They are created here so that their area counts in the utilization, and
+# placed once the stores and keep-outs stand.
+source [file join [file dirname [info script]] spare_cells.tcl]
+create_spare_cells
+
 # Area after scan
 # Each plain flop is counted at its scan twin's area, because the swap comes
-# after the floorplan and the utilization target includes it.
+# after the floorplan and the utilization target includes it. Spare flops
+# are never swapped.
 proc master_area {master} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -27,7 +34,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [master_area $master]
-  if {[regexp {^DFFHQN?x([1-4])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+  if {[regexp {^DFFHQN?x([1-4])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]
+      && ![string match spare_* [$inst getName]]} {
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     if {$twin ne "NULL"} {
       set area [master_area $twin]
@@ -148,6 +156,8 @@ foreach pair {0 2} {
   add_blockage $channel_lx [expr {$core_uy - $store_height - $halo - $mouth}] $channel_ux $core_uy 1
   add_blockage $channel_lx $core_ly $channel_ux [expr {$core_ly + $store_height + $halo + $mouth}] 1
 }
+
+place_spare_cells [file join $::env(REPORTS_DIR) spare_cells.csv]
 
 # Pins
 source [file join [file dirname [info script]] pins.tcl]

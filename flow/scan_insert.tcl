@@ -146,6 +146,12 @@ foreach inst [$block getInsts] {
   if {[string match u_occ_* $name]} {
     continue
   }
+
+  # Spare flops stay plain and off every chain, so that a later metal-only
+  # change can use them as functional registers.
+  if {[string match spare_* $name]} {
+    continue
+  }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   set connections {}
   foreach iterm [$inst getITerms] {

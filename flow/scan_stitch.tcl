@@ -132,7 +132,8 @@ foreach {name next} $followers {
   dict set following [$next getName] 1
 }
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $following [$inst getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $following [$inst getName]]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set key [domain $inst]

@@ -1,13 +1,9 @@
 #!/usr/bin/env python3
 """Draw the placed cells of lumbyn_gfp coloured by unit, from the CSV of unit_picture.tcl.
 
-Cells whose names start with a prefix of UNIT_ECO_PREFIX (several are separated by spaces) are
-marked as added by the ECO.
-
-Usage: [UNIT_ECO_PREFIX=eco_accept_] unit_picture.py CELLS.csv OUT.png
+Usage: unit_picture.py CELLS.csv OUT.png
 """
 import csv
-import os
 import re
 import sys
 
@@ -25,9 +21,7 @@ TICK = 10
 WHITE = (255, 255, 255)
 BLACK = (0, 0, 0)
 GREY = (212, 212, 212)
-ECO = (255, 0, 255)
-ECO_LABEL = "added by the ECO"
-ECO_MARK = 9
+MARK = 9
 
 # Colour groups, in legend order: the mapper, the demapper, then the rest
 GROUPS = [
@@ -49,6 +43,8 @@ GROUPS = [
     ("ring node", (150, 40, 165)),
     ("OCC", (225, 0, 0)),
     ("clock tree", (25, 25, 25)),
+    ("clock gate", (255, 0, 200)),
+    ("spare cell", (255, 235, 0)),
     ("repair, other", GREY),
 ]
 GROUP_INDEX = {name: index + 1 for index, (name, _) in enumerate(GROUPS)}
@@ -77,6 +73,10 @@ PIN_GROUPS = [
 def group(kind, unit):
     if kind == "clock":
         return "clock tree"
+    if kind == "gate":
+        return "clock gate"
+    if kind == "spare":
+        return "spare cell"
     if kind != "logic":
         return "repair, other"
     lane = re.fullmatch(r"u_(ing|egr)\[(\d)\]", unit)
@@ -91,13 +91,11 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__.strip().splitlines()[-1])
     cells_path, out_path = sys.argv[1:]
-    eco_prefixes = os.environ.get("UNIT_ECO_PREFIX", "").split()
 
     die = None
     stores = []
     pins = []
     cells = []
-    eco_cells = []
     for row in csv.DictReader(open(cells_path)):
         box = [float(row[key]) for key in ("x_min", "y_min", "x_max", "y_max")]
         if row["kind"] == "die":
@@ -109,15 +107,8 @@ def main():
             pins.append((row["name"], box))
         else:
             cells.append((row["kind"], row["unit"], box))
-            if any(row["name"].startswith(prefix) for prefix in eco_prefixes):
-                eco_cells.append((row["name"], box))
     if die is None or not cells:
         sys.exit(f"unit_picture: no die or no cells in {cells_path}")
-
-    # An ECO picture with nothing marked would pass for one of an ECO that added nothing
-    for prefix in eco_prefixes:
-        if not any(name.startswith(prefix) for name, _ in eco_cells):
-            sys.exit(f"unit_picture: UNIT_ECO_PREFIX {prefix} matches no cell in {cells_path}, no picture written")
 
     columns = int(np.ceil((die[2] - die[0]) * PIXELS_PER_UM))
     rows = int(np.ceil((die[3] - die[1]) * PIXELS_PER_UM))
@@ -126,11 +117,12 @@ def main():
     # Each pixel takes the group that covers most of it, on a grid four times finer, and stays
     # white when cells cover less than a quarter of it. Clock tree and OCC cells are drawn
     # again on top at their own size, since most of them are single cells among logic, and
-    # each OCC cell gets a frame as well.
+    # each OCC cell gets a frame as well. Clock gates and spare cells are marked last.
     scale = PIXELS_PER_UM * SUBPIXELS
     fine = np.zeros((rows * SUBPIXELS, columns * SUBPIXELS), dtype=np.uint8)
     counts = {name: 0 for name, _ in GROUPS}
     on_top = []
+    marked = []
     for kind, unit, (x0, y0, x1, y1) in cells:
         name = group(kind, unit)
         counts[name] += 1
@@ -141,6 +133,8 @@ def main():
         fine[bottom:top, left:right] = GROUP_INDEX[name]
         if name in ("clock tree", "OCC"):
             on_top.append((name, x0, y0, x1, y1))
+        elif name in ("clock gate", "spare cell"):
+            marked.append((name, x0, y0, x1, y1))
 
     blocks = fine.reshape(rows, SUBPIXELS, columns, SUBPIXELS).transpose(0, 2, 1, 3).reshape(rows, columns, -1)
     votes = np.stack([(blocks == index).sum(axis=2) for index in range(len(GROUPS) + 1)])
@@ -149,8 +143,6 @@ def main():
     cell_map = palette[np.argmax(votes, axis=0)][::-1]
 
     labels = [name for name, _ in GROUPS] + ["store"] + [name for name, _, _ in PIN_GROUPS]
-    if eco_cells:
-        labels.append(ECO_LABEL)
     legend_width = 30 + max(text_width(label) for label in labels) + 8
     height = TITLE_HEIGHT + rows + 2 * MARGIN
     width = columns + MARGIN + LEGEND_GAP + legend_width + MARGIN // 2
@@ -183,21 +175,21 @@ def main():
             text(image, (left + right) // 2 - text_width(line) // 2, middle + 18 * number, line)
     rectangle(image, MARGIN - 1, origin_y - 1, MARGIN + columns, origin_y + rows, BLACK)
 
-    # ECO cells, on top of everything
-    # Each cell gets a square of at least ECO_MARK pixels with a black edge. The edges go down
-    # first, so that the marks of neighbouring cells merge into one patch.
+    # Clock gates and spare cells, on top of everything
+    # Each cell gets a square of at least MARK pixels with a black edge. The edges go down
+    # first, so that the marks of neighbouring cells (a spare group) merge into one patch.
     marks = []
-    for _, (x0, y0, x1, y1) in eco_cells:
+    for name, x0, y0, x1, y1 in marked:
         left, bottom = pixel(x0, y0)
         right, top = pixel(x1, y1)
         middle_x = (left + right) // 2
         middle_y = (top + bottom) // 2
-        marks.append((min(left, middle_x - ECO_MARK // 2), min(top, middle_y - ECO_MARK // 2),
-                      max(right, middle_x + ECO_MARK // 2), max(bottom, middle_y + ECO_MARK // 2)))
-    for left, top, right, bottom in marks:
+        marks.append((COLOURS[name], min(left, middle_x - MARK // 2), min(top, middle_y - MARK // 2),
+                      max(right, middle_x + MARK // 2), max(bottom, middle_y + MARK // 2)))
+    for _, left, top, right, bottom in marks:
         image[top - 1:bottom + 2, left - 1:right + 2] = BLACK
-    for left, top, right, bottom in marks:
-        image[top:bottom + 1, left:right + 1] = ECO
+    for rgb, left, top, right, bottom in marks:
+        image[top:bottom + 1, left:right + 1] = rgb
 
     # Pin ticks, outward from the nearest die edge
     for name, (x0, y0, x1, y1) in pins:
@@ -228,13 +220,7 @@ def main():
     rectangle(image, left, y, left + 21, y + 13, BLACK)
     rectangle(image, left + 1, y + 1, left + 20, y + 12, BLACK)
     text(image, left + 30, y, "store")
-    y += LEGEND_PITCH
-    if eco_cells:
-        image[y:y + 14, left:left + 22] = ECO
-        rectangle(image, left, y, left + 21, y + 13, BLACK)
-        text(image, left + 30, y, ECO_LABEL)
-        y += LEGEND_PITCH
-    y += LEGEND_PITCH // 2
+    y += LEGEND_PITCH * 3 // 2
     for name, _, rgb in PIN_GROUPS:
         image[y + 6:y + 8, left:left + 22] = rgb
         text(image, left + 30, y, name)
@@ -245,14 +231,10 @@ def main():
     total = len(cells)
     unknown = sum(1 for _, unit, _ in cells if unit == "")
     title = f"{block}: {len(cells):,} placed cells by unit, {unknown:,} without a unit ({100.0 * unknown / total:.2f}%)"
-    if eco_cells:
-        title += f", {len(eco_cells):,} added by the ECO"
     text(image, MARGIN, 12, title)
     write_png(out_path, image)
     for name, _ in GROUPS:
         print(f"unit_picture: {counts[name]:6d} {name}")
-    if eco_prefixes:
-        print(f"unit_picture: {len(eco_cells):6d} {ECO_LABEL} ({' '.join(eco_prefixes)})")
     print(f"unit_picture: {unknown} of {total} cells without a unit ({100.0 * unknown / total:.2f}%), wrote {out_path}")
 
 

@@ -29,7 +29,8 @@ foreach net [$block getNets] {
 
 # Cells by name and kind
 # A unit is the top-level instance that a cell sits in. The OCCs keep their own clock gates
-# and mux, and every other cell that drives a clock net belongs to the clock trees.
+# and mux, and every other cell that drives a clock net belongs to the clock trees. Clock
+# gates outside the OCCs stay in their unit, and spare cells form a kind of their own.
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -53,7 +54,12 @@ foreach inst [$block getInsts] {
     }
   }
 
-  if {[string match TIE* [$master getName]] || [$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+  if {[string match spare_* $name]} {
+    set kind($id) spare
+    set unit($id) spare
+  } elseif {[string match ICG* [$master getName]] && ![string match u_occ_* $top]} {
+    set kind($id) gate
+  } elseif {[string match TIE* [$master getName]] || [$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
     set kind($id) tie
   } elseif {$drives_clock && ![string match u_occ_* $top]} {
     set kind($id) clock
@@ -63,7 +69,7 @@ foreach inst [$block getInsts] {
   } else {
     set kind($id) logic
   }
-  if {$kind($id) in {logic repair} && $unit($id) eq "" && [string first . $name] > 0} {
+  if {$kind($id) in {logic repair gate} && $unit($id) eq "" && [string first . $name] > 0} {
     set unit($id) $top
   }
 }
@@ -112,7 +118,7 @@ proc vote {neighbours} {
     } else {
       set choice $unit($neighbour)
     }
-    if {$choice ne "" && $choice ne "clock"} {
+    if {$choice ni {"" clock spare}} {
       dict incr counts $choice
     }
   }
