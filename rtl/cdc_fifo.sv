@@ -52,7 +52,7 @@ module cdc_fifo
     return (index >= PW'(DEPTH)) ? index - PW'(DEPTH) : index + PW'(DEPTH);
   endfunction
 
-  logic [WIDTH-1:0] mem [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] mem;
 
   // Handshake and pointer crossings
   logic          wr_req;

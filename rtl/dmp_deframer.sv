@@ -298,8 +298,8 @@ module dmp_deframer
   end
 
   // Descrambler and type header
-  logic [42:0] scr_hist [4];
-  logic [23:0] plain_tail [4];
+  logic [3:0][42:0] scr_hist;
+  logic [3:0][23:0] plain_tail;
 
   logic [106:0] scr_ext;
   logic [63:0]  plain;
@@ -570,7 +570,7 @@ module dmp_deframer
   logic [4:0]  desc_wr [4];
   logic [4:0]  desc_rd [4];
   logic [5:0]  desc_count [4];
-  logic [11:0] desc_mem [4][DESC_DEPTH];
+  logic [3:0][DESC_DEPTH-1:0][11:0] desc_mem;
 
   logic        ac_valid;
   logic [1:0]  ac_tag;
@@ -896,7 +896,7 @@ module dmp_deframer
   end
 
   // Write queues, filled by lane
-  logic [63:0] queue [4][QUEUE_WORDS];
+  logic [3:0][QUEUE_WORDS-1:0][63:0] queue;
   logic [1:0]  queue_head [4];
   logic [2:0]  queue_ready [4];
   logic [7:0]  sent [4];

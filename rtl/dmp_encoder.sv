@@ -29,15 +29,15 @@ module dmp_encoder
   logic [1:0] slot;
 
   // Per-client state
-  logic        busy [4];
-  logic        shift4 [4];
-  logic        term_due [4];
-  logic [2:0]  term_bytes [4];
-  logic [31:0] resid [4];
-  logic        gap_lane0 [4];
-  logic        gap_lane4 [4];
-  logic [3:0]  owed [4];
-  logic [4:0]  block_count [4];
+  logic [3:0] busy;
+  logic [3:0] shift4;
+  logic [3:0] term_due;
+  logic [3:0][2:0] term_bytes;
+  logic [3:0][31:0] resid;
+  logic [3:0] gap_lane0;
+  logic [3:0] gap_lane4;
+  logic [3:0][3:0] owed;
+  logic [3:0][4:0] block_count;
   logic [3:0]  clear_seen;
 
   // Selected client

@@ -79,7 +79,7 @@ module dmp_hunt
   end
 
   // Previous and current word of the client
-  logic [63:0]  prev_word [4];
+  logic [3:0][63:0] prev_word;
   logic [3:0]   have_prev;
   logic         win_valid;
   logic [1:0]   win_tag;
@@ -197,7 +197,7 @@ module dmp_hunt
   logic [7:0]  chk_short;
   logic [7:0]  chk_area;
   logic [2:0]  chk_next_pos [8];
-  logic [16:0] chk_next_gap [8];
+  logic [7:0][16:0] chk_next_gap;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -308,7 +308,7 @@ module dmp_hunt
   logic [7:0]  cand_ok2;
   logic [7:0]  cand_area;
   logic [2:0]  cand_pos [8];
-  logic [16:0] cand_gap [8];
+  logic [7:0][16:0] cand_gap;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -385,7 +385,7 @@ module dmp_hunt
 
   // Delineation state per client
   logic [1:0]  state [4];
-  logic [16:0] gap [4];
+  logic [3:0][16:0] gap;
 
   logic [1:0]  cur_state;
   logic [16:0] cur_gap;
@@ -542,8 +542,8 @@ module dmp_hunt
   logic [1:0]  carry_hdr [4];
   logic [3:0]  carry_area;
   logic [3:0]  carry_thend;
-  logic [2:0]  carry_lane [4];
-  logic [15:0] carry_pli [4];
+  logic [3:0][2:0] carry_lane;
+  logic [3:0][15:0] carry_pli;
   logic [3:0]  carry_keep;
 
   logic [15:0] pli_first;

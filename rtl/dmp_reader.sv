@@ -41,9 +41,9 @@ module dmp_reader
   logic [3:0] active;
   logic [3:0] first;
   logic [3:0] frame_os;
-  logic [7:0] words_left [4];
-  logic [3:0] last_bytes [4];
-  logic [4:0] start_words [4];
+  logic [3:0][7:0] words_left;
+  logic [3:0][3:0] last_bytes;
+  logic [3:0][4:0] start_words;
   logic [3:0] busy;
   logic [3:0] ready_words;
   logic [3:0] at_cut;

@@ -87,7 +87,7 @@ module map_builder
   logic [10:0] frame_bytes_final;
 
   // Descriptor queue
-  logic [11:0]           queue [DESC_DEPTH];
+  logic [DESC_DEPTH-1:0][11:0] queue;
   logic [QUEUE_BITS-1:0] queue_wr;
   logic [QUEUE_BITS-1:0] queue_rd;
   logic [QUEUE_BITS:0]   desc_count;

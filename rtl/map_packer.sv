@@ -76,29 +76,29 @@ module map_packer
   localparam logic [31:0] TYPE_HDR_OS = {TYPE_OS, crc16(TYPE_OS)};
 
   // Next words
-  logic [63:0] next_word [4];
+  logic [3:0][63:0] next_word;
   logic [3:0]  next_valid;
   logic [3:0]  next_hdr;
   logic [3:0]  next_idle;
 
   // Frame position per client
   logic [3:0]  fr_active;
-  logic [10:0] fr_left [4];
-  logic [2:0]  fr_shift [4];
-  logic [63:0] fr_older [4];
-  logic [7:0]  fr_words [4];
+  logic [3:0][10:0] fr_left;
+  logic [3:0][2:0] fr_shift;
+  logic [3:0][63:0] fr_older;
+  logic [3:0][7:0] fr_words;
   logic [3:0]  fr_spill;
-  logic [1:0]  idle_phase [4];
-  logic [42:0] scr_state [4];
+  logic [3:0][1:0] idle_phase;
+  logic [3:0][42:0] scr_state;
 
   // Read-ahead per client
-  logic [7:0]  rd_ptr [4];
+  logic [3:0][7:0] rd_ptr;
   logic [1:0]  ra_reserved [4];
   logic [1:0]  ra_count [4];
   logic [3:0]  ra_head;
   logic [3:0]  ra_tail;
-  logic [63:0] ra_word [4][2];
-  logic [8:0]  avail [4];
+  logic [3:0][1:0][63:0] ra_word;
+  logic [3:0][8:0] avail;
   logic [3:0]  head_counted;
   logic [3:0]  launch;
   logic [3:0]  consume;

@@ -45,9 +45,9 @@ module map_parser
   logic        open [4];
   logic [3:0]  os_count [4];
   logic        last_valid [4];
-  logic [31:0] last_os [4];
+  logic [3:0][31:0] last_os;
   logic        pend_valid [4];
-  logic [31:0] pend_os [4];
+  logic [3:0][31:0] pend_os;
 
   // Block decode
   logic [7:0] octet [8];
