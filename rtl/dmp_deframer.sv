@@ -89,9 +89,9 @@ module dmp_deframer
   // Each area byte moves down by the gaps before it, in steps of 1, 2 and 4
   // lanes. Taken in that order the steps never collide. The first step is
   // taken before the register, the other two after it.
-  logic [9:0] pack_lane [2][8];
-  logic [2:0] pack_shift [2][8];
-  logic       pack_full [2][8];
+  logic [1:0][7:0][9:0] pack_lane;
+  logic [1:0][7:0][2:0] pack_shift;
+  logic [1:0][7:0] pack_full;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -126,9 +126,9 @@ module dmp_deframer
   logic        gp_valid;
   logic [1:0]  gp_tag;
   logic [3:0]  gp_count;
-  logic [9:0]  gp_lane [8];
-  logic [2:0]  gp_shift [8];
-  logic        gp_full [8];
+  logic [7:0][9:0] gp_lane;
+  logic [7:0][2:0] gp_shift;
+  logic [7:0] gp_full;
   logic [15:0] gp_pli;
   logic        gp_keep;
 
@@ -190,9 +190,9 @@ module dmp_deframer
   end
 
   // Last two steps
-  logic [9:0]  late_lane [3][8];
-  logic [2:0]  late_shift [3][8];
-  logic        late_full [3][8];
+  logic [2:0][7:0][9:0] late_lane;
+  logic [2:0][7:0][2:0] late_shift;
+  logic [2:0][7:0] late_full;
   logic [63:0] pack_data;
   logic [7:0]  pack_thend;
   logic [7:0]  pack_last;
