@@ -237,7 +237,7 @@ ci-equivalence: ci-place
 ci-early: ci-place
 	signoff run signoff/lumbyn_gfp.toml --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: docs function synth ci-place floorplan-check-fault ci-equivalence ci-early
+ci: docs function gate-bench counter-check synth ci-place floorplan-check-fault ci-equivalence ci-early
 
 # Placed timing of every mode at the slow corner
 .PHONY: placed-timing

@@ -11,3 +11,19 @@ gds = "build/flow/results/final.gds"
 [[goal]]
 figure = "power_mw"
 max = 50
+
+# The high half of a split counter moves once in 65,536 events of its
+# counter, which no bench run reaches. make counter-check takes every
+# counter through eight wraps of its low half against a plain count.
+[[coverage.exclude]]
+module = "gfp_counters"
+text = ["if (low_full) begin"]
+reason = "the carry into a counter's high half needs 65,536 events of one counter, beyond any bench run; make counter-check covers it"
+
+# Cases that the locked bench leaves out: back-to-back frames that move the
+# encoder between lane 0 and lane 4 starts, descriptor-queue entries read
+# after they wait, and a core header found at each byte alignment
+[[extra_bench]]
+top = "lumbyn_gfp_extra_tb"
+files = ["model/gfp_model_pkg.sv", "tests/extra/lumbyn_gfp_extra_tb.sv"]
+plusargs = ["+test=lanes", "+test=queue", "+test=hunt"]
