@@ -7,39 +7,67 @@ insertion, so a slice can take the place of any other. The *Specification* and t
 *Interface* describe the design, and this note adds what the slice
 integrator needs at the boundary.
 
-Figures come from run r11 and its sign-off run unless stated.
+Figures come from run r18, the routed layout of release 2.0, unless
+stated.
+
+Release history
+---------------
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 keeps the function of release 1.2 exactly and cuts its power with
+clock gates in the RTL. For the integrator the following changes.
+
+* The ports, the edge, layer and order of their pins, and the OCC
+  programming are unchanged.
+* The outline is sized again from release 2.0's own synthesis, so the die is
+  smaller and every pin, store and bump has new coordinates (see `Outline`_
+  and `Pins`_).
+* 294 spare cells in 42 groups are placed for metal-only changes (see `Spare
+  cells`_).
+* Clock gates sit inside the block, ahead of most register banks and of each
+  store's clock pin (*Specification*, *Clock gating*). The clock pins and
+  their limits stay, and the skew now counts the gated sinks and the store
+  pins (see `Clocks`_).
+* The power is lower (see `Power`_).
+
+The views of release 1.2 must be replaced by the set of release 2.0 as a
+whole.
 
 Release 1.2
------------
+~~~~~~~~~~~
 
-Release 1.2 changes how the deframer accepts a frame (*Interface*, *Checks
+Release 1.2 changed how the deframer accepts a frame (*Interface*, *Checks
 and drops*), as a functional ECO on the routed database of release 1.1. At
-the boundary nothing changes: the ports, pins, pin order, outline, clock
-insertion points and store places are those of release 1.1, and the sign-off
-check of the frozen layout confirms it. 116 cells are gone, 157 are new, 1,784
+the boundary nothing changed: the ports, pins, pin order, outline, clock
+insertion points and store places were those of release 1.1, and the sign-off
+check of the frozen layout confirmed it. 116 cells went, 157 were new, 1,784
 took a faster threshold voltage in place, and no cell that was there before
-moved (run r13). The hand-off views now come from the ECO's final database
-and from the parasitics of the ECO's sign-off run
-(``build/signoff/lumbyn_gfp_eco_accept/parasitics/``), so the views of
-release 1.1 must be replaced as a set.
-
-The GDS is written without dates, so two builds of the same layout give the
-same bytes and the integrator can check the hand-off by its checksum.
-``make handoff`` writes ``lumbyn_gfp.gds.sha256`` beside it. Release 1.2's GDS
-has the SHA-256 checksum
+moved (run r13). Its hand-off views came from the ECO's final database and
+from the parasitics of the ECO's sign-off run
+(``build/signoff/lumbyn_gfp_eco_accept/parasitics/``), so they replaced the
+views of release 1.1 as a set. Release 1.2's GDS has the SHA-256 checksum
 ``d067ab9be79e4508f7b468a86ed6d2a04839433870502fbc20a79d594e406cb6``.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` (``HANDOFF_DIR``)
-from the final database. The database, GDS, DEF, netlist and parasitics are
-make variables (``FINAL_RESULTS``, ``FINAL_DB``, ``FINAL_GDS``, ``FINAL_DEF``,
-``HANDOFF_NETLIST``, ``FINAL_SPEF_ss`` and ``FINAL_SPEF_ff``), so the views can
-be written again from any routed run. The parasitics are those that sign-off
-extracted, under ``build/signoff/lumbyn_gfp_eco_accept/parasitics/`` by default, so the
-sign-off run must come first. The target fails if any view is missing or
-empty. It takes about two minutes, or one with ``-j4``.
+from the final database of release 2.0. The database, GDS, DEF, netlist and
+parasitics are make variables (``FINAL_RESULTS``, ``FINAL_DB``, ``FINAL_GDS``,
+``FINAL_DEF``, ``HANDOFF_NETLIST``, ``FINAL_SPEF_ss`` and ``FINAL_SPEF_ff``),
+so the views can be written again from any routed run. The parasitics are
+those that sign-off extracted, under ``build/signoff/lumbyn_gfp/parasitics/``
+by default, so the sign-off run must come first. The target fails if any view
+is missing or empty. It takes about two minutes, or one with ``-j4``.
+
+The GDS is written without dates, so two builds of the same layout give the
+same bytes and the integrator can check the hand-off by its checksum.
+``make handoff`` writes ``lumbyn_gfp.gds.sha256`` beside it. The views of run
+r18 have the GDS checksum
+``461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8``. The
+release runs will confirm it from a clean checkout.
 
 ==========================  ============================================================
 File                        Contents
@@ -93,6 +121,40 @@ a budget counts from the block's mean clock arrival rather than from the
 clock port. A timer without that option needs the reference replaced by the
 mean insertion delay as a clock latency.
 
+Outline
+-------
+
+The die of release 2.0 is 216.270 x 144.450 um (31,240 um2), around a core
+of 211.950 x 140.130 um that is inset 2.160 um on every side. Release 1.2 had a die of
+220.968 x 147.420 um and a core of 216.648 x 143.100 um. The *Specification*,
+*Floorplan*, derives the new figures.
+
+The stores keep their rows, order and orientations. The ingress stores form
+the row at the north core edge and the egress stores the row at the south
+edge, in facing pairs around their pin channels. Along each row a store's
+place is given by its left edge, counted from the core centre, which is now
+at x = 108.135 um. The rows moved with the core, and each offset changed by
+0.027 um.
+
+==========  ===========  ==================  ==================
+Store       Orientation  Release 2.0 (um)    Release 1.2 (um)
+==========  ===========  ==================  ==================
+u_ing[0]    FN           -54.459             -54.432
+u_ing[1]    N            -23.739             -23.712
+u_ing[2]    FN           +6.981              +7.008
+u_ing[3]    N            +37.701             +37.728
+u_egr[0]    S            -54.459             -54.432
+u_egr[1]    FS           -23.739             -23.712
+u_egr[2]    S            +6.981              +7.008
+u_egr[3]    FS           +37.701             +37.728
+==========  ===========  ==================  ==================
+
+Orientations are those of the DEF, and each store is the macro
+``u_ram`` under ``u_sram`` of its ``u_store`` (for example
+``u_ing[0].u_store.u_sram.u_ram``). ``make outline-compare`` compares the
+final DEF with that of release 1.2 and writes these figures, the bump lattice
+and every pin's coordinates in both releases.
+
 Pins
 ----
 
@@ -120,32 +182,123 @@ ring bus. The floorplan check that CI runs fails when a ring output's offset,
 layer or size differs from its partner's, and ``make pin-table`` refuses to
 write the table then.
 
-``make pin-table`` writes the tables below from the final DEF. The last one
-lists the ring pairs.
+Release 2.0 keeps every pin on its edge and layer and in its place in the
+edge's order, and each ring output still stands below its ring input. The
+edges are shorter, so 352 of the 355 pins have new coordinates. ``make
+pin-table`` writes the tables below from the final DEF, and their first
+heading names the die they were written on. They are regenerated from
+release 2.0's final DEF, never edited by hand. The last table lists the ring
+pairs.
 
 .. include:: pins.rst
+
+Spare cells
+-----------
+
+The block holds 294 spare cells for metal-only changes, 0.5% of its cells,
+in 42 groups of seven. A group stands in one row and holds, from west to east,
+one each of ``TIELOx1``, ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AO22x1``,
+``BUFx2`` and ``DFFHQNx1``, all RVT. The tie cell drives the group's net
+``spare_<group>_low``, which holds every input of the other six cells, the
+flip-flop's clock included, and their outputs are open. The spare flip-flops are plain cells on no scan
+chain. The cells are named ``spare_<group>_<cell>``, where the cell is one of
+``tie``, ``nand2``, ``nor2``, ``inv``, ``ao22``, ``buf`` and ``dff`` (for
+example ``spare_17_ao22``). The netlist and the GDS contain them, so a
+connectivity check of the top will see their open outputs.
+
+The groups are placed and fixed in the floorplan on a grid of ten rows, in
+the middle of the gaps between tap cells and clear of the store rows, their
+halos and channels. The south (demapper) half holds 22 groups (0 to 21) and
+the north (mapper) half 20 (22 to 41). Beside the store rows a grid row has
+room only west and east of the stores, so most groups sit in the middle band.
+
+The table gives the location of each group's first cell, its tie cell, in die
+coordinates (run r18). The floorplan step writes every cell of every group,
+with its master and orientation, to ``spare_cells.csv`` among the flow's
+reports.
+
+=====  =======  =======
+Group  x (um)   y (um)
+=====  =======  =======
+0      13.230   9.180
+1      175.662  9.180
+2      13.230   23.220
+3      175.662  23.220
+4      13.230   37.260
+5      175.662  37.260
+6      13.230   51.300
+7      38.178   51.300
+8      63.126   51.300
+9      88.074   51.300
+10     113.022  51.300
+11     137.970  51.300
+12     162.918  51.300
+13     187.866  51.300
+14     13.230   65.340
+15     38.178   65.340
+16     63.126   65.340
+17     88.074   65.340
+18     113.022  65.340
+19     137.970  65.340
+20     162.918  65.340
+21     187.866  65.340
+22     13.230   79.110
+23     38.178   79.110
+24     63.126   79.110
+25     88.074   79.110
+26     113.022  79.110
+27     137.970  79.110
+28     162.918  79.110
+29     187.866  79.110
+30     13.230   93.150
+31     38.178   93.150
+32     63.126   93.150
+33     88.074   93.150
+34     113.022  93.150
+35     162.918  93.150
+36     187.866  93.150
+37     13.230   107.190
+38     175.662  107.190
+39     13.230   121.230
+40     175.662  121.230
+41     13.230   135.270
+=====  =======  =======
 
 Clocks
 ------
 
 Each fast clock enters through its OCC next to its pin and is then buffered
-on M5 to M7. Insertion runs from the clock pin through the OCC to every
+on M5 to M7. Most register banks hang below a clock gate that takes the place
+of a leaf buffer, and each store's clock pin is driven by a gate of its own
+beside it. Insertion runs from the clock pin through the OCC to every
 flip-flop and store clock pin, and the neighbouring slices match it, so it
-must stay within 350 ps. Skew is the spread of the late arrivals at the
-flip-flops of one domain and must stay within 80 ps. ``make clock-report``
-measures both in mission mode and in capture, at SS and FF, from the routed
-database and the extracted parasitics of each corner, without the on-chip
-variation derates. It fails when a figure is over its limit or nothing was
-measured.
+must stay within 350 ps. Skew is the spread of the late arrivals at every sink
+of one domain, gated and ungated flip-flops and store clock pins alike, and
+must stay within 80 ps. Release 1.2 counted only the flip-flops, none of which
+were gated. ``make clock-report`` measures both in mission mode and in
+capture, at SS and FF, from the routed database and the extracted parasitics
+of each corner, without the on-chip variation derates. It reports the three
+kinds of sink apart and fails when a figure over all of them is over its limit
+or nothing was measured.
 
-=========  ======  ===========================  =========
-Clock      Corner  Insertion, latest sink (ps)  Skew (ps)
-=========  ======  ===========================  =========
-clk_core   SS      279.2                        16.7
-clk_core   FF      176.8                        19.5
-clk_cli    SS      241.4                        6.6
-clk_cli    FF      146.6                        6.8
-=========  ======  ===========================  =========
+=========  ======  ======  ===========================  =========
+Clock      Corner  Sinks   Insertion, latest sink (ps)  Skew (ps)
+=========  ======  ======  ===========================  =========
+clk_core   SS      13,786  312.7                        31.7
+clk_core   FF      13,786  193.4                        22.6
+clk_cli    SS      3,078   230.9                        19.8
+clk_cli    FF      3,078   138.7                        17.4
+=========  ======  ======  ===========================  =========
+
+clk_core reaches 1,342 ungated and 12,436 gated flip-flops and the eight
+store pins, and clk_cli 446 ungated and 2,632 gated flip-flops. The latest
+sink is a gated flip-flop in every case except clk_core at SS, where it is a
+store pin. The store pins of clk_core spread over 24.0 ps at SS and 16.0 ps
+at FF. At FF they lie inside the arrivals of its flip-flops, and at SS the
+latest store pin comes 1.7 ps after the latest flip-flop (312.7 against
+311.0 ps). At SS clk_core now arrives 33.5 ps later than in release 1.2
+(279.2 ps, run r13), and the timing views of release 2.0 carry the new
+arrivals.
 
 Capture gives the same figures as mission mode, because both use the fast leg
 of the OCC. The clock pins were constrained as driven by a
@@ -196,17 +349,41 @@ Along a row VDD and VSS alternate every 20 um, which gives VDD 15 bumps and
 VSS 18. Each bump feeds the strap of its rail under its pad. The package
 budget is 3% of drop on each rail, and a top's own drop adds to the block's.
 
-=========  ==========  ====================  ==========================================
-Mode       Power (mW)  Static drop           Source
-=========  ==========  ====================  ==========================================
-func       71.4        VDD 1.91%, VSS 1.74%  sign-off run of r11, workload at TT
-shift      21.9        VDD 0.58%, VSS 0.53%  estimate, ``make test-power`` on r11
-capture    44.0        VDD 1.19%, VSS 0.99%  estimate, ``make test-power`` on r11
-=========  ==========  ====================  ==========================================
+The lattice moves with the die. Its pitch, its pads and its place against the
+die centre are those of release 1.2, and so are the M9 straps. On release
+2.0's die the centre is at (108.135, 72.225) um, and the bumps stand on these
+columns and rows (run r18, ``make outline-compare``).
+
+====  ==================================================  =======================
+Rail  Columns, x (um)                                     Rows, y (um)
+====  ==================================================  =======================
+VDD   28.135, 68.135, 108.135, 148.135, 188.135           32.225, 72.225, 112.225
+VSS   8.135, 48.135, 88.135, 128.135, 168.135, 208.135    32.225, 72.225, 112.225
+====  ==================================================  =======================
+
+Against release 1.2 every column moved 2.349 um west and every row 1.485 um
+south.
+
+Release 2.0 draws less power than release 1.2, because most register banks
+and every store are clocked only in cycles in which they may be written or
+accessed (*Specification*, *Clock gating*). Its sign-off power and test-mode figures
+are given in the README and in the record of run r17. The table below and
+the rest of this section are release 1.2's, measured on the layout of release
+1.1 in run r11.
+
+.. table:: Release 1.2
+
+   =========  ==========  ====================  ==========================================
+   Mode       Power (mW)  Static drop           Source
+   =========  ==========  ====================  ==========================================
+   func       71.4        VDD 1.91%, VSS 1.74%  sign-off run of r11, workload at TT
+   shift      21.9        VDD 0.58%, VSS 0.53%  estimate, ``make test-power`` on r11
+   capture    44.0        VDD 1.19%, VSS 0.99%  estimate, ``make test-power`` on r11
+   =========  ==========  ====================  ==========================================
 
 The mission-mode figures are sign-off's. Of the 71.4 mW, the stores take
 36.1, the flip-flops 21.2, the clock trees 8.4 and the logic 5.7, and leakage
-is 1.1 of that total. The drop maps of both rails are in
+is 1.1 of that total. The drop maps of both rails for release 1.2 are in
 ``doc/images/ir_drop_vdd.png`` and ``ir_drop_vss.png``.
 
 The stores count more than the specification's 1.5 mW each. Each store's
@@ -248,8 +425,8 @@ clk_cli in the same capture.
 Bumps across the column
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Slices stacked at 147.42 um meet a 40 um bump grid at different vertical
-offsets, and the top may place the column at any horizontal offset. ``make
+Release 1.2's slices, stacked at 147.42 um, meet a 40 um bump grid at
+different vertical offsets, and the top may place the column at any horizontal offset. ``make
 ir-offsets`` shifts the whole bump lattice of the map above by dx and dy and
 runs our drop map for each case. Bumps whose pad would cross the die edge are
 left out, and each bump still feeds one strap of its rail at five points, so
@@ -334,9 +511,11 @@ chain 15, in the RTL and in the netlist alike, in their true polarity.
 
     scan_in[15] -> u_occ_core count -> u_occ_cli count -> scan_out[15]
 
-The other chains hold every other flip-flop, the ring domain's included.
+The other chains hold every other flip-flop, the ring domain's included,
+except the spare flip-flops.
 The tester shifts all chains together for as many cycles as the longest chain
-has flip-flops (1,259 in run r11). The last bit shifted into chain 15
+has flip-flops (1,259 in release 1.2, run r11, and the chain lengths of
+release 2.0 come with its netlist). The last bit shifted into chain 15
 therefore lands in the core OCC and the bit before it in the client OCC, and
 the earlier bits of chain 15 leave through ``scan_out[15]``. The count
 registers load only while ``scan_en`` is high, so a clk_shift pulse in capture

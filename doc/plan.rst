@@ -210,13 +210,16 @@ that rests on it is an estimate. The read path from the macro through the 4:1
 bank multiplexer to the read-ahead registers is about 400 ps of the 941 ps
 period (240 ps access with derating, 40 ps of wire, the multiplexer and
 setup). The macro output goes straight into the read-ahead registers at the
-end of the cycle after the read. It turns X after any cycle without
-``ce_in``, so nothing may sample it later.
+end of the cycle after the read. Since release 2.0 the store's clock is gated
+by its registered access request, so the macro sees no edge while it is idle
+and ``rd_out`` holds its last word. Readers still take it only with its
+valid.
 
 The kit's simulation model ORs each write into the old word and starts from X,
 so it cannot hold a frame (the design review, finding 3). We use our own model
-with the LEF's ports, a plain write and X after an idle cycle, in every
-simulation and as the macro's model at sign-off. The layout views are the
+with the LEF's ports and a plain write, in every simulation and as the
+macro's model at sign-off. It still drives X on an edge with ``ce_in`` low,
+which the gated clock no longer gives it. The layout views are the
 kit's.
 
 Ingress occupancy
@@ -505,6 +508,26 @@ The first synthesis will correct the cell area, and the core is then sized
 again by the same formula. The die adds the margin that the floorplan script
 keeps around the core.
 
+Release 2.0 is sized from its own synthesis. The floorplan step counts
+10,421.3 um2 of cells, each flip-flop at its scan twin's area, and 5,617.9
+um2 of stores (run r18). The 294 spare cells, 0.5% of the cells, are created
+before the count, so they are part of the utilization. The script keeps the
+die at 1.5:1, so with the margin m = 2.16 um the core height h solves
+(1.5 h + m) h = A. The height is rounded to the nearest row (0.27 um), and
+the width is then A over the rounded height, rounded to the nearest site
+(0.054 um).
+
+::
+
+    A   = (10,421.3 + 5,617.9) / 0.54  = 29,702 um2
+    h   = (sqrt(m^2 + 6 A) - m) / 3     = 140.00 um, 519 rows    = 140.130 um
+    w   = A / 140.130 um                = 211.96 um, 3,925 sites = 211.950 um
+    die = (w + 2 m) x (h + 2 m)         = 216.270 x 144.450 um   = 31,240 um2
+
+This is under the specification's 32,600 um2. Release 1.2 kept its die of
+220.968 x 147.420 um (32,575 um2) from release 1.1. The store rows and
+channels, the pin order and the bump pitch below are the same in both.
+
 ::
 
      north  ring_in, ring_node_id, clk_ring, rst_ring_n
@@ -526,6 +549,8 @@ around a pin channel of about 14 um, which leaves room for about five hold
 buffers on every SRAM input. The egress row uses R180 then MX, the same pairs
 turned over, so that in both rows the read-data pins lie nearest the middle
 band.
+
+With the first estimate the rows check as follows.
 
 ====================================  =========================================
 Check                                 Figure
@@ -739,9 +764,43 @@ Margin                               30         9%
 The tree is built from the OCC output with strong LVT or SLVT buffers on M5
 to M7 under a non-default rule. clk_core has about 9,000 sinks, which four
 levels at a fanout near 10 reach. clk_cli has about 3,000 sinks in the west
-band, and three levels reach them. The SRAM clock pins are hung on the register tree
-after it is built, so that they are not clocked early. The shift clock only
-has to meet hold.
+band, and three levels reach them. The shift clock only has to meet hold.
+
+Since release 2.0 most registers sit behind a clock gate. A bank's gate takes
+the place of a leaf buffer level, and the tree builder balances the gated
+branches against the rest of the tree. A store's gate is taken off its net
+before the tree is built, so that the store does not get a tree of its own
+and an early clock. Afterwards the gate is hung on the tree where the
+registers that feed its store branch off, at the input of their own gate or,
+for ungated registers, of their leaf buffer, and is placed beside the store's
+clock pin. It is then sized among the ICGx4DC to ICGx8DC cells in SLVT and
+LVT so that the store pin lands at the mean arrival of those registers, late
+at SS and early at FF, because a pin that lands after them eats into the
+store's 50 ps input hold. The non-default rule now goes only on the trunks
+above the gates, the nets that drive nothing but buffers and gates, so that
+register and store pins keep their free access.
+
+The routed layout of release 2.0 gives the figures below (run r18,
+``make clock-report``), extracted and without derates. They are taken over
+every sink of the domain, that is the ungated and gated flip-flops and the
+store clock pins, and capture gives the same figures as mission mode.
+
+========  ======  ==========================  ==============  =========
+Clock     Corner  Sinks (ungated, gated,      Insertion (ps)  Skew (ps)
+                  store)
+========  ======  ==========================  ==============  =========
+clk_core  SS      1,342, 12,436, 8            312.7           31.7
+clk_core  FF      1,342, 12,436, 8            193.4           22.6
+clk_cli   SS      446, 2,632, 0               230.9           19.8
+clk_cli   FF      446, 2,632, 0               138.7           17.4
+========  ======  ==========================  ==============  =========
+
+Insertion is the latest sink, a gated flip-flop in every case but clk_core
+at SS, where a store pin arrives last (312.7 ps, 1.7 ps after the latest
+flip-flop). This leaves clk_core 37.3 ps of the 350 ps at SS. The gated
+flip-flops alone spread over 30.0 ps of clk_core at SS and the ungated ones
+over 22.5 ps. At FF the store pins lie inside the arrivals of the
+flip-flops.
 
 Scan
 ----
@@ -767,6 +826,12 @@ scan_out[15] without inversion. A tester therefore loads the counts with the
 last two bits shifted into scan_in[15] (clk_cli's count first) and unloads
 them in the same order. The other chains are stitched by location, and their
 lengths are handed over with the netlist.
+
+Every flip-flop behind a clock gate is on a chain like any other, because the
+gates' test enable is scan_en. In shift every gate is open, and in capture the
+functional enables decide which banks take the pulse. The 42 spare flip-flops
+stay plain DFFHQN cells and are on no chain, so that a metal-only change can
+use them as functional registers.
 
 Sign-off
 --------

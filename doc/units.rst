@@ -20,6 +20,10 @@ Conventions
 * Handshakes. ``valid`` and ``ready`` transfer in a cycle in which both are
   high. A ``pop`` or ``en`` strobe transfers in the cycle it is high.
 * Clients. Vectors indexed by client are ``[3:0]`` and arrays are ``[4]``.
+* Clock gates. Every unit with gated registers has a ``test_en`` input, wired
+  to the top's ``scan_en``, which is the test enable of every ``clk_gate`` in
+  the unit. A bank's enable is high in every cycle in which release 1.2 wrote
+  any register of the bank, reset and clear included (`Clock gates`_).
 
 Package ``lumbyn_pkg``
 ----------------------
@@ -39,7 +43,17 @@ Name                          Value         Meaning
 ``START_WORDS``               16            Egress cut-through threshold in words
 ``ACCEPT_WORDS``              32            Free store words an egress frame needs
 ``SNAPSHOT_TIMEOUT``          64            clk_ring cycles before a counter read gives up
+``GATE_SINKS``                36            Most flip-flops behind one gate copy
+``BANK_GATE_DRIVE``           4             ``clk_gate`` drive of a register bank
+``BANK_GATE_VT``              ``VT_SLVT``   ``clk_gate`` threshold voltage of a bank
+``STORE_GATE_DRIVE``          8             ``clk_gate`` drive of a store's clock pin
+``VT_RVT``                    0             ``clk_gate`` in RVT
+``VT_LVT``                    1             ``clk_gate`` in LVT
+``VT_SLVT``                   2             ``clk_gate`` in SLVT
 ============================  ============  ============================================
+
+``gates_for(bits)`` gives the number of gate copies that a bank of ``bits``
+flip-flops needs, ``bits`` divided by ``GATE_SINKS`` and rounded up.
 
 ``blk_entry_t`` is the 72-bit entry of both crossing FIFOs::
 
@@ -123,21 +137,28 @@ Units
 ``gfp_sram`` (wrapper)
   ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``.
   Instantiates ``fakeram_256x64`` as ``u_ram``. ``rdata`` holds the word read at
-  edge n during the cycle after edge n, and is X after a cycle without ``ce``.
+  edge n during the cycle after edge n. Our model of the macro drives X on an
+  edge with ``ce`` low, which ``gfp_store`` never gives it.
 
 ``gfp_store``
-  ``clk``, ``rst``; write ``wr_valid``, ``wr_addr[7:0]``, ``wr_data[63:0]``,
-  ``wr_ready``; read ``rd_valid``, ``rd_addr[7:0]``, ``rd_ready``;
+  ``clk``, ``test_en``, ``rst``; write ``wr_valid``, ``wr_addr[7:0]``,
+  ``wr_data[63:0]``, ``wr_ready``; read ``rd_valid``, ``rd_addr[7:0]``, ``rd_ready``;
   ``rd_data[63:0]``, ``rd_data_valid``. The store holds a one-word write buffer
   and registers the chosen access into the macro's inputs. ``rd_data_valid``
   is high in the cycle, two cycles after the read was accepted, in which
   ``rd_data`` (the macro output, not registered) holds the word; the user
   captures it at the end of that cycle. A read wins the port unless the
-  buffered write has already waited one cycle.
+  buffered write has already waited one cycle. The macro's clock comes
+  through its own gate (``u_ram_gate``, ``STORE_GATE_DRIVE`` in SLVT), opened
+  by the registered access request ``ram_ce``, so the macro sees an edge only
+  in a cycle in which it samples ``ce`` high. ``rd_data`` therefore holds
+  between accesses instead of turning X, and it is still taken only with
+  ``rd_data_valid``. A write also moves it, to the old word at the write's
+  address.
 
 ``map_parser`` (clk_cli)
-  ``clk``, ``rst``, ``rx_block[65:0]``, ``rx_valid``, ``rx_tag[1:0]`` (the
-  pins, registered inside), ``map_enable[3:0]`` (synchronized),
+  ``clk``, ``test_en``, ``rst``, ``rx_block[65:0]``, ``rx_valid``,
+  ``rx_tag[1:0]`` (the pins, registered inside), ``map_enable[3:0]`` (synchronized),
   ``fifo_wr_en[3:0]`` (one-hot), ``fifo_wr_data`` (``blk_entry_t``),
   ``fifo_wr_ready[3:0]``, ``ev_blk_err[3:0]`` (one-cycle events). A frame that
   meets a full or clearing FIFO, a block error or a missing terminate is ended
@@ -148,9 +169,9 @@ Units
   forwarded at the client's first idle or ordered-set block after the spacing
   ends; a repeat of the last one forwarded that comes sooner is deleted.
 
-``cdc_fifo`` (parameters ``WIDTH``, ``DEPTH``)
-  Write side ``wr_clk``, ``wr_rst``, ``wr_en``, ``wr_data``, ``wr_ready``;
-  read side ``rd_clk``, ``rd_rst``, ``rd_en``, ``rd_data``, ``rd_valid``
+``cdc_fifo`` (parameters ``WIDTH``, ``DEPTH``, ``EARLY_GATE``)
+  ``test_en`` for the gates of both sides; write side ``wr_clk``,
+  ``wr_rst``, ``wr_en``, ``wr_data``, ``wr_ready``; read side ``rd_clk``, ``rd_rst``, ``rd_en``, ``rd_data``, ``rd_valid``
   (show-ahead), ``rd_clear``. Gray pointers over ``2*DEPTH`` codes, each
   synchronized by ``sync_cell``. Either side's reset clears both sides:
   ``wr_ready`` stays low and ``rd_valid`` low while a side is clearing, and
@@ -158,11 +179,18 @@ Units
   consumer can abort a frame. Pointers restart together. A side raises its
   clear request when its own reset ends, and its ``wr_ready`` or ``rd_valid``
   stays low until the request has been answered and the answer has fallen
-  again, that is two round trips through the synchronizers.
+  again, that is two round trips through the synchronizers. Each entry has
+  its own gate. With ``EARLY_GATE`` at 0 it opens on a push to that entry.
+  With ``EARLY_GATE`` at 1 the gate of the entry at the write pointer opens
+  whenever ``wr_ready`` is high, and ``wr_en`` stays a condition inside. The
+  ingress FIFOs set it, because the parser's ``wr_en`` settles late in the
+  clk_cli cycle and a gate's enable is due a leaf level before its
+  registers' clock edge. The egress FIFOs keep the default 0. The output
+  register has its own gate on the read side, opened by each load.
 
 ``map_builder`` (clk_core, one per client)
-  ``clk``, ``rst``; FIFO read side ``fifo_valid``, ``fifo_data``,
-  ``fifo_pop``, ``fifo_clear``; store write port (``st_wr_*``); descriptor to
+  ``clk``, ``test_en``, ``rst``; FIFO read side ``fifo_valid``,
+  ``fifo_data``, ``fifo_pop``, ``fifo_clear``; store write port (``st_wr_*``); descriptor to
   the packer ``desc_valid``, ``desc_core_hdr[31:0]`` (masked), ``desc_os``,
   ``desc_nbytes[10:0]``, ``desc_pop``; ``word_release`` (one pulse for each
   word the packer has read); events ``ev_frame``, ``ev_drop``. Frames start
@@ -172,21 +200,21 @@ Units
   the frame's start and ``ev_drop`` pulses.
 
 ``map_packer`` (clk_core)
-  ``clk``, ``rst``, ``line_tx_req[3:0]`` (pins, registered inside),
-  ``line_tx_data[63:0]``, ``line_tx_valid``, ``line_tx_tag[1:0]`` (from
+  ``clk``, ``test_en``, ``rst``, ``line_tx_req[3:0]`` (pins, registered
+  inside), ``line_tx_data[63:0]``, ``line_tx_valid``, ``line_tx_tag[1:0]`` (from
   registers); per client the builder's descriptor signals, the store's read
   port and ``word_release``. Request credits, a two-word read-ahead per client,
   the bank mux over the four stores, byte repacking, idle fill, x^43
   scrambling and one ready next word per client.
 
 ``dmp_hunt`` (clk_core)
-  ``clk``, ``rst``, ``line_rx_data[63:0]``, ``line_rx_valid``,
+  ``clk``, ``test_en``, ``rst``, ``line_rx_data[63:0]``, ``line_rx_valid``,
   ``line_rx_tag[1:0]`` (pins, registered inside), ``in_sync[3:0]``, the
   delineated word stream to the deframer (its own choice), ``ev_hec_err[3:0]``.
 
 ``dmp_deframer`` (clk_core)
-  Descrambling, tHEC and UPI checks, byte extraction, writes to the four egress
-  stores (``st_wr_*``), per client a descriptor queue to the reader
+  ``clk``, ``test_en``, ``rst``. Descrambling, tHEC and UPI checks, byte
+  extraction, writes to the four egress stores (``st_wr_*``), per client a descriptor queue to the reader
   (``desc_valid``, ``desc_os``, ``desc_nbytes[10:0]``, ``desc_pop``), the
   committed write pointer ``wr_ptr[8:0]`` (words written, with a wrap bit),
   the reader's ``rd_ptr[8:0]`` back for space, events ``ev_frame``,
@@ -204,8 +232,8 @@ Units
   for the store's write port.
 
 ``dmp_reader`` (clk_core)
-  Per client the descriptor queue and ``wr_ptr`` from the deframer, the
-  store's read port, ``rd_ptr[8:0]`` back, and the egress FIFO write side
+  ``clk``, ``test_en``, ``rst``. Per client the descriptor queue and
+  ``wr_ptr`` from the deframer, the store's read port, ``rd_ptr[8:0]`` back, and the egress FIFO write side
   (``fifo_wr_en``, ``fifo_wr_data``, ``fifo_wr_ready``), and per client
   ``wr_backlog``, ``cut_pending``, ``cut_ptr`` and ``cut_ack``. A frame starts
   once ``min(START_WORDS, frame words)`` of it are in the store; its entries
@@ -215,8 +243,8 @@ Units
   set and no bytes, and ``cut_ack`` pulses.
 
 ``dmp_encoder`` (clk_cli)
-  ``clk``, ``rst``, the four egress FIFO read sides, ``dmp_enable[3:0]``,
-  ``tx_block[65:0]``, ``tx_valid``, ``tx_tag[1:0]`` (from registers). One block
+  ``clk``, ``test_en``, ``rst``, the four egress FIFO read sides,
+  ``dmp_enable[3:0]``, ``tx_block[65:0]``, ``tx_valid``, ``tx_tag[1:0]`` (from registers). One block
   per cycle, tags in rotation. Starts in lane 0 or 4 with at least 5 idle
   characters after each /T/. For every 32 blocks sent to a client it owes one
   idle block, sent at the next gap between frames, so that each client leaves
@@ -224,15 +252,19 @@ Units
   clears inside a frame ends that frame with an error block.
 
 ``gfp_counters`` (parameter ``COUNT``, one instance per source domain)
-  ``clk``, ``rst``, ``inc[COUNT-1:0]``; snapshot ``snap_req[1:0]`` (Gray
-  sequence from clk_ring), ``snap_sel`` (held stable by the ring node while a
+  ``clk``, ``test_en``, ``rst``, ``inc[COUNT-1:0]``; snapshot
+  ``snap_req[1:0]`` (Gray sequence from clk_ring), ``snap_sel`` (held stable by the ring node while a
   request is open), ``snap_data[31:0]``, ``snap_ack[1:0]``. 32-bit counters
   that wrap. When the synchronized request differs from the acknowledgement,
   the selected counter is copied into ``snap_data`` and ``snap_ack`` takes the
-  request's value one cycle later.
+  request's value one cycle later. Each counter is split into two 16-bit
+  halves. A registered flag ``low_full`` is set exactly while the low half is
+  all ones, and the high half counts on an increment with the flag set. The
+  count equals that of a plain 32-bit counter in every cycle, and the
+  longest path is a 16-bit increment.
 
 ``ring_node`` (clk_ring)
-  ``clk``, ``rst``, ``ring_in_valid``, ``ring_in_data[15:0]``,
+  ``clk``, ``test_en``, ``rst``, ``ring_in_valid``, ``ring_in_data[15:0]``,
   ``ring_node_id[3:0]`` (pins, registered inside), ``ring_out_valid``,
   ``ring_out_data[15:0]`` (from registers), configuration outputs, status
   inputs, the snapshot ports of each counter instance, and each domain's reset
@@ -253,11 +285,95 @@ Units
   ``clk``, ``rst_n`` (pin), ``test_mode``, ``rst``: asserted asynchronously,
   released after two edges; in test mode the pin drives ``rst`` directly.
 
-``clk_gate`` (wrapper)
-  ``clk``, ``en``, ``test_en``, ``gclk``: ``ICGx1_ASAP7_75t_R`` as ``u_icg``.
+``clk_gate`` (wrapper, parameters ``DRIVE``, ``VT``, ``COPIES``)
+  ``clk``, ``en``, ``test_en``, ``gclk[COPIES-1:0]``. ``DRIVE`` 1, 2, 4 or 8
+  selects ``ICGx1``, ``ICGx2``, ``ICGx4DC`` or ``ICGx8DC``, and ``VT``
+  (``VT_RVT``, ``VT_LVT`` or ``VT_SLVT``) the cell's library. Each of the
+  ``COPIES`` copies is a gate of its own, with its own latch, behind the one
+  ``en``, and drives one ``gclk`` bit as ``g_copy[i].g_cell.u_icg``. A bank
+  takes ``gates_for(bits)`` copies, so that none drives more than
+  ``GATE_SINKS`` flip-flops. The defaults (1, ``VT_RVT``, 1) give the OCC's
+  ``ICGx1_ASAP7_75t_R``.
 
 ``sync_cell`` (wrapper)
   ``clk``, ``d``, ``q``: two flip-flops.
+
+Clock gates
+-----------
+
+Every gate below is a ``clk_gate`` of ``BANK_GATE_DRIVE`` in ``BANK_GATE_VT``
+with as many copies as its bank needs, except the store's macro gate. Pin
+registers, synchronizers, Gray pointers and their handshake, ``rst_sync`` and
+the OCCs stay on the ungated clock. Where a bank's exact write condition is
+too deep for an enable, the enable opens more often and the condition stays
+in the bank's code. The specification (*Clock gating*) gives the classes,
+their sizes and duty.
+
+================  ==========================================================
+Unit              Gated banks and their enables
+================  ==========================================================
+``map_parser``    Per client, the last and pending ordered sets
+                  (``u_history_gate``): a block of that client.
+``cdc_fifo``      Per entry (``u_entry_gate``): a push to it, or with
+                  ``EARLY_GATE`` room at the write pointer. Output register
+                  (``u_out_data_gate``): each load.
+``map_builder``   Store word and running fields (``u_write_gate``): every
+                  entry taken, and an accepted write with a tail pending.
+                  Descriptor queue, three entries a gate (``u_queue_gate``):
+                  an early push into the group. Queue head and core header
+                  (``u_head_gate``): a pop, or an empty head.
+``gfp_store``     Write buffer (``u_buffer_gate``): an accepted write. Macro
+                  address (``u_ram_addr_gate``): every access. Macro write
+                  data (``u_ram_wdata_gate``): every write to the macro.
+                  Macro clock (``u_ram_gate``): ``ram_ce``.
+``map_packer``    Stages 2 and 3 (``u_stage2_gate``, ``u_stage3_gate``): the
+                  valid of the stage before. Per client, the frame position
+                  (``u_position_gate``): reset or the client's stage 1 cycle.
+                  Older word and shift (``u_older_gate``): a frame start or
+                  payload step of the client. Next word (``u_next_gate``):
+                  its write. Scrambler state (``u_state_gate``): reset or the
+                  client's stage 3 cycle. Read pointer and words to read
+                  (``u_count_gate``): reset, a read launch or a new head.
+                  Each read-ahead entry (``u_ahead_gate``): store data for
+                  that entry. Read addresses of all clients
+                  (``u_address_gate``): any read launch.
+``dmp_hunt``      Per client, the previous word (``u_prev_word_gate``): a
+                  word of the client. Gap count (``u_gap_gate``): a
+                  candidate-stage word of the client. Carried type header
+                  end (``u_carry_gate``): a header found and passed in the
+                  client's decoded word. Window,
+                  check, candidate, decode and output stages: the valid of
+                  the stage before (``in_valid``, ``win_valid``,
+                  ``chk_valid``, ``cand_valid``, ``dec_valid``).
+``dmp_deframer``  Lane packing (``u_gp_lane_gate``, ``u_gp_shift_gate``): a
+                  word with payload-area lanes. Data of the pk, ds, ck, ac
+                  and wq stages, and the fields of the pk and ds stages: the
+                  valid of the stage before. Per client, the descrambler history (``u_scr_hist_gate``):
+                  reset or a word of the client, and the plain tail
+                  (``u_plain_tail_gate``): a word of the client. Descriptor
+                  memory, three entries a gate (``u_desc_mem_gate``): a frame
+                  start of the client in that group. Byte queue, one gate per
+                  half word (``u_queue_gate``): a word of the client with
+                  lanes in that half. Write pointers of all clients
+                  (``u_wr_ptr_gate``): reset or any commit.
+``dmp_reader``    Per client, the frame fields (``u_frame_gate``): a
+                  descriptor pop, or the client's slot while a frame is
+                  active. FIFO entry (``u_entry_gate``): a read at the end
+                  of its flight (``flight_valid[1]``).
+``dmp_encoder``   Per client, the state (``u_state_gate``): reset or the
+                  client's slot. Residue (``u_resid_gate``): the client's
+                  slot.
+``gfp_counters``  Each counter (``u_count_gate``): reset or its increment.
+                  ``snap_data`` (``u_snap_data_gate``): reset or a new
+                  request.
+``ring_node``     High word of a write (``u_write_high_gate``): the second
+                  word of every packet taken. Scratch and control
+                  (``u_scratch_gate``, ``u_control_gate``): reset or a write
+                  to that register. Counter read target
+                  (``u_snap_target_gate``): a counter read starting. Read
+                  data (``u_read_data_gate``): a header taken, or a counter
+                  read ending.
+================  ==========================================================
 
 Ring protocol
 -------------

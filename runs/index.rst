@@ -137,6 +137,42 @@ table.
      - incremental, detailed route clean
      - 0 (router and deck)
      - 77,358 cells, 56.8%
+   * - r15 power analysis of release 1.2
+     - 2eea1f9
+     - release 1.2 rebuilt, sign-off power check alone
+     - (as r13)
+     - 0
+     - (as r13)
+     - (as r13)
+     - (as r13)
+     - 71.38 mW
+   * - r16 first gated layout
+     - baa3811
+     - final database with the ECO stage, whole sign-off run (rtl failed)
+     - +37.8 (sign-off, SS)
+     - 0
+     - +14.9 (sign-off, FF)
+     - none, detailed route clean
+     - 0 (router and deck)
+     - 72,276 cells, 58.1%, 37.32 mW
+   * - r17 release 2.0 layout, packed arrays
+     - c16bdcb
+     - final database with the ECO stage, whole sign-off run with --record (rtl failed)
+     - +52.3 (sign-off, SS)
+     - 0
+     - +14.1 (sign-off, FF)
+     - none, detailed route clean
+     - 0 (router and deck)
+     - 72,298 cells, 58.2%, 37.31 mW
+   * - r18 release 2.0 layout, RTL check passes
+     - c9b3dd3
+     - final database with the ECO stage, whole sign-off run with --record: SIGNOFF PASS
+     - +41.3 (sign-off, SS)
+     - 0
+     - +12.8 (sign-off, FF)
+     - none, detailed route clean
+     - 0 (router and deck)
+     - 71,680 cells, 58.3%, 37.22 mW
 
 Records:
 
@@ -152,3 +188,7 @@ Records:
 * `Release 1.1: the clean-checkout run and the release run <r12_release.rst>`_
 * `Functional ECO: exact frame acceptance <r13_eco_accept.rst>`_
 * `Release 1.2: the clean-checkout run and the release run <r14_release.rst>`_
+* `Power analysis of release 1.2 <r15_power_analysis.rst>`_
+* `First layout of the gated design <r16_gated_layout.rst>`_
+* `Release 2.0 layout: packed arrays, sign-off run with its figures recorded <r17_release_2_0_layout.rst>`_
+* `Release 2.0 layout: the RTL check passes <r18_release_2_0.rst>`_

@@ -4,107 +4,156 @@ Lumbyn-GFP maps four 10GBASE-R clients into GFP-F frames for an ODU2 line and
 back, with preamble and ordered-set transparency. It is one of ten slices of a
 400G muxponder and is implemented flat on ASAP7 as the block `lumbyn_gfp`, with
 eight `fakeram_256x64` frame stores, at 1.0625 GHz on the line side and
-644.53125 MHz on the client side. The specification is in [doc/](doc/index.rst):
-the plan (`doc/plan.rst`), the interface document (`doc/interface.rst`), the
-unit interfaces and the design review table.
+644.53125 MHz on the client side. Since release 2.0 its register banks and
+store clocks are gated in the RTL. The specification is in
+[doc/](doc/index.rst): the plan (`doc/plan.rst`), the interface document
+(`doc/interface.rst`), the unit interfaces, the design review table and the
+integration notes.
 
 ![Placed cells of lumbyn_gfp coloured by unit](doc/images/placement_units.png)
 
-The picture shows the placed cells of the final layout of release 1.2
+The picture shows the placed cells of the layout of release 2.0 (run r18)
 coloured by unit (`make unit-picture`). The mapper runs west to east through
-the north half: the parser beside ingress 0, the four ingress lanes under
-their stores, and the packer in the north-east beside the line pins. The
-demapper runs back through the south half, from the cHEC hunt beside the line
-pins through the deframer, whose descriptor queues sit in the west centre
-beside the reader, to the egress lanes and the encoder column in the client
-domain at the west. The counters sit in the north-west beside the ring node.
-The OCCs (red frames) sit beside the clock pins of their clocks, and the
-black dots are clock-tree buffers. The magenta cells are those that the
-functional ECO of release 1.2 added, in the deframer. Repair buffers, tie
-cells and the small synchronizer logic are grey. The ring pins on the north
-and south edges face each other. A routed view on M7 is in
-`doc/images/routed.png` (`make picture`).
+the north half, from the parser and the ingress lanes under their stores to
+the packer in the north-east beside the line pins. The demapper runs back
+through the south half, from the cHEC hunt beside the line pins through the
+deframer in the middle band to the egress lanes, the encoder and the counters
+in the west. The magenta marks are the 487 clock gates, each beside the bank
+that it clocks, and the yellow marks are the 42 groups of spare cells. The
+OCCs (red frames) sit beside the clock pins of their clocks. A routed view on
+M7 is in `doc/images/routed.png` (`make picture`).
 
 ## Status
 
-**Release 2.0 (power recovery by functional clock gating) is in progress.**
-Release 1.2, commit 2eea1f9, is the last signed-off release, and the figures
-in the table below are its figures. Main no longer builds release 1.2's
-layout: its change to the deframer, which release 1.2 applied as an ECO
-patch on the routed database of release 1.1, is now part of `rtl/`, and its
-testbench cases are part of `tb/`. The testbench and the reference model are
-locked beside the limits since release 1.2, so `signoff run` compares `tb/`
-and `model/` with the locked copies, and the list of open items is
-`tb/pending`.
+**Release 2.0 (power recovery by clock gating) is built and its layout
+signs off: run r18 ended in SIGNOFF PASS with 28 checks passed, at 37.22 mW
+against the specification's 50 mW, with every target of release 1.2 held but
+one coverage figure (below). The release runs from a clean checkout are
+open.** The figures are those of run r18, on the RTL and flow of commit
+c9b3dd3 and the sign-off configuration of the commit that records it.
 
-The RTL freeze of commit e6aa501 is lifted for release 2.0, because the
-sign-off power report of release 1.2 (71.38 mW, run r13) is over the
-specification's new 50 mW. The freeze is declared again after the first
-full pass of release 2.0.
+The RTL freeze of commit e6aa501 was lifted for release 2.0, because the
+sign-off power of release 1.2 (71.38 mW, run r13) was over the
+specification's new 50 mW. The freeze is declared again with the RTL of
+commit c9b3dd3, the RTL of run r18.
 
-Releases 1.0 (commit e20c123), 1.1 (commit a259772) and 1.2 (commit
-2eea1f9) stay buildable from their commits: `make signoff` on a clean
-checkout of each rebuilds it and runs its sign-off configuration. Their `tb/`
-differs from the locked testbench of today, so on those checkouts `signoff
-lock` and a `--release` run now fail; every other check runs as recorded.
+Release 1.2 (commit 2eea1f9) is the last released version. Main no longer
+builds its layout: its change to the deframer, an ECO patch on the routed
+database of release 1.1, is part of `rtl/`, and its testbench cases are
+part of `tb/`. Releases 1.0 (commit e20c123), 1.1 (commit a259772) and 1.2
+stay buildable from their commits with `make signoff`. The testbench and the
+model are locked beside the limits since release 1.2 and `tb/` has changed
+since, so on those checkouts `signoff lock` and a `--release` run now fail,
+while every other check runs as recorded.
 
-| Target (from the specification) | Measured | Run |
-|---|---|---|
-| clk_core 1.0625 GHz (941.2 ps), every mode | setup +23.4 ps at SS (func and capture), hold +16.0 ps at FF; the ECO's acceptance path +27.3 ps at SS | sign-off run of r13 |
-| clk_cli 644.53125 MHz (1,551.5 ps), every mode | setup +386.1 ps at SS, hold +17.4 ps at FF (func) | sign-off run of r13 |
-| Setup and hold in every mode and corner, extracted, 5% OCV | all 69 slack items pass; worst setup +23.4 ps, worst hold +16.0 ps | sign-off run of r13 |
-| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture, each mode timed alone | r13, `make hold-list` |
-| Ring ports within 3.6 ns on clk_ring, and 5 ns on clk_shift in test | worst setup +3,886 ps, worst hold +37.3 ps over all modes | r11, `make ring-ports` (the ECO touched no ring cell) |
-| Slew at most 320 ps, every mode and corner | 0 pins over | sign-off run of r13 |
-| Mapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, r13 |
-| Demapper throughput, 1,000 blocks per 1,000 clk_cli cycles | 1,000 | bench workload, r13 |
-| Latency, terminate block to first core-header word, at most 16 ns | 11,992 ps on the RTL; 11,315 ps on the routed netlist under full load | bench workload; `make netlist-latency` on r13 |
-| Insertion delay at most 350 ps, pin to sink through the OCC | clk_core 279.2 ps (SS), 176.8 ps (FF); clk_cli 241.4 ps (SS), 146.6 ps (FF); extracted | r13, `make clock-report` |
-| Skew at most 80 ps per fast domain | clk_core 16.7 ps (SS), 19.5 ps (FF); clk_cli 6.6 ps (SS), 6.8 ps (FF); extracted | r13, `make clock-report` |
-| SLVT at most 28% of cells | 3.7% (2,899 of 77,358) | r13, `make design-figures` |
-| Starting utilization 54%, 1.5:1 outline | 54.0% at the floorplan, 56.8% routed | r11, r13 |
-| Signals on M1 to M7, power on M8 and M9 | no signal net above M7 | r13, `make design-figures` |
-| Static IR drop at most 3% per rail | 1.91% on VDD at 71.4 mW, bumps 40 um apart on 16 um pads | sign-off run of r13 |
-| The same, test modes and other bump offsets (estimates) | shift 21.9 mW, 0.58%/0.53%; capture 44.0 mW, 1.19%/0.99%; worst bump offset 2.46%/2.07% | r11, on the layout of release 1.1 |
-| About 50,000 placed cells | 68,851 synthesized at FIFO_DEPTH 6 (the smallest accepted depth); 77,358 routed after the ECO | r04, r13 |
-| Scan: 16 chains, each in one domain | 16 chains flushed in simulation, 17,016 flip-flops; chain 15 holds the two OCC count registers alone | r13, `make scan-check` |
-| OCC: exactly the programmed pulses, none in shift | 1 and 2 pulses on both OCCs, none in shift, on the routed netlist | r13, `make occ-check` |
-| No control output unknown after reset | four-state netlist simulation passes (synthesized and routed) | r13, `make reset-check` |
-| Capture mode closes with exceptions only between asynchronous clocks | every exception classed between clocks or a mode constant; no same-clock path left untimed | r11, `make exceptions` |
-| Exact frame acceptance at the type header | the acceptance cases pass on the patched RTL and fail on the frozen RTL; mutants 30 of 30 and 20 of 20 | r13, `make function-eco` |
+| Target (from the specification) | Measured, release 2.0 | Release 1.2 | Run |
+|---|---|---|---|
+| Power at sign-off's workload at most 50 mW (new) | 37.22 mW: stores 19.09, flip-flops 6.82, clock trees 6.56, logic 4.75 (leakage 1.13 within them) | 71.38 mW | sign-off run of r18 |
+| clk_core 1.0625 GHz (941.2 ps), every mode | setup +41.3 ps at SS (func and capture), hold +12.8 ps at FF (shift) | +23.4 ps, +16.0 ps | sign-off run of r18 |
+| clk_cli 644.53125 MHz (1,551.5 ps), every mode | setup +386.4 ps at SS in the flow's extracted report; sign-off's 22 worst paths are all on clk_core | +386.1 ps | sign-off run of r18 |
+| Setup and hold in every mode and corner, extracted, 5% OCV | all 69 slack items pass | all pass | sign-off run of r18 |
+| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture | the same | r18, `make hold-list` |
+| Gate enables timed in every mode at SS and FF, no exception | gating checks are among the 69 slack items; no exception names a gate | none | sign-off run of r18 |
+| Slew at most 320 ps, every mode and corner | 0 pins over | 0 | sign-off run of r18 |
+| Ring ports within 3.6 ns on clk_ring, and 5 ns on clk_shift in test | worst setup +3,908.3 ps, worst hold +15.3 ps over all modes | +3,886 / +37.3 ps | r18, `make ring-ports` |
+| Throughput, 1,000 blocks per 1,000 clk_cli cycles each way | 1,000 and 1,000 | 1,000 and 1,000 | bench workload, r18 |
+| Latency, terminate block to first core-header word, at most 16 ns | 11,992 ps on the RTL; 11,315 ps on the routed netlist under full load | 11,992 / 11,315 ps | bench workload; `make netlist-latency` on r18 |
+| Insertion delay at most 350 ps, pin to sink through the OCC and its gate | clk_core 312.7 ps (SS), 193.4 ps (FF); clk_cli 230.9 ps (SS), 138.7 ps (FF) | 279.2 / 241.4 ps at SS | r18, `make clock-report` |
+| Skew at most 80 ps per fast domain, gated and ungated sinks and store pins | clk_core 31.7 ps (SS), 22.6 ps (FF); clk_cli 19.8 ps (SS), 17.4 ps (FF) | 16.7 / 6.6 ps at SS | r18, `make clock-report` |
+| SLVT at most 28% of cells | 3.0% (2,125 of 71,680) | 3.7% | r18, `make design-figures` |
+| Starting utilization 54%, 1.5:1 outline, die at most 32,600 um2 | 54.0% at the floorplan, 58.3% routed; die 216.270 x 144.450 um (31,240 um2) | 32,575 um2 | r18 |
+| Pin order, ring pairs, store rows and bump pitch of release 1.2 | the same; outline and coordinates moved | | r18, `make outline-compare` |
+| Spare cells, about 0.5% of the cells, on no chain | 294 cells in 42 groups, fixed before placement | none | r18, the floorplan check |
+| Signals on M1 to M7, power on M8 and M9 | no signal net above M7 | the same | r18, `make design-figures` |
+| Static IR drop at most 3% per rail | 1.13% worst rail at 37.2 mW, bumps 40 um apart on 16 um pads | 1.91% at 71.4 mW | sign-off run of r18 |
+| About 50,000 placed cells | 58,120 synthesized, 71,680 placed (with 294 spare cells) | 68,851 / 77,358 | r18 |
+| Scan: 16 chains, each in one domain, gates open in shift | 16 chains flushed, every gated flip-flop on a chain | the same | r18, `make scan-check` |
+| OCC: exactly the programmed pulses, none in shift | 1 and 2 pulses on both OCCs, none in shift, synthesized and routed | the same | r18, `make occ-check` |
+| No control output unknown after reset | four-state simulation passes, synthesized and routed netlists | the same | r18, `make reset-check` |
+| Capture mode closes with exceptions only between asynchronous clocks | every exception classed; no same-clock path left untimed | the same | r18, `make exceptions` |
+| Equivalence of the final netlist with the RTL | EQUIVALENT, scan_en held at 0 | the same | r18, `make equivalence` |
+| Function: bench, coverage at or above release 1.2, every mutant caught | bench 18/18; mutants 30/30 and 20/20 by the locked bench alone; lines 99.64% and branches 98.43% with the extra bench (99.6% and 98.4% by the locked bench alone), under 98.49% for branches | 18/18, 99.62% / 98.49%, 30/30 and 20/20 | sign-off run of r18 |
 
-Figures come from run r13, the functional ECO on the final database of
-release 1.1, and its sign-off run, unless a row names another run. Run r14
-rebuilt the same DEF and GDS bytes from clean checkouts of the release commit
-2eea1f9 and gave every figure of the table again. The test-mode and
-bump-offset figures are estimates from our own scripts on the layout of
-release 1.1. Each run is described in [runs/](runs/index.rst), and the
-release 1.2 record lists what was closed then and its known weaknesses.
+Figures come from run r18 unless a row names another run: the RTL and flow
+of commit c9b3dd3, taken through synthesis and the flow to the final
+database with `make synth` and `make eco`, our own checks, and the whole
+sign-off run with `--record` (excerpt in `runs/signoff_r18.txt`). The
+test-mode and bump studies ran on r17, the same gating on a die 0.5 um
+wider, and are estimates from our own scripts: shift 22.4 mW with a drop of
+0.56% and 0.61%, one capture 29.6 mW with 0.87% and 0.92%, stores at exactly
+1.5 mW 0.65% on both rails, and 1.11% at worst with the bump lattice
+shifted. The release 1.2 column is from runs r13 and r14. Each run is
+described in [runs/](runs/index.rst).
 
 Closed for release 2.0:
 
-- The lock: release 1.2's RTL change and testbench cases are folded into
-  `rtl/` and `tb/`, `tb/` and `model/` equal the locked copies, and the list
-  of open items moved to `tb/pending` (empty).
-- The 15 tie cells without a load that the floorplan step of release 1.1
-  left on the scan outputs are removed in that step itself.
+- The lock: release 1.2's RTL change and testbench cases are in `rtl/` and
+  `tb/`, which equal the locked testbench, and the list of open items is
+  `tb/pending`.
+- Power analysis of release 1.2 by unit and class (`make power-units`, run
+  r15), and the enable duty and expected saving of every bank class, in the
+  specification (*Power by unit*, *Clock gating*).
+- Clock gating in the RTL: 335 gate instances (487 gate cells) over 15,209
+  flip-flops and the eight store clock pins, each enable the OR of every
+  write of release 1.2, pin registers ungated, at most 36 flip-flops a gate.
+  The enable of every bank class is checked by assertions bound into the
+  units (`make gate-bench`), each seen to fail with a term dropped.
+- The worst path of release 1.2, the 32-bit counter increment, at its cause:
+  each counter is two 16-bit halves with a registered carry, and reads the
+  same count in every cycle (`make counter-check`, seen to fail with the
+  carry flag one count early).
+- Outline from 2.0's own synthesis, spare cells, clock trees with the gates,
+  and the routed layout, with every own check and the sign-off run above.
+- Review findings 10 to 13 in the review table, each with its test.
 
 Open for release 2.0:
 
-- Power analysis of release 1.2 by unit and class, and the enable duty of
-  each candidate bank, in the specification.
-- Clock gating in the RTL, with the enable rule checked in a bench file beside
-  the locked testbench.
-- Outline from 2.0's trial synthesis, spare cells, clock trees with the
-  gates, and the layout of release 2.0.
-- Release 2.0 sign-off, with power at most 50 mW as a goal, and every
-  target of release 1.2 held.
+- Release 2.0's release runs: `make signoff` on a clean checkout of the
+  release commit, and the `--release` run with the lock compared, both
+  recorded in runs/.
+- Further drc draws with `--seed` on the layout of release 2.0, with the
+  windows checked and those never drawn. Only the default draw of the
+  sign-off run has checked it.
+- Branch coverage is 98.43% with the extra bench of `tests/extra/` (98.4%
+  by the locked bench alone), under release 1.2's 98.49%, listed in
+  `tb/pending`. No new branch is left uncovered: the uncovered branches are
+  release 1.2's own (ordered sets in lane 4 of the parser among them), and
+  gating removed covered hold branches from the total. Lines are at 99.64%
+  (99.6% alone), against 99.62%. A further run of the extra bench aimed at
+  the old uncovered branches is in work.
+- Hand-off views of release 2.0 were written from r18's database (`make
+  handoff`, GDS SHA-256 461a3b6d...), and are to be confirmed by the
+  release runs.
+
+Known weaknesses:
+
+- The enable checks of `tests/gating/` run in `make gate-bench` (and CI),
+  not in sign-off's bench, which refuses a bind statement in its files. They
+  check that every write of release 1.2 finds its gate open. Four bank
+  classes open more often than they are written (the descriptor queues of the
+  builders and the deframer, the hunt's gap counts, the reader's frame
+  state), and for those the checks do not show that the enable is exact.
+- Three mutants of earlier draws cannot be caught through the ports: an
+  encoder lane flag written during a reset that clears its frame, a hunt
+  lane bound that is always false either way, and a bit of a counter's high
+  half, which needs 65,536 events of one counter. `make counter-check`
+  covers the last one outside sign-off.
+- Five of the eight store gates came out as ICGx6p67DC or LVT cells, the
+  sizes at which the flow landed each store pin nearest its registers'
+  mean arrival; the specification names ICGx8DC SLVT as the starting size.
+- The enable duty and the expected savings in the specification are
+  estimates from the workload run and release 1.2's power per flip-flop.
+- The bump map (40 um pitch, 16 um pads, rows shared by both rails) is our
+  package assumption, not a package drawing, and sign-off counts each store
+  at its Liberty power plus 1.5 mW, so its drop is pessimistic.
+- The test-mode power rests on one random pattern and one capture.
 
 ## Building
 
 The test command is `make -j2 ci` (what `.ci/run` calls on a clean checkout). It
 renders every document, runs the sign-off command's function checks (lock,
-design, bench, coverage, mutants), synthesis, the flow through global
+design, bench, coverage, mutants), the gate bench and the counter check,
+synthesis, the flow through global
 placement with the floorplan and scan check and its moved-pin fault run,
 equivalence of the placed netlist with the RTL, and the early sign-off run on
 the placed DEF. On a clean checkout of commit 7cc9d87, with an
@@ -139,6 +188,10 @@ placement and equivalence.
 | `make handoff` | Views for the slice integrator into `build/handoff/` (after the sign-off run, whose parasitics it takes) |
 | `make pin-table` | The pin table of the integration notes, from the final DEF |
 | `make bench` | The testbench in Verilator, every run or those named |
+| `make gate-bench` | The testbench with the clock-gate enable checks of `tests/gating/` bound into the units (`GATE_DUTY=1` prints each gate's enable duty) |
+| `make counter-check` | The split counters against a plain 32-bit count through eight wraps of the low half |
+| `make power-units` | Sign-off's power of a run (`POWER_RUN`) by unit and class, checked against its figures |
+| `make outline-compare` | Die, core, pin order, ring pairs, store rows and bump lattice against release 1.2's final DEF (reduced copy in `tests/cases/`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make equivalence` | Equivalence of the synthesized netlist, or of `NETLIST=path` with scan held off |
 | `make signoff` | The level from a clean checkout: synthesis to GDS with the routed-design ECO, our own checks, equivalence of the final netlist, and the whole sign-off run of `signoff/lumbyn_gfp.toml` (`SIGNOFF_ARGS=--record` to record its figures) |
