@@ -22,8 +22,10 @@ reason = "the carry into a counter's high half needs 65,536 events of one counte
 
 # Cases that the locked bench leaves out: back-to-back frames that move the
 # encoder between lane 0 and lane 4 starts, descriptor-queue entries read
-# after they wait, and a core header found at each byte alignment
+# after they wait, a core header found at each byte alignment, ordered sets
+# in lane 4 and bad O codes, a frame cut while the ingress FIFO is full,
+# PLI-4 frames in HUNT and SYNC, and the OCC counts held without scan_en
 [[extra_bench]]
 top = "lumbyn_gfp_extra_tb"
 files = ["model/gfp_model_pkg.sv", "tests/extra/lumbyn_gfp_extra_tb.sv"]
-plusargs = ["+test=lanes", "+test=queue", "+test=hunt"]
+plusargs = ["+test=lanes", "+test=queue", "+test=hunt", "+test=cover"]

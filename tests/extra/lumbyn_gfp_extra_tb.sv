@@ -1,4 +1,4 @@
-// Extra top-level testbench of Lumbyn-GFP, for start lanes, deep descriptor queues and hunt alignments
+// Extra top-level testbench of Lumbyn-GFP, for start lanes, deep descriptor queues, hunt alignments and rare cases
 module lumbyn_gfp_extra_tb;
 
   import lumbyn_pkg::*;
@@ -8,6 +8,12 @@ module lumbyn_gfp_extra_tb;
   localparam real RING_NS = 8.0;
   localparam real WATCHDOG_NS = 60000.0;
   localparam int CREDIT_KEEP = 6;
+  localparam int MAP_FRAMES = 0;
+  localparam int MAP_DROPS = 1;
+  localparam int DMP_FRAMES = 2;
+  localparam int DMP_DROPS = 3;
+  localparam int HEC_ERRORS = 4;
+  localparam int BLK_ERRORS = 5;
 
   // Ports
   logic        clk_core = 1'b0;
@@ -97,15 +103,30 @@ module lumbyn_gfp_extra_tb;
   int lane_4_to_0[4];
   int lane_0_to_4[4];
 
+  // Raw client blocks, sent ahead of the stream
+  typedef logic [65:0] block_queue_t[$];
+  typedef logic [31:0] set_queue_t[$];
+
+  block_queue_t raw_blocks[4];
+  set_queue_t line_sets[4];
+  set_queue_t tx_sets[4];
+  int line_set_count[4];
+  int tx_set_count[4];
+  bit core_held = 1'b0;
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= 30) $display("ERROR at %0.3f ns: %s", $realtime, message);
   endfunction
 
   // Clocks
+  // core_held parks clk_core low
   initial begin
     #0.31;
-    forever #(core_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_ns / 2.0);
+      if (clk_core || !core_held) clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -139,7 +160,8 @@ module lumbyn_gfp_extra_tb;
       end
     end
 
-    cli_rx_block = rx_stream[rx_tag].next_block(started, ended);
+    if (raw_blocks[rx_tag].size() > 0) cli_rx_block = raw_blocks[rx_tag].pop_front();
+    else cli_rx_block = rx_stream[rx_tag].next_block(started, ended);
     cli_rx_valid = rst_cli_n;
     cli_rx_tag = 2'(rx_tag);
     rx_tag = (rx_tag + 1) % 4;
@@ -162,9 +184,18 @@ module lumbyn_gfp_extra_tb;
 
     tx_sink[client].push_block(block, $realtime);
     while (tx_sink[client].errors.size() > 0) fail($sformatf("cli_tx %s", tx_sink[client].errors.pop_front()));
-    if (tx_sink[client].ordered_sets.size() > 0) begin
-      fail($sformatf("cli_tx client %0d: ordered set %h where none was sent", client, tx_sink[client].ordered_sets[0]));
-      tx_sink[client].ordered_sets.delete();
+    while (tx_sink[client].ordered_sets.size() > 0) begin
+      logic [31:0] value;
+      value = tx_sink[client].ordered_sets.pop_front();
+      if (tx_sets[client].size() == 0) begin
+        fail($sformatf("cli_tx client %0d: ordered set %h where none was sent", client, value));
+        tx_sink[client].ordered_sets.delete();
+      end else begin
+        if (value != tx_sets[client][0])
+          fail($sformatf("cli_tx client %0d: ordered set %h, expected %h", client, value, tx_sets[client][0]));
+        void'(tx_sets[client].pop_front());
+        tx_set_count[client]++;
+      end
     end
     while (tx_sink[client].frames.size() > 0) begin
       got = tx_sink[client].frames.pop_front();
@@ -222,6 +253,16 @@ module lumbyn_gfp_extra_tb;
     while (line_sink[client].errors.size() > 0) fail($sformatf("line_tx %s", line_sink[client].errors.pop_front()));
     while (line_sink[client].frames.size() > 0) begin
       got = line_sink[client].frames.pop_front();
+      if (got.os && line_sets[client].size() > 0) begin
+        if (got.data.size() != 4)
+          fail($sformatf("line_tx client %0d: ordered set frame of %0d bytes", client, got.data.size()));
+        else if ({got.data[0], got.data[1], got.data[2], got.data[3]} != line_sets[client][0])
+          fail($sformatf("line_tx client %0d: ordered set frame %h%h%h%h, expected %h", client,
+                         got.data[0], got.data[1], got.data[2], got.data[3], line_sets[client][0]));
+        void'(line_sets[client].pop_front());
+        line_set_count[client]++;
+        continue;
+      end
       if (got.os) begin
         fail($sformatf("line_tx client %0d: data frame of %0d bytes sent with UPI %h", client, got.data.size(), got.upi));
         got.os = 1'b0;
@@ -377,12 +418,281 @@ module lumbyn_gfp_extra_tb;
     end
   endtask
 
-  // Test selection
-  realtime watchdog_ns;
+  // Rare cases
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "lanes";
-    if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 0.9412;
+  // Ring reads, without the timing checks of the main testbench
+  logic [15:0] ring_words[$];
+
+  always @(posedge clk_ring) begin
+    if (ring_out_valid) ring_words.push_back(ring_out_data);
+  end
+
+  task automatic ring_read(logic [8:0] address, output logic [31:0] value);
+    logic [15:0] header;
+    int waited;
+    header = {1'b1, 1'b0, 1'b0, ring_node_id, address};
+    @(posedge clk_ring);
+    ring_words.delete();
+    ring_in_valid <= #0.05 1'b1;
+    ring_in_data <= #0.05 header;
+    repeat (2) begin
+      @(posedge clk_ring);
+      ring_in_data <= #0.05 16'h0000;
+    end
+    @(posedge clk_ring);
+    ring_in_valid <= #0.05 1'b0;
+    waited = 0;
+    while (ring_words.size() < 3 && waited < 120) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    value = 'x;
+    if (ring_words.size() < 3) fail($sformatf("ring read of %h not answered", address));
+    else if (ring_words[0] != {2'b11, 1'b0, header[12:0]}) fail($sformatf("ring read of %h answered with header %h", address, ring_words[0]));
+    else value = {ring_words[1], ring_words[2]};
+  endtask
+
+  task automatic expect_counter(int client, int index, int unsigned wanted);
+    logic [31:0] value;
+    ring_read(9'h100 + 9'(8 * client + index), value);
+    if (value !== 32'(wanted)) fail($sformatf("counter %0d of client %0d is %0d, expected %0d", index, client, value, wanted));
+  endtask
+
+  // Expected counter values since the last reset
+  int map_frames[4];
+  int map_drops[4];
+  int block_errors[4];
+
+  function automatic void idle_blocks(int client, int count);
+    for (int i = 0; i < count; i++) raw_blocks[client].push_back(idle_block());
+  endfunction
+
+  function automatic logic [65:0] ordered_set_block(int lane, logic [3:0] code, logic [23:0] value);
+    column_t column;
+    logic [65:0] block;
+    for (int k = 0; k < 8; k++) column[k] = ctrl_char(XG_IDLE);
+    column[lane] = ctrl_char(XG_SEQ);
+    for (int k = 1; k < 4; k++) column[lane + k] = data_char(value[24 - 8 * k +: 8]);
+    void'(encode_column(column, block));
+    block[((lane == 4) ? 38 : 34) +: 4] = code;
+    return block;
+  endfunction
+
+  // Type 0x55, an ordered set in each half
+  function automatic logic [65:0] double_set_block(logic [3:0] code0, logic [3:0] code4, logic [23:0] value0,
+                                                   logic [23:0] value4);
+    logic [63:0] payload;
+    payload[7:0] = 8'h55;
+    for (int k = 1; k < 4; k++) begin
+      payload[8 * k +: 8] = value0[24 - 8 * k +: 8];
+      payload[32 + 8 * k +: 8] = value4[24 - 8 * k +: 8];
+    end
+    payload[35:32] = code0;
+    payload[39:36] = code4;
+    return {payload, SYNC_CTRL};
+  endfunction
+
+  // The model decides what a block must give: a set on the line and on
+  // cli_tx, or a block error and nothing else
+  function automatic void send_set_block(int client, logic [65:0] block);
+    column_t column;
+    int lane;
+    logic [31:0] value;
+    lane = (block[9:2] == BT_OS4) ? 4 : 0;
+    if (decode_block(block, column) && (block[9:2] == BT_OS0 || block[9:2] == BT_OS4)) begin
+      value = {column[lane].data, column[lane + 1].data, column[lane + 2].data, column[lane + 3].data};
+      line_sets[client].push_back(value);
+      tx_sets[client].push_back(value);
+      map_frames[client]++;
+    end else begin
+      block_errors[client]++;
+    end
+    raw_blocks[client].push_back(block);
+    idle_blocks(client, 2 * OS_SPACING);
+  endfunction
+
+  function automatic int sets_left();
+    int count;
+    count = 0;
+    for (int c = 0; c < 4; c++) count += line_sets[c].size() + tx_sets[c].size() + raw_blocks[c].size();
+    return count;
+  endfunction
+
+  // Sets in lane 4 and lane 0 with O codes 0 and 0xF, then O codes that
+  // are neither, and a block with a set in each half, which the parser does
+  // not take. Each set is followed by twice the spacing in idles, so that
+  // every good set leaves at once and none is held as pending.
+  task automatic cover_ordered_sets();
+    realtime deadline;
+    for (int c = 0; c < 4; c++) begin
+      send_set_block(c, ordered_set_block(4, 4'h0, 24'($urandom)));
+      send_set_block(c, ordered_set_block(4, 4'hF, 24'($urandom)));
+      send_set_block(c, ordered_set_block(0, 4'hF, 24'($urandom)));
+      send_set_block(c, ordered_set_block(0, 4'h0, 24'($urandom)));
+      send_set_block(c, ordered_set_block(4, 4'h5, 24'($urandom)));
+      send_set_block(c, ordered_set_block(0, 4'hA, 24'($urandom)));
+      send_set_block(c, ordered_set_block(4, 4'h3 + 4'(c), 24'h00_0001));
+      send_set_block(c, double_set_block(4'h0, 4'h0, 24'h00_0001, 24'h00_0002));
+      send_set_block(c, ordered_set_block(4, 4'hF, 24'h00_0002 + 24'(c)));
+    end
+
+    deadline = $realtime + 5000.0;
+    while (sets_left() > 0 && $realtime < deadline) @(posedge clk_cli);
+    for (int c = 0; c < 4; c++) begin
+      if (line_sets[c].size() > 0)
+        fail($sformatf("client %0d: ordered set %h never reached line_tx", c, line_sets[c][0]));
+      if (tx_sets[c].size() > 0)
+        fail($sformatf("client %0d: ordered set %h never reached cli_tx", c, tx_sets[c][0]));
+      $display("client %0d: %0d ordered sets on line_tx, %0d on cli_tx", c, line_set_count[c], tx_set_count[c]);
+    end
+  endtask
+
+  // Full ingress FIFO. With clk_core parked the FIFO of 6 entries takes a
+  // start and 5 data blocks, so the seventh block meets a full FIFO. Clients
+  // 1 and 3 end the frame there with an idle or an error block, which must
+  // abort it once the FIFO has room. Clients 0 and 2 end it one block before
+  // and one block after. No cut frame may leave, and the frames behind them
+  // must pass whole.
+  task automatic cover_full_fifo();
+    int data_blocks[4] = '{4, 5, 6, 5};
+    column_t column;
+    logic [65:0] block;
+
+    drain("before the full FIFO", 5000.0);
+    wait_ns(200.0);
+    core_held = 1'b1;
+    wait_ns(20.0);
+
+    for (int c = 0; c < 4; c++) begin
+      column[0] = ctrl_char(XG_START);
+      for (int k = 1; k < 8; k++) column[k] = data_char((k < 7) ? 8'h55 : 8'hD5);
+      void'(encode_column(column, block));
+      raw_blocks[c].push_back(block);
+      for (int n = 0; n < data_blocks[c]; n++) raw_blocks[c].push_back({64'($urandom) << 32 | 64'($urandom), SYNC_DATA});
+      raw_blocks[c].push_back((c == 3) ? error_block() : idle_block());
+      idle_blocks(c, 4);
+      block_errors[c]++;
+      map_drops[c]++;
+    end
+
+    while (sets_left() > 0) @(posedge clk_cli);
+    wait_ns(40.0);
+    core_held = 1'b0;
+    wait_ns(300.0);
+
+    for (int c = 0; c < 4; c++) begin
+      for (int n = 0; n < 2; n++) begin
+        send_frame(c, $urandom_range(60, 200));
+        map_frames[c]++;
+      end
+    end
+    drain("after the full FIFO", 10000.0);
+    for (int c = 0; c < 4; c++) $display("client %0d: %0d frames on line_tx after the full FIFO", c, line_frames[c]);
+  endtask
+
+  // Frames of PLI 4, with the core header in lane 0: the first one found in
+  // HUNT, then one in SYNC, which the deframer drops for its length. The
+  // frames around them must pass. Payload sizes stay multiples of 4, so that
+  // idle frames alone bring the next header back to lane 0.
+  task automatic cover_short_frames();
+    logic [7:0] none[$];
+    gfp_frame frame;
+
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 8; i++) line_source[c].push_byte(8'h00, 1'b0);
+      line_source[c].push_frame(none, UPI_DATA);
+      line_source[c].push_idle();
+      for (int k = 0; k < 3; k++) begin
+        frame = make_frame(c, 4 * $urandom_range(14, 30));
+        line_source[c].push_frame(frame.data, UPI_DATA);
+        tx_expect[c].push(frame);
+        line_source[c].push_idle();
+        if (k == 0) begin
+          while (line_source[c].pending() % 8 != 0) line_source[c].push_idle();
+          line_source[c].push_frame(none, UPI_DATA);
+          line_source[c].push_idle();
+        end
+      end
+    end
+    source_on = 1'b1;
+    drain("short frames", 8000.0);
+    wait_ns(200.0);
+
+    for (int c = 0; c < 4; c++) begin
+      expect_counter(c, DMP_FRAMES, 3);
+      expect_counter(c, DMP_DROPS, 1);
+      expect_counter(c, HEC_ERRORS, 0);
+    end
+  endtask
+
+  // Edges of clk_shift with scan_en low must leave the OCC count registers
+  // alone. The chain runs from scan_in[15] through the core count to the
+  // client count and out on scan_out[15], which shows only in test mode.
+  // This comes last because test mode stops the functional clocks.
+  task automatic cover_count_hold();
+    running = 1'b0;
+    credits_on = 1'b0;
+    source_on = 1'b0;
+    wait_ns(100.0);
+    test_mode = 1'b1;
+    wait_ns(20.0);
+    scan_en = 1'b1;
+    wait_ns(40.0);
+    shift_edge(1'b1);
+    shift_edge(1'b0);
+    scan_en = 1'b0;
+    wait_ns(80.0);
+
+    for (int k = 0; k < 3; k++) shift_edge(1'b1);
+    if (scan_out[15] !== 1'b1) fail($sformatf("client OCC count %b after edges with scan_en low, loaded 1", scan_out[15]));
+
+    scan_en = 1'b1;
+    wait_ns(20.0);
+    shift_edge(1'b1);
+    if (scan_out[15] !== 1'b0) fail($sformatf("core OCC count shifted out as %b, loaded 0", scan_out[15]));
+    scan_en = 1'b0;
+    wait_ns(20.0);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic shift_edge(logic value);
+    scan_in[15] = value;
+    #4.0;
+    clk_shift = 1'b1;
+    #5.0;
+    clk_shift = 1'b0;
+    #1.0;
+  endtask
+
+  task automatic restart(bit use_loopback);
+    running = 1'b0;
+    credits_on = 1'b0;
+    source_on = 1'b0;
+    wait_ns(100.0);
+    new_clients();
+    tx_started = 1'b0;
+    loopback = use_loopback;
+    reset_all();
+  endtask
+
+  task automatic run_cover();
+    credits_on = 1'b1;
+    wait_ns(300.0);
+    cover_ordered_sets();
+    cover_full_fifo();
+    wait_ns(200.0);
+    for (int c = 0; c < 4; c++) begin
+      expect_counter(c, MAP_FRAMES, map_frames[c]);
+      expect_counter(c, MAP_DROPS, map_drops[c]);
+      expect_counter(c, BLK_ERRORS, block_errors[c]);
+    end
+
+    restart(1'b0);
+    cover_short_frames();
+    cover_count_hold();
+  endtask
+
+  function automatic void new_clients();
     for (int c = 0; c < 4; c++) begin
       rx_stream[c] = new();
       tx_sink[c] = new(c);
@@ -398,7 +708,24 @@ module lumbyn_gfp_extra_tb;
       last_start_lane[c] = -1;
       lane_4_to_0[c] = 0;
       lane_0_to_4[c] = 0;
+      raw_blocks[c].delete();
+      line_sets[c].delete();
+      tx_sets[c].delete();
+      line_set_count[c] = 0;
+      tx_set_count[c] = 0;
+      map_frames[c] = 0;
+      map_drops[c] = 0;
+      block_errors[c] = 0;
     end
+  endfunction
+
+  // Test selection
+  realtime watchdog_ns;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "lanes";
+    if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 0.9412;
+    new_clients();
 
     fork
       begin
@@ -414,6 +741,7 @@ module lumbyn_gfp_extra_tb;
       "lanes": run_lanes();
       "queue": run_queue();
       "hunt": run_hunt();
+      "cover": run_cover();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ns(100.0);
