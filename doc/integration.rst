@@ -64,10 +64,10 @@ is missing or empty. It takes about two minutes, or one with ``-j4``.
 
 The GDS is written without dates, so two builds of the same layout give the
 same bytes and the integrator can check the hand-off by its checksum.
-``make handoff`` writes ``lumbyn_gfp.gds.sha256`` beside it. The views of run
-r18 have the GDS checksum
-``461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8``. The
-release runs will confirm it from a clean checkout.
+``make handoff`` writes ``lumbyn_gfp.gds.sha256`` beside it. The views of release
+2.0 have the GDS checksum
+``461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8``, which
+both release runs gave again from clean checkouts (run r19).
 
 ==========================  ============================================================
 File                        Contents

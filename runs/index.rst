@@ -173,6 +173,16 @@ table.
      - none, detailed route clean
      - 0 (router and deck)
      - 71,680 cells, 58.3%, 37.22 mW
+   * - r19 release 2.0: clean-checkout and release runs
+     - bc8c31b
+     - synthesis to GDS from clean checkouts, whole sign-off run and release
+       run: SIGNOFF PASS, same DEF and GDS as r18
+     - +41.3 (sign-off, SS)
+     - 0
+     - +12.8 (sign-off, FF)
+     - none, detailed route clean
+     - 0 (router and deck, default draw and four seeds)
+     - 71,680 cells, 58.3%, 37.22 mW
 
 Records:
 
@@ -192,3 +202,4 @@ Records:
 * `First layout of the gated design <r16_gated_layout.rst>`_
 * `Release 2.0 layout: packed arrays, sign-off run with its figures recorded <r17_release_2_0_layout.rst>`_
 * `Release 2.0 layout: the RTL check passes <r18_release_2_0.rst>`_
+* `Release 2.0: the clean-checkout run and the release run <r19_release.rst>`_

@@ -50,8 +50,8 @@ planned, and the flip-flops and clock trees 16.2 mW, more than the 13.7 mW
 of the estimate, which left the leaf nets below the gates out.
 
 The coverage counts the extra bench in this run, which sign-off leaves out
-at a release. By the locked bench alone it gave 99.6% of lines and 98.4% of
-branches. The branches stay under release 1.2's 98.49% with both benches,
+at a release. By the locked bench alone it gave 99.64% of lines and 98.43% of
+branches (the release run of r19 counts it so). The branches stay under release 1.2's 98.49% with both benches,
 although no new branch is left uncovered: the uncovered branches are those
 of release 1.2, and the gated banks lost covered hold branches from the
 total.

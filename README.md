@@ -25,19 +25,25 @@ M7 is in `doc/images/routed.png` (`make picture`).
 
 ## Status
 
-**Release 2.0 (power recovery by clock gating) is built and its layout
-signs off: run r18 ended in SIGNOFF PASS with 28 checks passed, at 37.22 mW
-against the specification's 50 mW, with every target of release 1.2 held. The release runs from a clean checkout are
-open.** The figures are those of run r18, on the RTL and flow of commit
-c9b3dd3 and the sign-off configuration of the commit that records it.
+**Release 2.0 is commit bc8c31b, signed off: power recovery by clock
+gating in the RTL, at 37.22 mW against the specification's 50 mW (71.38 mW
+in release 1.2), with every target of release 1.2 held.** `make signoff` on a
+clean checkout of bc8c31b ended in SIGNOFF PASS with 28 checks passed, and
+the release run on another clean checkout of it, with the locked limits,
+testbench and model compared, ended in SIGNOFF PASS with 29 checks passed
+and 18 of 18 recorded figures within tolerance (run r19,
+`runs/signoff_clean_bc8c31b.txt` and `runs/signoff_release_bc8c31b.txt`).
+Both rebuilt the final DEF and GDS of run r18 byte for byte, so the figures
+below, which come from r18, are those of the release. The commits after
+bc8c31b record these runs and change only `runs/` and the documents.
 
 The RTL freeze of commit e6aa501 was lifted for release 2.0, because the
 sign-off power of release 1.2 (71.38 mW, run r13) was over the
-specification's new 50 mW. The freeze is declared again with the RTL of
-commit c9b3dd3, the RTL of run r18.
+specification's new 50 mW. The freeze is declared again: `rtl/` is frozen
+at commit c9b3dd3, the RTL of runs r18 and r19.
 
-Release 1.2 (commit 2eea1f9) is the last released version. Main no longer
-builds its layout: its change to the deframer, an ECO patch on the routed
+Release 1.2 (commit 2eea1f9) is the release before. Main no longer builds
+its layout: its change to the deframer, an ECO patch on the routed
 database of release 1.1, is part of `rtl/`, and its testbench cases are
 part of `tb/`. Releases 1.0 (commit e20c123), 1.1 (commit a259772) and 1.2
 stay buildable from their commits with `make signoff`. The testbench and the
@@ -71,7 +77,7 @@ while every other check runs as recorded.
 | No control output unknown after reset | four-state simulation passes, synthesized and routed netlists | the same | r18, `make reset-check` |
 | Capture mode closes with exceptions only between asynchronous clocks | every exception classed; no same-clock path left untimed | the same | r18, `make exceptions` |
 | Equivalence of the final netlist with the RTL | EQUIVALENT, scan_en held at 0 | the same | r18, `make equivalence` |
-| Function: bench, coverage at or above release 1.2, every mutant caught | bench 18/18; mutants 30/30 and 20/20 by the locked bench alone; lines 100.0% and branches 99.65% with the extra bench's four runs (the coverage check alone on the RTL of r18); 99.6% and 98.4% by the locked bench alone | 18/18, 99.62% / 98.49%, 30/30 and 20/20 | sign-off run of r18 |
+| Function: bench, coverage at or above release 1.2, every mutant caught | bench 18/18; mutants 30/30 and 20/20 by the locked bench alone; lines 100.0% and branches 99.65% with the extra bench (clean-checkout run of r19); 99.64% and 98.43% by the locked bench alone (release run of r19) | 18/18, 99.62% / 98.49%, 30/30 and 20/20 | sign-off run of r18 |
 
 Figures come from run r18 unless a row names another run: the RTL and flow
 of commit c9b3dd3, taken through synthesis and the flow to the final
@@ -104,18 +110,18 @@ Closed for release 2.0:
 - Outline from 2.0's own synthesis, spare cells, clock trees with the gates,
   and the routed layout, with every own check and the sign-off run above.
 - Review findings 10 to 13 in the review table, each with its test.
+- Release 2.0 at commit bc8c31b: `make signoff` on a clean checkout and the
+  `--release` run, both SIGNOFF PASS, with the same DEF and GDS bytes as r18
+  (run r19). Hand-off views from the final database of release 2.0 (`make
+  handoff`), GDS SHA-256
+  461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8.
+- drc on the layout of release 2.0: the default draw and seeds 1 to 4, each
+  with its own `--out`, all without an error, checked 194 of the 330 windows;
+  136 windows have never been drawn.
 
-Open for release 2.0:
+Open:
 
-- Release 2.0's release runs: `make signoff` on a clean checkout of the
-  release commit, and the `--release` run with the lock compared, both
-  recorded in runs/.
-- Further drc draws with `--seed` on the layout of release 2.0, with the
-  windows checked and those never drawn. Only the default draw of the
-  sign-off run has checked it.
-- Hand-off views of release 2.0 were written from r18's database (`make
-  handoff`, GDS SHA-256 461a3b6d...), and are to be confirmed by the
-  release runs.
+- Nothing in release 2.0. The known weaknesses below stay as they are.
 
 Known weaknesses:
 
@@ -131,8 +137,8 @@ Known weaknesses:
   half, which needs 65,536 events of one counter. `make counter-check`
   covers the last one outside sign-off.
 - Coverage by the locked bench alone, which is what sign-off counts at a
-  release, is 99.6% of lines and 98.4% of branches, under release 1.2's
-  98.49% of branches, because gating removed covered hold branches from the
+  release, is 99.64% of lines and 98.43% of branches (release run of r19),
+  under release 1.2's 98.49% of branches, because gating removed covered hold branches from the
   total. With the extra bench it is 100.0% and 99.65%. Two branches cannot
   be reached from the ports (the parser's cut of a frame that was never
   forwarded, and a FIFO entry of more than 8 bytes).
