@@ -48,5 +48,16 @@ its own ``--out``) all passed with no error. Together they checked 194 of
 the 330 windows of 10 um (``flow/report/drc_windows.py``), and 136 windows
 have never been drawn.
 
+After the release commit, the OCC check was extended to count the pulses
+at a gated sink of each domain as well: in two more captures with both fast
+domains held in reset, which in test mode opens the counters' gates, a
+counter gate's output passed exactly the programmed one or two pulses, on
+the synthesized and the routed netlist of r18. With one pulse too many
+expected (``make occ-check-fault``) it fails:
+
+::
+
+    ERROR: tests/occ_pulse_tb.sv:82: clk_core gated sink OCC gave 1 pulses in capture, not 2
+
 Not run on the release commit: the test-mode power and drop, the store-drop
 and the bump-offset studies, which ran on r17 and are estimates.

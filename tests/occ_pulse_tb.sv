@@ -11,6 +11,8 @@ module occ_pulse_tb;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [15:0] scan_in = '0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_cli_n = 1'b1;
   int          miscount = 0;
   int          failures = 0;
 
@@ -19,8 +21,8 @@ module occ_pulse_tb;
     .clk_cli        (clk_cli),
     .clk_ring       (1'b0),
     .clk_shift      (clk_shift),
-    .rst_core_n     (1'b1),
-    .rst_cli_n      (1'b1),
+    .rst_core_n     (rst_core_n),
+    .rst_cli_n      (rst_cli_n),
     .rst_ring_n     (1'b1),
     .cli_rx_block   ('0),
     .cli_rx_valid   (1'b0),
@@ -53,13 +55,22 @@ module occ_pulse_tb;
   wire core_clock = dut.\u_occ_core.u_mux .Y;
   wire cli_clock = dut.\u_occ_cli.u_mux .Y;
 
+  // A gated sink of each domain: the gate of a counter, which its reset opens.
+  // In test mode the reset pins reach the domains directly.
+  wire core_gated = dut.\u_core_counters.g_count[0].u_count_gate.g_copy[0].g_cell.u_icg .GCLK;
+  wire cli_gated = dut.\u_cli_counters.g_count[0].u_count_gate.g_copy[0].g_cell.u_icg .GCLK;
+
   int core_edges = 0;
   int cli_edges = 0;
+  int core_gated_edges = 0;
+  int cli_gated_edges = 0;
   int shift_edges = 0;
   int unknown_edges = 0;
 
   always @(posedge core_clock) core_edges++;
   always @(posedge cli_clock) cli_edges++;
+  always @(posedge core_gated) core_gated_edges++;
+  always @(posedge cli_gated) cli_gated_edges++;
   always @(posedge clk_shift) shift_edges++;
   always @(core_clock or cli_clock) begin
     if (test_mode && $isunknown({core_clock, cli_clock})) unknown_edges++;
@@ -78,6 +89,8 @@ module occ_pulse_tb;
     int core_start;
     int cli_start;
     int shift_start;
+    int core_gated_start;
+    int cli_gated_start;
     bit [1:0] count_bits = {cli_two, core_two};
 
     $display("load: core %0d pulses, client %0d pulses", core_two + 1, cli_two + 1);
@@ -99,10 +112,20 @@ module occ_pulse_tb;
 
     core_start = core_edges;
     cli_start = cli_edges;
+    core_gated_start = core_gated_edges;
+    cli_gated_start = cli_gated_edges;
     scan_en = 1'b0;
     #(CAPTURE_NS);
     expect_edges("capture", "clk_core", core_edges - core_start, core_two + 1 + miscount);
     expect_edges("capture", "clk_cli", cli_edges - cli_start, cli_two + 1);
+
+    // With the resets held, the counters' gates are open and pass every pulse
+    if (!rst_core_n) begin
+      expect_edges("capture", "clk_core gated sink", core_gated_edges - core_gated_start, core_two + 1 + miscount);
+    end
+    if (!rst_cli_n) begin
+      expect_edges("capture", "clk_cli gated sink", cli_gated_edges - cli_gated_start, cli_two + 1);
+    end
   endtask
 
   initial begin
@@ -115,6 +138,12 @@ module occ_pulse_tb;
     load_and_capture(1'b1, 1'b0);
     load_and_capture(1'b0, 1'b0);
     load_and_capture(1'b1, 1'b1);
+
+    // The same with both fast domains held in reset, counted at gated sinks too
+    rst_core_n = 1'b0;
+    rst_cli_n = 1'b0;
+    load_and_capture(1'b0, 1'b1);
+    load_and_capture(1'b1, 1'b0);
 
     if (unknown_edges > 0) begin
       $error("an OCC output was unknown %0d times in test mode", unknown_edges);

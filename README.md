@@ -73,7 +73,7 @@ while every other check runs as recorded.
 | Static IR drop at most 3% per rail | 1.13% worst rail at 37.2 mW, bumps 40 um apart on 16 um pads | 1.91% at 71.4 mW | sign-off run of r18 |
 | About 50,000 placed cells | 58,120 synthesized, 71,680 placed (with 294 spare cells) | 68,851 / 77,358 | r18 |
 | Scan: 16 chains, each in one domain, gates open in shift | 16 chains flushed, every gated flip-flop on a chain | the same | r18, `make scan-check` |
-| OCC: exactly the programmed pulses, none in shift | 1 and 2 pulses on both OCCs, none in shift, synthesized and routed | the same | r18, `make occ-check` |
+| OCC: exactly the programmed pulses, none in shift, reaching a gated sink in capture | 1 and 2 pulses on both OCCs, none in shift, and the same count at a counter gate of each domain held open by its reset, synthesized and routed netlists | the OCCs alone | r18 netlists, `make occ-check` (gated sinks added after the release commit) |
 | No control output unknown after reset | four-state simulation passes, synthesized and routed netlists | the same | r18, `make reset-check` |
 | Capture mode closes with exceptions only between asynchronous clocks | every exception classed; no same-clock path left untimed | the same | r18, `make exceptions` |
 | Equivalence of the final netlist with the RTL | EQUIVALENT, scan_en held at 0 | the same | r18, `make equivalence` |
