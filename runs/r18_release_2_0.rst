@@ -49,6 +49,27 @@ mW in the specification (*Clock gating*): the stores saved 17.0 mW as
 planned, and the flip-flops and clock trees 16.2 mW, more than the 13.7 mW
 of the estimate, which left the leaf nets below the gates out.
 
+``make power-units`` on this run gives the power by unit, against release
+1.2 (r15). A unit's clock column now holds its own gates.
+
+==========================  ===========  ======
+Unit, mW                    Release 1.2  r18
+==========================  ===========  ======
+Egress stores (4)           19.12        9.98
+Ingress stores (4)          19.05        9.94
+Clock trees                 8.43         5.23
+Deframer                    6.32         2.69
+Hunt                        3.12         2.20
+Packer                      3.67         2.20
+Ingress crossings (4)       2.45         1.36
+Egress crossings (4)        2.96         0.97
+Builders (4)                3.36         0.87
+Reader, parser, encoder     1.47         1.10
+Core counters               0.87         0.05
+Ports and the rest          0.57         0.62
+Total                       71.38        37.22
+==========================  ===========  ======
+
 The coverage counts the extra bench in this run, which sign-off leaves out
 at a release. By the locked bench alone it gave 99.64% of lines and 98.43% of
 branches (the release run of r19 counts it so). The branches stay under release 1.2's 98.49% with both benches,

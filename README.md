@@ -35,7 +35,8 @@ and 18 of 18 recorded figures within tolerance (run r19,
 `runs/signoff_clean_bc8c31b.txt` and `runs/signoff_release_bc8c31b.txt`).
 Both rebuilt the final DEF and GDS of run r18 byte for byte, so the figures
 below, which come from r18, are those of the release. The commits after
-bc8c31b record these runs and change only `runs/` and the documents.
+bc8c31b record these runs and change only `runs/`, the documents and the
+OCC check's testbench.
 
 The RTL freeze of commit e6aa501 was lifted for release 2.0, because the
 sign-off power of release 1.2 (71.38 mW, run r13) was over the
