@@ -122,7 +122,8 @@ ring-ports:
 	test "$$(grep -c paths $(RING_OUT) 2>/dev/null)" = 12 || status=1; \
 	cat $(RING_OUT); exit $$status
 
-# Endpoints under the hold margin at the fast corner, one mode per session
+# Endpoints under the hold margin at the fast corner, one mode and one corner per session: the
+# fast session writes the list, and a slow session then adds each endpoint's setup slack
 HOLD_DB     ?= $(FLOW_RESULTS)/6_final.odb
 HOLD_SPEF   ?= $(FLOW_RESULTS)/6_final.spef
 HOLD_MARGIN ?= 10
@@ -131,14 +132,23 @@ HOLD_REPORT ?= $(FLOW_WORK)/hold_list
 .PHONY: hold-list
 hold-list:
 	mkdir -p $(HOLD_REPORT)
+	rm -f $(HOLD_REPORT)/*.txt $(HOLD_REPORT)/*.fast $(HOLD_REPORT)/*.log
 	for mode in func shift capture; do \
-	  SLOW_LIB_FILES="$(SYNTH_LIBS)" FAST_LIB_FILES="$(subst _SS_,_FF_,$(SYNTH_LIBS))" HOLD_DB=$(HOLD_DB) \
-	  HOLD_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc HOLD_SPEF=$(HOLD_SPEF) HOLD_MARGIN=$(HOLD_MARGIN) \
-	  HOLD_OUT=$(HOLD_REPORT)/$$mode.txt $(PNR_BATCH) -threads 4 $(PROJECT_DIR)/flow/report/hold_list.tcl \
-	  > $(HOLD_REPORT)/$$mode.log 2>&1 & \
+	  ( HOLD_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" HOLD_CORNER=fast HOLD_DB=$(HOLD_DB) \
+	    HOLD_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc HOLD_SPEF=$(HOLD_SPEF) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    HOLD_OUT=$(HOLD_REPORT)/$$mode.txt $(PNR_BATCH) -threads 4 $(PROJECT_DIR)/flow/report/hold_list.tcl \
+	    > $(HOLD_REPORT)/$${mode}_fast.log 2>&1 && \
+	    HOLD_LIBS="$(SYNTH_LIBS)" HOLD_CORNER=slow HOLD_DB=$(HOLD_DB) \
+	    HOLD_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc HOLD_SPEF=$(HOLD_SPEF) HOLD_MARGIN=$(HOLD_MARGIN) \
+	    HOLD_OUT=$(HOLD_REPORT)/$$mode.txt $(PNR_BATCH) -threads 4 $(PROJECT_DIR)/flow/report/hold_list.tcl \
+	    > $(HOLD_REPORT)/$${mode}_slow.log 2>&1 ) & \
 	done; wait
-	grep -h "Hold list" $(HOLD_REPORT)/*.log
-	test $$(grep -c "Hold list" $(HOLD_REPORT)/*.log | awk -F: '{s += $$2} END {print s}') -eq 3
+	grep -h "Hold list" $(HOLD_REPORT)/*_fast.log
+	test $$(cat $(HOLD_REPORT)/*_fast.log | grep -c "^Hold list") -eq 3
+	test $$(cat $(HOLD_REPORT)/*_slow.log | grep -c "^Setup slack added") -eq 3
+	for mode in func shift capture; do \
+	  test $$(wc -l < $(HOLD_REPORT)/$$mode.txt) -eq $$(wc -l < $(HOLD_REPORT)/$$mode.txt.fast) || exit 1; \
+	done
 
 # CI stops after global placement, where the chains are stitched.
 ci-place: synth
