@@ -464,6 +464,7 @@ TEST_POWER_SPEF    ?= $(IR_RUN)/parasitics/TT.spef
 TEST_POWER_PORTS   ?= $(IR_RUN)/power/ports.sdc
 TEST_POWER_STORE   ?= $(IR_RUN)/power/macro0.lib
 TEST_POWER_OUT     ?= $(BUILD_DIR)/test_power
+override TEST_POWER_OUT := $(abspath $(TEST_POWER_OUT))
 TEST_POWER_LIBS     = $(filter-out %/fakeram_256x64.lib,$(subst _SS_,_TT_,$(SYNTH_LIBS))) $(TEST_POWER_STORE)
 
 .PHONY: test-power
@@ -481,9 +482,10 @@ test-power: $(SIM_CELLS) simulator
 	  touch passed; } & \
 	done; wait
 	for mode in shift capture; do \
-	  echo "$$mode"; cd $(TEST_POWER_OUT)/$$mode; \
-	  grep -h WINDOW sim.log; grep -h 'test_power:' power.log; grep -hE 'Net  |Percentage drop' ir.log; \
-	  test -f passed || { tail -n 3 sim.log power.log ir.log; exit 1; }; \
+	  echo "$$mode"; \
+	  ( cd $(TEST_POWER_OUT)/$$mode || exit 1; \
+	    grep -h WINDOW sim.log; grep -h 'test_power:' power.log; grep -hE 'Net  |Percentage drop' ir.log; \
+	    test -f passed || { tail -n 3 sim.log power.log ir.log; exit 1; } ) || exit 1; \
 	done
 
 # Sign-off power by unit and class, from the instance table of a sign-off run
