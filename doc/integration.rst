@@ -366,10 +366,41 @@ south.
 
 Release 2.0 draws less power than release 1.2, because most register banks
 and every store are clocked only in cycles in which they may be written or
-accessed (*Specification*, *Clock gating*). Its sign-off power and test-mode figures
-are given in the README and in the record of run r17. The table below and
-the rest of this section are release 1.2's, measured on the layout of release
-1.1 in run r11.
+accessed (*Specification*, *Clock gating*). On its layout (run r18) the block
+draws, by mode:
+
+.. table:: Release 2.0
+
+   ==================  ==========  ====================  ==========================================
+   Mode                Power (mW)  Static drop           Source
+   ==================  ==========  ====================  ==========================================
+   func                37.2        VDD 0.77%, VSS 1.13%  sign-off run of r18, workload at TT
+   shift               22.3        VDD 0.56%, VSS 0.61%  estimate, ``make test-power``, run r20
+   capture             30.7        VDD 0.80%, VSS 0.93%  estimate, ``make test-power``, run r20
+   func, stores 1.5    30.1        VDD 0.77%, VSS 1.11%  estimate, ``make ir-stores``, run r20
+   ==================  ==========  ====================  ==========================================
+
+Of the 37.2 mW in func, the stores take 19.1 (12.0 of it the specification's
+1.5 mW for each store), the flip-flops 6.8, the clock trees 6.6 and the logic
+4.8, and leakage is 1.1 of that total. In shift the gates are open, so every
+flip-flop is clocked as in release 1.2: of the 22.3 mW, the stores take 15.2,
+the flip-flops 3.6 and the clock trees 1.8. One capture of two pulses on each
+OCC, counted over its 4.128 ns window as if sustained, draws 30.7 mW: stores
+19.1, flip-flops 4.5, clock trees 3.6, logic 3.4. Run r20 took the routed
+netlist of r18 through the simulator and its activity to the layout, TT
+parasitics, port loads and store view of r18's sign-off run, as described
+under *Test modes* below.
+
+With the bump lattice shifted against the die (``make ir-offsets``, run r20,
+dx of 0, 10, 20 and 30 um and dy of 0, 10, 16, 20, 24 and 30 um; at dy 16 and
+24 um a bump row just meets the die edge), the worst drop at 37.2 mW is 1.06%
+on VDD (dx 30, dy 10 um) and 1.23% on VSS (dx 10, dy 30 um), against 0.77% and
+1.13% at the release map. The top may place the column at any offset to the
+bump grid. These are estimates from our own drop map with sign-off's layer
+resistances; at the release map it gives sign-off's drop exactly.
+
+The table below and the rest of this section are release 1.2's, measured on
+the layout of release 1.1 in run r11.
 
 .. table:: Release 1.2
 

@@ -183,6 +183,17 @@ table.
      - none, detailed route clean
      - 0 (router and deck, default draw and four seeds)
      - 71,680 cells, 58.3%, 37.22 mW
+   * - r20 studies on the layout of release 2.0
+     - 3f2be82
+     - r18's database and sign-off run: hold list one corner a session,
+       test-mode power, store and bump studies, ring ports, eight more drc
+       draws
+     - n/a (no change)
+     - n/a
+     - +14.86 (own timing, FF, one corner)
+     - n/a
+     - 0 (eight more draws, 261 of 330 windows)
+     - shift 22.3 mW, capture 30.7 mW
 
 Records:
 
@@ -203,3 +214,4 @@ Records:
 * `Release 2.0 layout: packed arrays, sign-off run with its figures recorded <r17_release_2_0_layout.rst>`_
 * `Release 2.0 layout: the RTL check passes <r18_release_2_0.rst>`_
 * `Release 2.0: the clean-checkout run and the release run <r19_release.rst>`_
+* `Release 2.0 layout: one-corner hold list, test-mode and bump studies, drc draws <r20_studies.rst>`_

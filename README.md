@@ -35,8 +35,9 @@ and 18 of 18 recorded figures within tolerance (run r19,
 `runs/signoff_clean_bc8c31b.txt` and `runs/signoff_release_bc8c31b.txt`).
 Both rebuilt the final DEF and GDS of run r18 byte for byte, so the figures
 below, which come from r18, are those of the release. The commits after
-bc8c31b record these runs and change only `runs/`, the documents and the
-OCC check's testbench.
+bc8c31b record these runs and later studies on the same layout (run r20),
+and change only `runs/`, the documents, the OCC check's testbench, the hold
+list (one corner a session) and the report loop of `make test-power`.
 
 The RTL freeze of commit e6aa501 was lifted for release 2.0, because the
 sign-off power of release 1.2 (71.38 mW, run r13) was over the
@@ -58,7 +59,7 @@ while every other check runs as recorded.
 | clk_core 1.0625 GHz (941.2 ps), every mode | setup +41.3 ps at SS (func and capture), hold +12.8 ps at FF (shift) | +23.4 ps, +16.0 ps | sign-off run of r18 |
 | clk_cli 644.53125 MHz (1,551.5 ps), every mode | setup +386.4 ps at SS in the flow's extracted report; sign-off's 22 worst paths are all on clk_core | +386.1 ps | sign-off run of r18 |
 | Setup and hold in every mode and corner, extracted, 5% OCV | all 69 slack items pass | all pass | sign-off run of r18 |
-| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture | the same | r18, `make hold-list` |
+| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture; worst +14.9 ps (func, capture) and +15.6 ps (shift) by our own timing, one corner a session | the same | r20 on r18's database, `make hold-list` |
 | Gate enables timed in every mode at SS and FF, no exception | gating checks are among the 69 slack items; no exception names a gate | none | sign-off run of r18 |
 | Slew at most 320 ps, every mode and corner | 0 pins over | 0 | sign-off run of r18 |
 | Ring ports within 3.6 ns on clk_ring, and 5 ns on clk_shift in test | worst setup +3,908.3 ps, worst hold +15.3 ps over all modes | +3,886 / +37.3 ps | r18, `make ring-ports` |
@@ -83,12 +84,12 @@ while every other check runs as recorded.
 Figures come from run r18 unless a row names another run: the RTL and flow
 of commit c9b3dd3, taken through synthesis and the flow to the final
 database with `make synth` and `make eco`, our own checks, and the whole
-sign-off run with `--record` (excerpt in `runs/signoff_r18.txt`). The
-test-mode and bump studies ran on r17, the same gating on a die 0.5 um
-wider, and are estimates from our own scripts: shift 22.4 mW with a drop of
-0.56% and 0.61%, one capture 29.6 mW with 0.87% and 0.92%, stores at exactly
-1.5 mW 0.65% on both rails, and 1.11% at worst with the bump lattice
-shifted. The release 1.2 column is from runs r13 and r14. Each run is
+sign-off run with `--record` (excerpt in `runs/signoff_r18.txt`). Run r20
+took r18's database and sign-off run again for the hold list, timed one
+corner a session, and for the test-mode and bump studies, which are
+estimates from our own scripts: shift 22.3 mW with a drop of 0.56% and
+0.61%, one capture 30.7 mW with 0.80% and 0.93%, stores at exactly 1.5 mW
+0.77% and 1.11%, and 1.23% at worst with the bump lattice shifted. The release 1.2 column is from runs r13 and r14. Each run is
 described in [runs/](runs/index.rst).
 
 Closed for release 2.0:
@@ -116,9 +117,10 @@ Closed for release 2.0:
   (run r19). Hand-off views from the final database of release 2.0 (`make
   handoff`), GDS SHA-256
   461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8.
-- drc on the layout of release 2.0: the default draw and seeds 1 to 4, each
-  with its own `--out`, all without an error, checked 194 of the 330 windows;
-  136 windows have never been drawn.
+- drc on the layout of release 2.0: the default draw and seeds 1 to 6, 10,
+  30, 34, 35, 38 and 39, each with its own `--out`, all without an error,
+  checked 261 of the 330 windows (runs r19 and r20); 69 windows have never
+  been drawn.
 
 Open:
 
@@ -152,6 +154,11 @@ Known weaknesses:
   package assumption, not a package drawing, and sign-off counts each store
   at its Liberty power plus 1.5 mW, so its drop is pessimistic.
 - The test-mode power rests on one random pattern and one capture.
+- The flow's repair steps load the slow and the fast corner in one session,
+  where the latency of a port's reference clock mixes the corners: at FF
+  they see port paths up to 6 ps better than the fast corner alone does
+  (run r20). The flow repairs hold to 10 ps (13 ps in the routed-design
+  ECO), and sign-off, one corner at a time, passes hold at +12.8 ps.
 
 ## Building
 
@@ -176,7 +183,7 @@ placement and equivalence.
 | `make cts`, `make route`, `make final` | Clock trees, routing, fill and the flow's final database |
 | `make eco` | The ECO on the routed design (static test nets, hold in shift), its final database and GDS; `build/flow/results/final.def` and `final.gds` |
 | `make placed-timing` | Worst setup and hold slack of each clock in each mode at the slow corner, after placement |
-| `make hold-list` | Endpoints under the 10 ps hold margin at FF, each mode timed alone |
+| `make hold-list` | Endpoints under the 10 ps hold margin at FF with their setup slack at SS, each mode and corner in a session of its own |
 | `make netlist-checks` | Scan flush, four-state reset and OCC pulses on the netlists, and the design figures |
 | `make netlist-latency` | The workload run on the routed netlist, with its latency |
 | `make clock-report` | Insertion delay and skew of the fast trees, from extracted parasitics at SS and FF |
