@@ -19,13 +19,13 @@ launch, against 183.53 ps with the fast corner alone, and a hold slack of
 +21.57 ps against +15.59 ps. Listing every endpoint under 30 ps both ways on
 r18's database:
 
-=======  ====================  ====================  ===========================
-Mode     Endpoints, one corner Endpoints, both       Largest difference at FF
-=======  ====================  ====================  ===========================
-func     14,287                14,257                1.59 ps, both read better
-shift    14,493                14,431                5.98 ps, both read better
-capture  14,202                14,202                none
-=======  ====================  ====================  ===========================
+=======  =====================  ==========================  ===========================
+Mode     Endpoints, one corner  Endpoints, both corners     Largest difference at FF
+=======  =====================  ==========================  ===========================
+func     14,287                 14,257                      1.59 ps, both read better
+shift    14,493                 14,431                      5.98 ps, both read better
+capture  14,202                 14,202                      none
+=======  =====================  ==========================  ===========================
 
 ``make hold-list`` now times each mode in two sessions: the fast corner alone
 writes the list, and the slow corner alone adds each endpoint's setup slack.
