@@ -83,7 +83,8 @@ GDS_STABLE = stable() { $(PYTHON_EXE) $(PROJECT_DIR)/flow/gds_stable.py $$1 $$2 
 # database and GDS. It is redone when the final database or its scripts
 # change. Sign-off reads the final DEF and GDS from results/.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/lumbyn_gfp/eco
-ECO_INPUTS  := $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/config.mk \
+include $(PROJECT_DIR)/flow/eco.mk
+ECO_INPUTS  := $(FLOW_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/eco.mk \
   $(addprefix $(PROJECT_DIR)/flow/,eco.tcl static_nets.tcl final.tcl final_report.tcl report/stage_timing.tcl)
 
 .PHONY: eco

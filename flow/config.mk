@@ -100,10 +100,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export ROUTED_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # ECO
-# Hold in shift is repaired once more on the routed design, timed in that
-# mode alone. The margin adds to the flow's 10 ps the 3 ps by which sign-off's
-# extraction read the parser's port paths shorter than ours.
-export ECO_HOLD_MARGIN = 13
+# The settings of the routed-design ECO alone are in eco.mk, so that a change
+# to them redoes the ECO and not the flow.
 
 # Final report and GDS
 # The stores have no layout in the kit. The GDS keeps each one as an empty

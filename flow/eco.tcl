@@ -28,6 +28,19 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Port paths in the hold repair. With both corners loaded, the latency of the
+# reference pin of a port's input delay mixes the corners, and in shift the
+# data and scan inputs' paths read up to 13 ps more hold here than sign-off
+# gives them (run r20). In this session alone, the minimum delay of those
+# inputs stands ECO_PORT_HOLD_GUARD ps earlier than the constraint, so that
+# the repair leaves them that much more margin. The resets, test_mode and
+# scan_en are left out: with the guard, the repair slowed rst_core_n by a
+# 100 ps delay cell, which its setup in func then lost (run r21). The
+# written constraints are unchanged.
+set guarded [get_ports {cli_rx_* line_rx_* line_tx_req* ring_in_* ring_node_id* scan_in*}]
+set_input_delay {*}[at_mean_arrival clk_shift] -min [expr {-$::env(ECO_PORT_HOLD_GUARD)}] $guarded
+utl::report "ECO: hold guard of $::env(ECO_PORT_HOLD_GUARD) ps on [llength $guarded] inputs"
+
 # Edits
 remove_fillers
 global_route -start_incremental
