@@ -7,8 +7,10 @@ insertion, so a slice can take the place of any other. The *Specification* and t
 *Interface* describe the design, and this note adds what the slice
 integrator needs at the boundary.
 
-Figures come from run r18, the routed layout of release 2.0, unless
-stated.
+Figures come from run r21, the routed layout of release 2.0, unless
+stated. Run r21 differs from run r18 only by the hold cells of the
+routed-design ECO: the floorplan, pins, spare cells and clock trees are
+r18's.
 
 Release history
 ---------------
@@ -65,9 +67,12 @@ is missing or empty. It takes about two minutes, or one with ``-j4``.
 The GDS is written without dates, so two builds of the same layout give the
 same bytes and the integrator can check the hand-off by its checksum.
 ``make handoff`` writes ``lumbyn_gfp.gds.sha256`` beside it. The views of release
-2.0 have the GDS checksum
-``461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8``, which
-both release runs gave again from clean checkouts (run r19).
+2.0 come from the layout of run r21 and have the GDS checksum
+``d56f6cc9c28f4a2b6f53592f1a71128d3a699e0440f8b25a2a4411a5568add43``. The
+layout of commit bc8c31b (run r19, checksum
+``461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8``) had
+less hold at FF and is replaced; the two differ only by the hold cells of
+the routed-design ECO.
 
 ==========================  ============================================================
 File                        Contents
@@ -213,7 +218,7 @@ the north (mapper) half 20 (22 to 41). Beside the store rows a grid row has
 room only west and east of the stores, so most groups sit in the middle band.
 
 The table gives the location of each group's first cell, its tie cell, in die
-coordinates (run r18). The floorplan step writes every cell of every group,
+coordinates (runs r18 and r21). The floorplan step writes every cell of every group,
 with its master and orientation, to ``spare_cells.csv`` among the flow's
 reports.
 
@@ -284,8 +289,8 @@ or nothing was measured.
 =========  ======  ======  ===========================  =========
 Clock      Corner  Sinks   Insertion, latest sink (ps)  Skew (ps)
 =========  ======  ======  ===========================  =========
-clk_core   SS      13,786  312.7                        31.7
-clk_core   FF      13,786  193.4                        22.6
+clk_core   SS      13,786  312.6                        31.7
+clk_core   FF      13,786  193.3                        22.6
 clk_cli    SS      3,078   230.9                        19.8
 clk_cli    FF      3,078   138.7                        17.4
 =========  ======  ======  ===========================  =========
@@ -295,8 +300,8 @@ store pins, and clk_cli 446 ungated and 2,632 gated flip-flops. The latest
 sink is a gated flip-flop in every case except clk_core at SS, where it is a
 store pin. The store pins of clk_core spread over 24.0 ps at SS and 16.0 ps
 at FF. At FF they lie inside the arrivals of its flip-flops, and at SS the
-latest store pin comes 1.7 ps after the latest flip-flop (312.7 against
-311.0 ps). At SS clk_core now arrives 33.5 ps later than in release 1.2
+latest store pin comes 1.7 ps after the latest flip-flop (312.6 against
+310.9 ps). At SS clk_core now arrives 33.4 ps later than in release 1.2
 (279.2 ps, run r13), and the timing views of release 2.0 carry the new
 arrivals.
 
@@ -352,7 +357,7 @@ budget is 3% of drop on each rail, and a top's own drop adds to the block's.
 The lattice moves with the die. Its pitch, its pads and its place against the
 die centre are those of release 1.2, and so are the M9 straps. On release
 2.0's die the centre is at (108.135, 72.225) um, and the bumps stand on these
-columns and rows (run r18, ``make outline-compare``).
+columns and rows (runs r18 and r21, ``make outline-compare``).
 
 ====  ==================================================  =======================
 Rail  Columns, x (um)                                     Rows, y (um)
@@ -366,7 +371,7 @@ south.
 
 Release 2.0 draws less power than release 1.2, because most register banks
 and every store are clocked only in cycles in which they may be written or
-accessed (*Specification*, *Clock gating*). On its layout (run r18) the block
+accessed (*Specification*, *Clock gating*). On its layout (run r21) the block
 draws, by mode:
 
 .. table:: Release 2.0
@@ -374,26 +379,26 @@ draws, by mode:
    ==================  ==========  ====================  ==========================================
    Mode                Power (mW)  Static drop           Source
    ==================  ==========  ====================  ==========================================
-   func                37.2        VDD 0.77%, VSS 1.13%  sign-off run of r18, workload at TT
-   shift               22.3        VDD 0.56%, VSS 0.61%  estimate, ``make test-power``, run r20
-   capture             30.7        VDD 0.80%, VSS 0.93%  estimate, ``make test-power``, run r20
-   func, stores 1.5    30.1        VDD 0.77%, VSS 1.11%  estimate, ``make ir-stores``, run r20
+   func                37.3        VDD 0.77%, VSS 1.13%  sign-off run of r21, workload at TT
+   shift               22.4        VDD 0.56%, VSS 0.61%  estimate, ``make test-power``, run r21
+   capture             30.7        VDD 0.80%, VSS 0.93%  estimate, ``make test-power``, run r21
+   func, stores 1.5    30.2        VDD 0.77%, VSS 1.11%  estimate, ``make ir-stores``, run r21
    ==================  ==========  ====================  ==========================================
 
-Of the 37.2 mW in func, the stores take 19.1 (12.0 of it the specification's
+Of the 37.3 mW in func, the stores take 19.1 (12.0 of it the specification's
 1.5 mW for each store), the flip-flops 6.8, the clock trees 6.6 and the logic
 4.8, and leakage is 1.1 of that total. In shift the gates are open, so every
-flip-flop is clocked as in release 1.2: of the 22.3 mW, the stores take 15.2,
+flip-flop is clocked as in release 1.2: of the 22.4 mW, the stores take 15.2,
 the flip-flops 3.6 and the clock trees 1.8. One capture of two pulses on each
 OCC, counted over its 4.128 ns window as if sustained, draws 30.7 mW: stores
-19.1, flip-flops 4.5, clock trees 3.6, logic 3.4. Run r20 took the routed
-netlist of r18 through the simulator and its activity to the layout, TT
-parasitics, port loads and store view of r18's sign-off run, as described
+19.1, flip-flops 4.5, clock trees 3.7, logic 3.4. Run r21 took its routed
+netlist through the simulator and its activity to the layout, TT
+parasitics, port loads and store view of its sign-off run, as described
 under *Test modes* below.
 
-With the bump lattice shifted against the die (``make ir-offsets``, run r20,
+With the bump lattice shifted against the die (``make ir-offsets``, run r21,
 dx of 0, 10, 20 and 30 um and dy of 0, 10, 16, 20, 24 and 30 um; at dy 16 and
-24 um a bump row just meets the die edge), the worst drop at 37.2 mW is 1.06%
+24 um a bump row just meets the die edge), the worst drop at 37.3 mW is 1.06%
 on VDD (dx 30, dy 10 um) and 1.23% on VSS (dx 10, dy 30 um), against 0.77% and
 1.13% at the release map. The top may place the column at any offset to the
 bump grid. These are estimates from our own drop map with sign-off's layer

@@ -510,7 +510,7 @@ keeps around the core.
 
 Release 2.0 is sized from its own synthesis. The floorplan step counts
 10,421.3 um2 of cells, each flip-flop at its scan twin's area, and 5,617.9
-um2 of stores (run r18). The 294 spare cells, 0.5% of the cells, are created
+um2 of stores (runs r18 and r21). The 294 spare cells, 0.5% of the cells, are created
 before the count, so they are part of the utilization. The script keeps the
 die at 1.5:1, so with the margin m = 2.16 um the core height h solves
 (1.5 h + m) h = A. The height is rounded to the nearest row (0.27 um), and
@@ -780,7 +780,7 @@ store's 50 ps input hold. The non-default rule now goes only on the trunks
 above the gates, the nets that drive nothing but buffers and gates, so that
 register and store pins keep their free access.
 
-The routed layout of release 2.0 gives the figures below (run r18,
+The routed layout of release 2.0 gives the figures below (run r21,
 ``make clock-report``), extracted and without derates. They are taken over
 every sink of the domain, that is the ungated and gated flip-flops and the
 store clock pins, and capture gives the same figures as mission mode.
@@ -789,15 +789,15 @@ store clock pins, and capture gives the same figures as mission mode.
 Clock     Corner  Sinks (ungated, gated,      Insertion (ps)  Skew (ps)
                   store)
 ========  ======  ==========================  ==============  =========
-clk_core  SS      1,342, 12,436, 8            312.7           31.7
-clk_core  FF      1,342, 12,436, 8            193.4           22.6
+clk_core  SS      1,342, 12,436, 8            312.6           31.7
+clk_core  FF      1,342, 12,436, 8            193.3           22.6
 clk_cli   SS      446, 2,632, 0               230.9           19.8
 clk_cli   FF      446, 2,632, 0               138.7           17.4
 ========  ======  ==========================  ==============  =========
 
 Insertion is the latest sink, a gated flip-flop in every case but clk_core
-at SS, where a store pin arrives last (312.7 ps, 1.7 ps after the latest
-flip-flop). This leaves clk_core 37.3 ps of the 350 ps at SS. The gated
+at SS, where a store pin arrives last (312.6 ps, 1.7 ps after the latest
+flip-flop). This leaves clk_core 37.4 ps of the 350 ps at SS. The gated
 flip-flops alone spread over 30.0 ps of clk_core at SS and the ungated ones
 over 22.5 ps. At FF the store pins lie inside the arrivals of the
 flip-flops.

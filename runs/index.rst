@@ -194,6 +194,16 @@ table.
      - n/a
      - 0 (eight more draws, 261 of 330 windows)
      - shift 22.3 mW, capture 30.7 mW
+   * - r21 hold ECO at 19 ps, guard on the data and scan inputs
+     - 28ca9d3
+     - routed-design ECO on r18's routed database, our own checks, whole
+       sign-off run with --record: SIGNOFF PASS
+     - +41.3 (sign-off, SS)
+     - 0
+     - +17.7 (sign-off, FF)
+     - none, detailed route clean
+     - 0 (router and deck, default draw)
+     - 74,313 cells, 58.8%, 37.29 mW
 
 Records:
 
@@ -215,3 +225,4 @@ Records:
 * `Release 2.0 layout: the RTL check passes <r18_release_2_0.rst>`_
 * `Release 2.0: the clean-checkout run and the release run <r19_release.rst>`_
 * `Release 2.0 layout: one-corner hold list, test-mode and bump studies, drc draws <r20_studies.rst>`_
+* `Release 2.0 layout with release 1.2's hold: the routed-design ECO at a wider margin <r21_hold_eco.rst>`_

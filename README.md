@@ -12,7 +12,7 @@ integration notes.
 
 ![Placed cells of lumbyn_gfp coloured by unit](doc/images/placement_units.png)
 
-The picture shows the placed cells of the layout of release 2.0 (run r18)
+The picture shows the placed cells of the layout of release 2.0 (run r21)
 coloured by unit (`make unit-picture`). The mapper runs west to east through
 the north half, from the parser and the ingress lanes under their stores to
 the packer in the north-east beside the line pins. The demapper runs back
@@ -25,24 +25,28 @@ M7 is in `doc/images/routed.png` (`make picture`).
 
 ## Status
 
-**Release 2.0 is commit bc8c31b, signed off: power recovery by clock
-gating in the RTL, at 37.22 mW against the specification's 50 mW (71.38 mW
-in release 1.2), with every target of release 1.2 held.** `make signoff` on a
-clean checkout of bc8c31b ended in SIGNOFF PASS with 28 checks passed, and
-the release run on another clean checkout of it, with the locked limits,
-testbench and model compared, ended in SIGNOFF PASS with 29 checks passed
-and 18 of 18 recorded figures within tolerance (run r19,
-`runs/signoff_clean_bc8c31b.txt` and `runs/signoff_release_bc8c31b.txt`).
-Both rebuilt the final DEF and GDS of run r18 byte for byte, so the figures
-below, which come from r18, are those of the release. The commits after
-bc8c31b record these runs and later studies on the same layout (run r20),
-and change only `runs/`, the documents, the OCC check's testbench, the hold
-list (one corner a session) and the report loop of `make test-power`.
+**Release 2.0 (power recovery by clock gating) is built and its layout
+signs off: run r21 ended in SIGNOFF PASS with 28 checks passed, at 37.29 mW
+against the specification's 50 mW (71.38 mW in release 1.2), with setup
++41.3 ps and hold +17.7 ps, so every target of release 1.2 is held at its
+level or better. The release runs of this layout from clean checkouts are
+open.** The figures below are those of run r21 unless a row names another
+run: the RTL and flow of commit c9b3dd3, with the routed-design ECO of the
+commit that records r21.
+
+Commit bc8c31b, the first release commit of 2.0, signed off in its clean
+and release runs (run r19, `runs/signoff_clean_bc8c31b.txt` and
+`runs/signoff_release_bc8c31b.txt`), but its hold at FF was +12.8 ps, under
+release 1.2's +16.0 ps. Run r21 changes only the routed-design ECO: it
+repairs hold in shift to 19 ps and gives the data and scan inputs 10 ps more
+in the repair, because our extraction and the flow's two-corner sessions
+read those paths better than sign-off does (runs r20 and r21). Nothing
+before the ECO changed.
 
 The RTL freeze of commit e6aa501 was lifted for release 2.0, because the
 sign-off power of release 1.2 (71.38 mW, run r13) was over the
 specification's new 50 mW. The freeze is declared again: `rtl/` is frozen
-at commit c9b3dd3, the RTL of runs r18 and r19.
+at commit c9b3dd3, the RTL of runs r18, r19 and r21.
 
 Release 1.2 (commit 2eea1f9) is the release before. Main no longer builds
 its layout: its change to the deframer, an ECO patch on the routed
@@ -55,42 +59,43 @@ while every other check runs as recorded.
 
 | Target (from the specification) | Measured, release 2.0 | Release 1.2 | Run |
 |---|---|---|---|
-| Power at sign-off's workload at most 50 mW (new) | 37.22 mW: stores 19.09, flip-flops 6.82, clock trees 6.56, logic 4.75 (leakage 1.13 within them) | 71.38 mW | sign-off run of r18 |
-| clk_core 1.0625 GHz (941.2 ps), every mode | setup +41.3 ps at SS (func and capture), hold +12.8 ps at FF (shift) | +23.4 ps, +16.0 ps | sign-off run of r18 |
-| clk_cli 644.53125 MHz (1,551.5 ps), every mode | setup +386.4 ps at SS in the flow's extracted report; sign-off's 22 worst paths are all on clk_core | +386.1 ps | sign-off run of r18 |
-| Setup and hold in every mode and corner, extracted, 5% OCV | all 69 slack items pass | all pass | sign-off run of r18 |
-| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture; worst +14.9 ps (func, capture) and +15.6 ps (shift) by our own timing, one corner a session | the same | r20 on r18's database, `make hold-list` |
-| Gate enables timed in every mode at SS and FF, no exception | gating checks are among the 69 slack items; no exception names a gate | none | sign-off run of r18 |
-| Slew at most 320 ps, every mode and corner | 0 pins over | 0 | sign-off run of r18 |
-| Ring ports within 3.6 ns on clk_ring, and 5 ns on clk_shift in test | worst setup +3,908.3 ps, worst hold +15.3 ps over all modes | +3,886 / +37.3 ps | r18, `make ring-ports` |
-| Throughput, 1,000 blocks per 1,000 clk_cli cycles each way | 1,000 and 1,000 | 1,000 and 1,000 | bench workload, r18 |
-| Latency, terminate block to first core-header word, at most 16 ns | 11,992 ps on the RTL; 11,315 ps on the routed netlist under full load | 11,992 / 11,315 ps | bench workload; `make netlist-latency` on r18 |
-| Insertion delay at most 350 ps, pin to sink through the OCC and its gate | clk_core 312.7 ps (SS), 193.4 ps (FF); clk_cli 230.9 ps (SS), 138.7 ps (FF) | 279.2 / 241.4 ps at SS | r18, `make clock-report` |
-| Skew at most 80 ps per fast domain, gated and ungated sinks and store pins | clk_core 31.7 ps (SS), 22.6 ps (FF); clk_cli 19.8 ps (SS), 17.4 ps (FF) | 16.7 / 6.6 ps at SS | r18, `make clock-report` |
-| SLVT at most 28% of cells | 3.0% (2,125 of 71,680) | 3.7% | r18, `make design-figures` |
-| Starting utilization 54%, 1.5:1 outline, die at most 32,600 um2 | 54.0% at the floorplan, 58.3% routed; die 216.270 x 144.450 um (31,240 um2) | 32,575 um2 | r18 |
-| Pin order, ring pairs, store rows and bump pitch of release 1.2 | the same; outline and coordinates moved | | r18, `make outline-compare` |
-| Spare cells, about 0.5% of the cells, on no chain | 294 cells in 42 groups, fixed before placement | none | r18, the floorplan check |
-| Signals on M1 to M7, power on M8 and M9 | no signal net above M7 | the same | r18, `make design-figures` |
-| Static IR drop at most 3% per rail | 1.13% worst rail at 37.2 mW, bumps 40 um apart on 16 um pads | 1.91% at 71.4 mW | sign-off run of r18 |
-| About 50,000 placed cells | 58,120 synthesized, 71,680 placed (with 294 spare cells) | 68,851 / 77,358 | r18 |
-| Scan: 16 chains, each in one domain, gates open in shift | 16 chains flushed, every gated flip-flop on a chain | the same | r18, `make scan-check` |
-| OCC: exactly the programmed pulses, none in shift, reaching a gated sink in capture | 1 and 2 pulses on both OCCs, none in shift, and the same count at a counter gate of each domain held open by its reset, synthesized and routed netlists | the OCCs alone | r18 netlists, `make occ-check` (gated sinks added after the release commit) |
-| No control output unknown after reset | four-state simulation passes, synthesized and routed netlists | the same | r18, `make reset-check` |
-| Capture mode closes with exceptions only between asynchronous clocks | every exception classed; no same-clock path left untimed | the same | r18, `make exceptions` |
-| Equivalence of the final netlist with the RTL | EQUIVALENT, scan_en held at 0 | the same | r18, `make equivalence` |
-| Function: bench, coverage at or above release 1.2, every mutant caught | bench 18/18; mutants 30/30 and 20/20 by the locked bench alone; lines 100.0% and branches 99.65% with the extra bench (clean-checkout run of r19); 99.64% and 98.43% by the locked bench alone (release run of r19) | 18/18, 99.62% / 98.49%, 30/30 and 20/20 | sign-off run of r18 |
+| Power at sign-off's workload at most 50 mW (new) | 37.29 mW: stores 19.09, flip-flops 6.81, clock trees 6.56, logic 4.83 (leakage 1.13 within them) | 71.38 mW | sign-off run of r21 |
+| clk_core 1.0625 GHz (941.2 ps), every mode | setup +41.3 ps at SS (func and capture), hold +17.7 ps at FF (every mode) | +23.4 ps, +16.0 ps | sign-off run of r21 |
+| clk_cli 644.53125 MHz (1,551.5 ps), every mode | setup +386.1 ps at SS in the flow's extracted report; sign-off's 22 worst paths are all on clk_core | +386.1 ps | r21 |
+| Setup and hold in every mode and corner, extracted, 5% OCV | all 69 slack items pass | all pass | sign-off run of r21 |
+| Hold margin of 10 ps at FF in every mode, port paths too | no endpoint under 10 ps in func, shift or capture; worst +19.0 ps in every mode by our own timing, one corner a session, and +17.7 ps at sign-off | the same | r21, `make hold-list` |
+| Gate enables timed in every mode at SS and FF, no exception | gating checks are among the 69 slack items; no exception names a gate | none | sign-off run of r21 |
+| Slew at most 320 ps, every mode and corner | 0 pins over | 0 | sign-off run of r21 |
+| Ring ports within 3.6 ns on clk_ring, and 5 ns on clk_shift in test | worst setup +3,867.0 ps, worst hold +33.1 ps over all modes | +3,886 / +37.3 ps | r21, `make ring-ports` |
+| Throughput, 1,000 blocks per 1,000 clk_cli cycles each way | 1,000 and 1,000 | 1,000 and 1,000 | bench workload, r21 |
+| Latency, terminate block to first core-header word, at most 16 ns | 11,992 ps on the RTL; 11,315 ps on the routed netlist under full load | 11,992 / 11,315 ps | bench workload; `make netlist-latency` on r21 |
+| Insertion delay at most 350 ps, pin to sink through the OCC and its gate | clk_core 312.6 ps (SS), 193.3 ps (FF); clk_cli 230.9 ps (SS), 138.7 ps (FF) | 279.2 / 241.4 ps at SS | r21, `make clock-report` |
+| Skew at most 80 ps per fast domain, gated and ungated sinks and store pins | clk_core 31.7 ps (SS), 22.6 ps (FF); clk_cli 19.8 ps (SS), 17.4 ps (FF) | 16.7 / 6.6 ps at SS | r21, `make clock-report` |
+| SLVT at most 28% of cells | 2.9% (2,126 of 74,313) | 3.7% | r21, `make design-figures` |
+| Starting utilization 54%, 1.5:1 outline, die at most 32,600 um2 | 54.0% at the floorplan, 58.8% routed; die 216.270 x 144.450 um (31,240 um2) | 32,575 um2 | r18 and r21 (the same floorplan) |
+| Pin order, ring pairs, store rows and bump pitch of release 1.2 | the same; outline and coordinates moved | | r18 and r21, `make outline-compare` |
+| Spare cells, about 0.5% of the cells, on no chain | 294 cells in 42 groups, fixed before placement | none | r18 and r21, the floorplan check |
+| Signals on M1 to M7, power on M8 and M9 | no signal net above M7 | the same | r21, `make design-figures` |
+| Static IR drop at most 3% per rail | 1.13% worst rail at 37.3 mW, bumps 40 um apart on 16 um pads | 1.91% at 71.4 mW | sign-off run of r21 |
+| About 50,000 placed cells | 58,120 synthesized, 74,313 placed (with 294 spare cells and 4,401 hold cells of the ECO) | 68,851 / 77,358 | r21 |
+| Scan: 16 chains, each in one domain, gates open in shift | 16 chains flushed, every gated flip-flop on a chain | the same | r21, `make scan-check` |
+| OCC: exactly the programmed pulses, none in shift, reaching a gated sink in capture | 1 and 2 pulses on both OCCs, none in shift, and the same count at a counter gate of each domain held open by its reset, synthesized and routed netlists | the OCCs alone | r21 netlists, `make occ-check` |
+| No control output unknown after reset | four-state simulation passes, synthesized and routed netlists | the same | r21, `make reset-check` |
+| Capture mode closes with exceptions only between asynchronous clocks | every exception classed; no same-clock path left untimed | the same | r21, `make exceptions` |
+| Equivalence of the final netlist with the RTL | EQUIVALENT, scan_en held at 0 | the same | r21, `make equivalence` |
+| Function: bench, coverage at or above release 1.2, every mutant caught | bench 18/18; mutants 30/30 and 20/20 by the locked bench alone; lines 100.0% and branches 99.65% with the extra bench; 99.6% and 98.4% by the locked bench alone (99.64% and 98.43% in the release run of r19) | 18/18, 99.62% / 98.49%, 30/30 and 20/20 | sign-off run of r21 |
 
-Figures come from run r18 unless a row names another run: the RTL and flow
-of commit c9b3dd3, taken through synthesis and the flow to the final
-database with `make synth` and `make eco`, our own checks, and the whole
-sign-off run with `--record` (excerpt in `runs/signoff_r18.txt`). Run r20
-took r18's database and sign-off run again for the hold list, timed one
-corner a session, and for the test-mode and bump studies, which are
-estimates from our own scripts: shift 22.3 mW with a drop of 0.56% and
-0.61%, one capture 30.7 mW with 0.80% and 0.93%, stores at exactly 1.5 mW
-0.77% and 1.11%, and 1.23% at worst with the bump lattice shifted. The release 1.2 column is from runs r13 and r14. Each run is
-described in [runs/](runs/index.rst).
+Figures come from run r21 unless a row names another run: the RTL and flow
+of commit c9b3dd3 with the routed-design ECO of the commit that records
+r21, taken through synthesis and the flow to the final database with `make
+synth` and `make eco`, our own checks, and the whole sign-off run with
+`--record` (excerpt in `runs/signoff_r21.txt`). The test-mode and bump
+studies on r21's layout are estimates from our own scripts: shift 22.4 mW
+with a drop of 0.56% and 0.61%, one capture 30.7 mW with 0.80% and 0.93%,
+stores at exactly 1.5 mW 0.77% and 1.11%, and 1.23% at worst with the bump
+lattice shifted.
+The release 1.2 column is from runs r13 and r14. Each run is described in
+[runs/](runs/index.rst).
 
 Closed for release 2.0:
 
@@ -112,19 +117,20 @@ Closed for release 2.0:
 - Outline from 2.0's own synthesis, spare cells, clock trees with the gates,
   and the routed layout, with every own check and the sign-off run above.
 - Review findings 10 to 13 in the review table, each with its test.
-- Release 2.0 at commit bc8c31b: `make signoff` on a clean checkout and the
-  `--release` run, both SIGNOFF PASS, with the same DEF and GDS bytes as r18
-  (run r19). Hand-off views from the final database of release 2.0 (`make
-  handoff`), GDS SHA-256
-  461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8.
-- drc on the layout of release 2.0: the default draw and seeds 1 to 6, 10,
-  30, 34, 35, 38 and 39, each with its own `--out`, all without an error,
-  checked 261 of the 330 windows (runs r19 and r20); 69 windows have never
-  been drawn.
+- Hold at FF at release 1.2's level or better: +17.7 ps in every mode
+  (run r21), from the routed-design ECO at a 19 ps margin with a 10 ps guard
+  on the data and scan inputs. The first release commit bc8c31b signed off
+  with +12.8 ps (run r19), and its drc draws (default and seeds 1 to 6, 10,
+  30, 34, 35, 38 and 39, 261 of 330 windows, runs r19 and r20) belong to
+  that layout.
+- Hand-off views from the final database of run r21 (`make handoff`), GDS
+  SHA-256 d56f6cc9c28f4a2b6f53592f1a71128d3a699e0440f8b25a2a4411a5568add43.
 
 Open:
 
-- Nothing in release 2.0. The known weaknesses below stay as they are.
+- The release runs of r21's layout: `make signoff` on a clean checkout and
+  the `--release` run, and drc draws beyond the sign-off run's default draw
+  on this layout.
 
 Known weaknesses:
 
@@ -140,7 +146,8 @@ Known weaknesses:
   half, which needs 65,536 events of one counter. `make counter-check`
   covers the last one outside sign-off.
 - Coverage by the locked bench alone, which is what sign-off counts at a
-  release, is 99.64% of lines and 98.43% of branches (release run of r19),
+  release, is 99.64% of lines and 98.43% of branches (release run of r19;
+  99.6% and 98.4% in r21),
   under release 1.2's 98.49% of branches, because gating removed covered hold branches from the
   total. With the extra bench it is 100.0% and 99.65%. Two branches cannot
   be reached from the ports (the parser's cut of a frame that was never
@@ -157,8 +164,13 @@ Known weaknesses:
 - The flow's repair steps load the slow and the fast corner in one session,
   where the latency of a port's reference clock mixes the corners: at FF
   they see port paths up to 6 ps better than the fast corner alone does
-  (run r20). The flow repairs hold to 10 ps (13 ps in the routed-design
-  ECO), and sign-off, one corner at a time, passes hold at +12.8 ps.
+  (run r20), and our extraction reads some register paths up to 5 ps better
+  than sign-off's. The routed-design ECO therefore repairs hold to 19 ps
+  with a 10 ps guard on the data and scan inputs (run r21); sign-off, one
+  corner at a time, passes hold at +17.7 ps. The margins rest on r20's
+  comparison and not on a shared extraction.
+- The hold ECO adds 4,401 hold cells (1,768 in r18): 2,633 more placed
+  cells and 0.07 mW more power than r18.
 
 ## Building
 
