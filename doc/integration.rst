@@ -68,7 +68,9 @@ The GDS is written without dates, so two builds of the same layout give the
 same bytes and the integrator can check the hand-off by its checksum.
 ``make handoff`` writes ``lumbyn_gfp.gds.sha256`` beside it. The views of release
 2.0 come from the layout of run r21 and have the GDS checksum
-``d56f6cc9c28f4a2b6f53592f1a71128d3a699e0440f8b25a2a4411a5568add43``. The
+``d56f6cc9c28f4a2b6f53592f1a71128d3a699e0440f8b25a2a4411a5568add43``, which
+both release runs gave again from clean checkouts of commit 6e7b29c (run
+r22). The
 layout of commit bc8c31b (run r19, checksum
 ``461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8``) had
 less hold at FF and is replaced; the two differ only by the hold cells of

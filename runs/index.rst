@@ -204,6 +204,16 @@ table.
      - none, detailed route clean
      - 0 (router and deck, default draw)
      - 74,313 cells, 58.8%, 37.29 mW
+   * - r22 release 2.0: clean-checkout and release runs
+     - 6e7b29c
+     - synthesis to GDS from clean checkouts, whole sign-off run and release
+       run: SIGNOFF PASS, same DEF and GDS as r21
+     - +41.3 (sign-off, SS)
+     - 0
+     - +17.7 (sign-off, FF)
+     - none, detailed route clean
+     - 0 (router and deck, default draw and twelve seeds)
+     - 74,313 cells, 58.8%, 37.29 mW
 
 Records:
 
@@ -226,3 +236,4 @@ Records:
 * `Release 2.0: the clean-checkout run and the release run <r19_release.rst>`_
 * `Release 2.0 layout: one-corner hold list, test-mode and bump studies, drc draws <r20_studies.rst>`_
 * `Release 2.0 layout with release 1.2's hold: the routed-design ECO at a wider margin <r21_hold_eco.rst>`_
+* `Release 2.0: the clean-checkout run and the release run of r21's layout <r22_release.rst>`_

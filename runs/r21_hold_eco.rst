@@ -132,5 +132,5 @@ dy 0 to 30 um, ``make ir-offsets``                um), VSS 1.23% (dx 10, dy 30
 Shift splits into stores 15.235, flip-flops 3.593, clock trees 1.809 and
 logic 1.737 mW, and the capture into 19.123, 4.538, 3.650 and 3.403 mW.
 
-Not run on r21: drc draws beyond the sign-off run's default draw (the
-draws of r19 and r20 belong to r18's layout).
+drc draws beyond the sign-off run's default draw ran on this layout in r22
+(the draws of r19 and r20 belong to r18's layout).

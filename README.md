@@ -25,18 +25,22 @@ M7 is in `doc/images/routed.png` (`make picture`).
 
 ## Status
 
-**Release 2.0 (power recovery by clock gating) is built and its layout
-signs off: run r21 ended in SIGNOFF PASS with 28 checks passed, at 37.29 mW
-against the specification's 50 mW (71.38 mW in release 1.2), with setup
-+41.3 ps and hold +17.7 ps, so every target of release 1.2 is held at its
-level or better. The release runs of this layout from clean checkouts are
-open.** The figures below are those of run r21 unless a row names another
-run: the RTL and flow of commit c9b3dd3, with the routed-design ECO of the
-commit that records r21.
+**Release 2.0 is commit 6e7b29c, signed off: power recovery by clock
+gating in the RTL, at 37.29 mW against the specification's 50 mW (71.38 mW
+in release 1.2), with setup +41.3 ps and hold +17.7 ps, so every target of
+release 1.2 is held at its level or better.** `make signoff` on a clean
+checkout of 6e7b29c ended in SIGNOFF PASS with 28 checks passed, and the
+release run on another clean checkout of it, with the locked limits,
+testbench and model compared, ended in SIGNOFF PASS with 29 checks passed
+and 18 of 18 recorded figures within tolerance (run r22,
+`runs/signoff_clean_6e7b29c.txt` and `runs/signoff_release_6e7b29c.txt`).
+Both rebuilt the final DEF and GDS of run r21 byte for byte, so the figures
+below, which come from r21, are those of the release. The commits after
+6e7b29c record these runs and change only `runs/`, the README and the
+integration notes.
 
 Commit bc8c31b, the first release commit of 2.0, signed off in its clean
-and release runs (run r19, `runs/signoff_clean_bc8c31b.txt` and
-`runs/signoff_release_bc8c31b.txt`), but its hold at FF was +12.8 ps, under
+and release runs too (run r19), but its hold at FF was +12.8 ps, under
 release 1.2's +16.0 ps. Run r21 changes only the routed-design ECO: it
 repairs hold in shift to 19 ps and gives the data and scan inputs 10 ps more
 in the repair, because our extraction and the flow's two-corner sessions
@@ -93,8 +97,7 @@ synth` and `make eco`, our own checks, and the whole sign-off run with
 studies on r21's layout are estimates from our own scripts: shift 22.4 mW
 with a drop of 0.56% and 0.61%, one capture 30.7 mW with 0.80% and 0.93%,
 stores at exactly 1.5 mW 0.77% and 1.11%, and 1.23% at worst with the bump
-lattice shifted.
-The release 1.2 column is from runs r13 and r14. Each run is described in
+lattice shifted. The release 1.2 column is from runs r13 and r14. Each run is described in
 [runs/](runs/index.rst).
 
 Closed for release 2.0:
@@ -125,12 +128,17 @@ Closed for release 2.0:
   that layout.
 - Hand-off views from the final database of run r21 (`make handoff`), GDS
   SHA-256 d56f6cc9c28f4a2b6f53592f1a71128d3a699e0440f8b25a2a4411a5568add43.
+- Release 2.0 at commit 6e7b29c: `make signoff` on a clean checkout and the
+  `--release` run, both SIGNOFF PASS, with the same DEF and GDS bytes as r21
+  (run r22).
+- drc on the layout of release 2.0: the default draw and seeds 1 to 6, 10,
+  30, 34, 35, 38 and 39, each with its own `--out`, all without an error,
+  checked 262 of the 330 windows (runs r21 and r22); 68 windows have never
+  been drawn.
 
 Open:
 
-- The release runs of r21's layout: `make signoff` on a clean checkout and
-  the `--release` run, and drc draws beyond the sign-off run's default draw
-  on this layout.
+- Nothing in release 2.0. The known weaknesses below stay as they are.
 
 Known weaknesses:
 
