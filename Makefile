@@ -398,6 +398,7 @@ FINAL_RESULTS      := $(ECO_RESULTS)
 FINAL_GDS          := $(FLOW_WORK)/results/final.gds
 SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/lumbyn_gfp/parasitics
 include $(PROJECT_DIR)/flow/handoff.mk
+include $(PROJECT_DIR)/flow/lf.mk
 
 # Capture-mode exceptions on the final database at the slow corner
 EXCEPTIONS_DB   ?= $(ECO_RESULTS)/6_final.odb
