@@ -49,11 +49,11 @@ foreach {name first second flag leaf scan_en scan_en_n prev next} $pairs {
 }
 
 # Flag of the slot's client: in_sync by slot, then the core reset
-lappend rows {spare_24_ao22 A1 lf_sync0_q}
-lappend rows {spare_24_ao22 A2 {@u_encoder.slot\[0\]$_DFF_P_/QN}}
-lappend rows {spare_24_ao22 B1 lf_sync1_q}
-lappend rows {spare_24_ao22 B2 @_058842_/Y}
-lappend rows {spare_24_ao22 Y lf_in_sync_01}
+lappend rows {spare_15_ao22 A1 lf_sync0_q}
+lappend rows {spare_15_ao22 A2 {@u_encoder.slot\[0\]$_DFF_P_/QN}}
+lappend rows {spare_15_ao22 B1 lf_sync1_q}
+lappend rows {spare_15_ao22 B2 @_058842_/Y}
+lappend rows {spare_15_ao22 Y lf_in_sync_01}
 lappend rows {spare_14_ao22 A1 lf_sync2_q}
 lappend rows {spare_14_ao22 A2 {@u_encoder.slot\[0\]$_DFF_P_/QN}}
 lappend rows {spare_14_ao22 B1 lf_sync3_q}
@@ -61,34 +61,34 @@ lappend rows {spare_14_ao22 B2 @_058842_/Y}
 lappend rows {spare_14_ao22 Y lf_in_sync_23}
 lappend rows {spare_15_inv A {@u_encoder.slot\[1\]$_DFF_P_/QN}}
 lappend rows {spare_15_inv Y lf_slot1}
-lappend rows {spare_15_ao22 A1 lf_in_sync_01}
-lappend rows {spare_15_ao22 A2 {@u_encoder.slot\[1\]$_DFF_P_/QN}}
-lappend rows {spare_15_ao22 B1 lf_in_sync_23}
-lappend rows {spare_15_ao22 B2 lf_slot1}
-lappend rows {spare_15_ao22 Y lf_in_sync_slot}
+lappend rows {spare_7_ao22 A1 lf_in_sync_01}
+lappend rows {spare_7_ao22 A2 {@u_encoder.slot\[1\]$_DFF_P_/QN}}
+lappend rows {spare_7_ao22 B1 lf_in_sync_23}
+lappend rows {spare_7_ao22 B2 lf_slot1}
+lappend rows {spare_7_ao22 Y lf_in_sync_slot}
 lappend rows {spare_7_inv A lf_core_q}
 lappend rows {spare_7_inv Y lf_core_up}
-lappend rows {spare_7_ao22 A1 lf_in_sync_slot}
-lappend rows {spare_7_ao22 A2 lf_core_up}
-lappend rows {spare_7_ao22 Y lf_in_sync_up}
+lappend rows {spare_4_nand2 A lf_in_sync_slot}
+lappend rows {spare_4_nand2 B lf_core_up}
+lappend rows {spare_4_nand2 Y lf_out_of_sync}
 
-# Idle choice. _040860_ is high while the slot's client is between frames
-# (neither busy nor owing a terminate), where the encoder sends an idle, an
-# ordered set or a start; of those block types only the idle (0x1E) has type
-# bit 2 set, which is bit 4 of the TX block.
-lappend rows {spare_6_nand2 A @_081617_/Y}
-lappend rows {spare_6_nand2 B {@u_encoder.tx_block\[4\]$_DFF_P_/D}}
-lappend rows {spare_6_nand2 Y lf_idle_n}
+# Idle choice. _040861_ is low while the slot's client is between frames
+# (neither busy nor owing a terminate), and _049380_ is low there exactly when
+# the encoder chooses an idle rather than an ordered set or a start.
+lappend rows {spare_6_nor2 A @_081618_/Y}
+lappend rows {spare_6_nor2 B @_090020_/Y}
+lappend rows {spare_6_nor2 Y lf_idle}
 
 # Select: an idle block in the slot of a client out of SYNC or in core reset
-lappend rows {spare_7_nor2 A lf_idle_n}
-lappend rows {spare_7_nor2 B lf_in_sync_up}
-lappend rows {spare_7_nor2 Y lf_select}
-lappend rows {spare_8_inv A lf_select}
-lappend rows {spare_8_inv Y lf_select_n}
+lappend rows {spare_6_ao22 A1 lf_idle}
+lappend rows {spare_6_ao22 A2 lf_out_of_sync}
+lappend rows {spare_6_ao22 Y lf_select}
+lappend rows {spare_6_nand2 A lf_idle}
+lappend rows {spare_6_nand2 B lf_out_of_sync}
+lappend rows {spare_6_nand2 Y lf_select_n}
 
 # Forcing gates at the TX pin register: bits 2, 8, 26 and 58 to 1, bits 3 and 5 to 0
-foreach {bit group} {8 2 26 4 2 6 58 14} {
+foreach {bit group} {2 4 26 2 8 0 58 14} {
   set flop "u_encoder.tx_block\\\[$bit\\\]\$_DFF_P_"
   lappend rows [list spare_${group}_nor2 A "@$flop/D"]
   lappend rows [list spare_${group}_nor2 B lf_select]
@@ -97,7 +97,7 @@ foreach {bit group} {8 2 26 4 2 6 58 14} {
   lappend rows [list spare_${group}_inv Y lf_tx_block_$bit]
   lappend rows [list $flop D lf_tx_block_$bit]
 }
-foreach {bit group} {3 4 5 6} {
+foreach {bit group} {3 4 5 2} {
   set flop "u_encoder.tx_block\\\[$bit\\\]\$_DFF_P_"
   lappend rows [list spare_${group}_ao22 A1 "@$flop/D"]
   lappend rows [list spare_${group}_ao22 A2 lf_select_n]
