@@ -383,22 +383,21 @@ power-sources: eco
 	python3 $(PROJECT_DIR)/flow/report/power_sources.py $(FLOW_WORK)/results/final.def $(CHECKS_DIR)/power_sources.toml
 	cmp $(CHECKS_DIR)/power_sources.toml $(PROJECT_DIR)/signoff/power_sources.toml
 
-signoff: synth eco power-sources
-	$(MAKE) netlist-checks PLACED_DB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=$(FINAL_CHECKS)
-	$(MAKE) netlist-latency CHECKS_DIR=$(FINAL_CHECKS)
-	$(MAKE) clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_REPORT=$(FINAL_CHECKS)/clock_tree.txt
-	$(MAKE) design-figures FIGURES_DB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=$(FINAL_CHECKS)
-	$(MAKE) hold-list HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  HOLD_REPORT=$(FINAL_CHECKS)/hold_list
-	$(MAKE) equivalence NETLIST=$(FINAL_CHECKS)/placed.v
-	signoff run signoff/lumbyn_gfp.toml $(SIGNOFF_ARGS)
-
-# Views for the slice integrator, from the final database after the routed-design ECO
-FINAL_RESULTS      := $(ECO_RESULTS)
-FINAL_GDS          := $(FLOW_WORK)/results/final.gds
-SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/lumbyn_gfp/parasitics
-include $(PROJECT_DIR)/flow/handoff.mk
+# Release 2.1 is signed off on the metal-only change, which starts from release
+# 2.0's final database: both are built, the change gets our own checks, and the
+# sign-off run is that of release 2.1 (release 2.0's own stays at its commit).
 include $(PROJECT_DIR)/flow/lf.mk
+
+signoff: synth eco power-sources lf-synth
+	$(MAKE) lf-eco-stage
+	$(MAKE) lf-checks
+	signoff run signoff/lumbyn_gfp_lf.toml $(SIGNOFF_ARGS)
+
+# Views for the slice integrator, from release 2.1's final database
+FINAL_RESULTS      := $(LF_RESULTS)
+FINAL_GDS          := $(FLOW_WORK)/results/lf_final.gds
+SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/lumbyn_gfp_lf/parasitics
+include $(PROJECT_DIR)/flow/handoff.mk
 
 # Capture-mode exceptions on the final database at the slow corner
 EXCEPTIONS_DB   ?= $(ECO_RESULTS)/6_final.odb

@@ -159,3 +159,19 @@ lf-reset-check-fault: $(SIM_CELLS) simulator
 	if $(call netlist_sim,lf_reset_x_tb,$(SIM_CELLS) $(ECO_RESULTS)/6_final.v $(PROJECT_DIR)/tests/lf_reset_x_tb.sv,) \
 	  > $(LF_CHECKS)/reset_fault.log 2>&1; then cat $(LF_CHECKS)/reset_fault.log; exit 1; fi
 	grep -E 'is not Local Fault' $(LF_CHECKS)/reset_fault.log | head -n 1
+
+# Our own checks of the change, on release 2.1's final database and netlist
+LF_DB   := $(LF_RESULTS)/6_final.odb
+LF_SPEF := $(LF_RESULTS)/6_final.spef
+
+.PHONY: lf-checks
+lf-checks:
+	$(MAKE) lf-scan-check
+	$(MAKE) lf-reset-check
+	$(MAKE) lf-gds-compare
+	$(MAKE) reset-check occ-check CHECK_NETLISTS="$(LF_SYNTH)/lumbyn_gfp.v $(LF_NETLIST)"
+	$(MAKE) netlist-latency FINAL_NETLIST=$(LF_NETLIST) LATENCY_SRC=$(LF_SRC) CHECKS_DIR=$(LF_CHECKS)
+	$(MAKE) clock-report CLOCK_DB=$(LF_DB) CLOCK_SPEF_ss=$(LF_SPEF) CLOCK_SPEF_ff=$(LF_SPEF) \
+	  CLOCK_REPORT=$(LF_CHECKS)/clock_tree.txt CHECKS_DIR=$(LF_CHECKS)
+	$(MAKE) design-figures FIGURES_DB=$(LF_DB)
+	$(MAKE) hold-list HOLD_DB=$(LF_DB) HOLD_SPEF=$(LF_SPEF) HOLD_REPORT=$(LF_CHECKS)/hold_list
