@@ -45,6 +45,7 @@ GROUPS = [
     ("clock tree", (25, 25, 25)),
     ("clock gate", (255, 0, 200)),
     ("spare cell", (255, 235, 0)),
+    ("spare cell in use", (0, 200, 255)),
     ("repair, other", GREY),
 ]
 GROUP_INDEX = {name: index + 1 for index, (name, _) in enumerate(GROUPS)}
@@ -77,6 +78,8 @@ def group(kind, unit):
         return "clock gate"
     if kind == "spare":
         return "spare cell"
+    if kind == "spare_used":
+        return "spare cell in use"
     if kind != "logic":
         return "repair, other"
     lane = re.fullmatch(r"u_(ing|egr)\[(\d)\]", unit)
@@ -133,7 +136,7 @@ def main():
         fine[bottom:top, left:right] = GROUP_INDEX[name]
         if name in ("clock tree", "OCC"):
             on_top.append((name, x0, y0, x1, y1))
-        elif name in ("clock gate", "spare cell"):
+        elif name in ("clock gate", "spare cell", "spare cell in use"):
             marked.append((name, x0, y0, x1, y1))
 
     blocks = fine.reshape(rows, SUBPIXELS, columns, SUBPIXELS).transpose(0, 2, 1, 3).reshape(rows, columns, -1)
@@ -179,6 +182,7 @@ def main():
     # Each cell gets a square of at least MARK pixels with a black edge. The edges go down
     # first, so that the marks of neighbouring cells (a spare group) merge into one patch.
     marks = []
+    marked.sort(key=lambda mark: mark[0] == "spare cell in use")
     for name, x0, y0, x1, y1 in marked:
         left, bottom = pixel(x0, y0)
         right, top = pixel(x1, y1)

@@ -55,7 +55,14 @@ foreach inst [$block getInsts] {
   }
 
   if {[string match spare_* $name]} {
+    # A spare cell is in use once one of its inputs has left its group's tie net
     set kind($id) spare
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal] && ![string match spare_*_low [$net getName]]} {
+        set kind($id) spare_used
+      }
+    }
     set unit($id) spare
   } elseif {[string match ICG* [$master getName]] && ![string match u_occ_* $top]} {
     set kind($id) gate
