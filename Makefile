@@ -512,7 +512,7 @@ power-units-fault:
 	grep 'power_units: FAIL' $(CHECKS_DIR)/power_fault/units.log
 
 # Placed cells coloured by unit, for the README
-UNIT_DB  ?= $(ECO_RESULTS)/6_final.odb
+UNIT_DB  ?= $(LF_RESULTS)/6_final.odb
 UNIT_DIR ?= $(BUILD_DIR)/unit_picture
 UNIT_PNG ?= $(PROJECT_DIR)/doc/images/placement_units.png
 
@@ -553,7 +553,7 @@ outline-compare-fault:
 # Layout picture of the final DEF, for the README
 .PHONY: picture
 picture:
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FLOW_WORK)/results/final.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FLOW_WORK)/results/lf_final.def \
 	  PICTURE_RESOLUTION=0.3 PICTURE_PNG=$(PROJECT_DIR)/doc/images/routed.png \
 	  openroad -no_splash -exit $(PROJECT_DIR)/flow/report/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	file $(PROJECT_DIR)/doc/images/routed.png

@@ -175,3 +175,11 @@ lf-checks:
 	  CLOCK_REPORT=$(LF_CHECKS)/clock_tree.txt CHECKS_DIR=$(LF_CHECKS)
 	$(MAKE) design-figures FIGURES_DB=$(LF_DB)
 	$(MAKE) hold-list HOLD_DB=$(LF_DB) HOLD_SPEF=$(LF_SPEF) HOLD_REPORT=$(LF_CHECKS)/hold_list
+
+# After release 2.1's sign-off run: the ring ports with its parasitics, and
+# the capture-mode exceptions classed on its final database
+.PHONY: lf-studies
+lf-studies:
+	$(MAKE) ring-ports RING_DB=$(LF_DB) RING_SPEF=$(BUILD_DIR)/signoff/lumbyn_gfp_lf/parasitics/SS.spef \
+	  RING_OUT=$(LF_CHECKS)/ring_ports.txt CHECKS_DIR=$(LF_CHECKS)
+	$(MAKE) exceptions EXCEPTIONS_DB=$(LF_DB) EXCEPTIONS_SPEF=$(LF_SPEF) CHECKS_DIR=$(LF_CHECKS)

@@ -39,11 +39,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The mapping changes the pins of 97 nets (flow/lf_map.tcl, its count in
-# runs/); every other net is held in place while these are routed
+# The mapping changes the pins of 100 nets (42 new, 36 of release 2.0 and 22
+# spare tie nets; make lf-eco lists them) and routes those alone, with every
+# other wire held as fixed shapes. The margin of 5 nets is for no expected
+# case: a net rerouted beyond the list is a fault of the routing step.
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 105
 
 [[coverage.exclude]]
 module = "gfp_counters"
@@ -55,3 +57,8 @@ top = "lumbyn_gfp_extra_tb"
 files = ["build/lf/src/model/gfp_model_pkg.sv", "build/lf/src/tests/extra/lumbyn_gfp_extra_tb.sv"]
 plusargs = ["+test=lanes", "+test=queue", "+test=hunt", "+test=cover"]
 
+
+# The rule taken out of the patched encoder must fail the bench
+[[fault]]
+patch = "tests/faults/lf_rule_removed.patch"
+fails = "bench"
