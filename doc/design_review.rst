@@ -6,8 +6,11 @@ in it. They worked concrete cases through it, recomputed its budgets and
 reported only faults they could show, each with its failing case. Findings 1
 to 9 came from that review, and cases A to D are later review cases that the
 project adopted. Findings 10 to 13 came from the same kind of review of the
-release 2.0 plan, which cuts power by clock gating in the RTL. Every fix is in the specification and in *Interface*, and
-each row names the testbench run or netlist run that covers it.
+release 2.0 plan, which cuts power by clock gating in the RTL. Findings 14 to
+17 came from the same kind of review of the release 2.1 plan, which sends
+Local Fault in place of idles as a metal-only change. Every fix is in the
+specification, in *Interface* or in the integration notes, and each row names
+the testbench run or netlist run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +191,55 @@ each row names the testbench run or netlist run that covers it.
        ring pin pairs, store rows and bump pitch are kept, and the new
        outline's coordinates are compared with release 1.2's final DEF.
      - The floorplan check and ``make outline-compare``
+   * - 14
+     - Scan muxes on both synchronizer stages broke the synchronizer's
+       structure. With one DFFHQNx1 per group and an AO22 on each stage, the
+       first stage's QN fed the next stage's mux and another flip-flop's scan
+       leg, a gate between the stages that the crossings check rejects. Stitched
+       the other way, the second mux had the same signal on both legs.
+     - high
+     - An AO22 on the first stage only, the second stage's D straight on the
+       first stage's QN, both stages on one ungated clk_cli leaf, and scan_en
+       static.
+     - Sign-off crossings on the ECO netlist, the hold list at FF on the link
+       between the stages, and ``make lf-scan-check`` with the pairs'
+       polarity, seen to fail with a pair stitched wrongly
+   * - 15
+     - A client out of SYNC got no idles for its PCS to delete. Over 1 ms it
+       gets 161,133 blocks, all Local Fault, against 156,250 on its lane, so a
+       PCS that deletes only idles overflows within microseconds.
+     - medium
+     - *Interface* says that surplus Local Fault blocks are deleted as idles
+       are, and the bench's rate check counts idle and Local Fault blocks
+       together.
+     - The bench run that holds a client out of SYNC through a long run with
+       the others at full rate (``egress_burst``, which ends with the case; also
+       alone as ``+test=lf_hold``)
+   * - 16
+     - ``in_sync`` needs clk_core edges to fall, and the first blocks were X.
+       With clk_core stopped under ``rst_core_n`` (line PLL unlocked),
+       ``in_sync`` keeps its power-up value, and in four-state simulation an
+       XOR select of X made six TX bits X.
+     - medium
+     - The select is ORed with a clk_cli flag of the core reset, which asserts
+       without clk_core edges, and the six bits are forced. The integration
+       notes require ``rst_core_n`` low while the PLL is unlocked.
+     - The bench case with clk_core stopped under ``rst_core_n`` (``resets``,
+       which ends with the Local Fault reset cases), and ``make
+       lf-reset-check``: four states on the RTL with clk_core running and
+       stopped and on both netlists with it running, and both netlists with
+       clk_core stopped from power-up register values (three seeds). In four
+       states with clk_core stopped, both netlists show X on every TX bit, as
+       release 2.0's do, because the egress FIFOs' read side waits on
+       core-side registers that stay X without clk_core edges, and the gates
+       read the OR of the two waiting states as X. That run is kept as a
+       listed miss (``make lf-reset-check-stopped-x``).
+   * - 17
+     - The XOR mapping needed more AO22 cells than the clk_cli area holds (17
+       AO22 from 17 groups).
+     - medium
+     - Forcing gates in place of XORs, and scan muxes on the first stages
+       only.
+     - The count by cell type and group before routing (the map_count report
+       of ``make lf-eco``), and the sign-off check of the frozen layout (no
+       cell added, removed, resized or moved)

@@ -15,6 +15,45 @@ r18's.
 Release history
 ---------------
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 sends Local Fault to a client whose line signal is lost, where
+release 2.0 sent idle blocks (*Interface*, *Local Fault*). It is a metal-only
+change on the routed database of release 2.0, made with the spare cells
+(*Specification*, *Local Fault*). For the integrator the following changes.
+
+* While a client's hunt is out of SYNC, or the clk_core domain is in reset,
+  each block that would be an idle block reaches that client as a Local Fault
+  block. The client PCS must delete surplus Local Fault blocks as it deletes
+  idles.
+* A change of a client's ``in_sync``, or a fall of ``rst_core_n``, reaches
+  the client's idle slots at the pins within 7 clk_cli cycles (10.9 ns).
+* ``rst_core_n`` must be held low while the line PLL is unlocked, because a
+  clk_core that stops without a reset leaves the flags as they were (see
+  `Resets`_).
+* No cell was added, removed, moved, resized or swapped, so every base layer
+  of release 2.0 is kept. New wiring is on M2 to M4, and some of the removed
+  wires ran up to M6, so M1 to M6 and V1 to V5 change, eleven masks. V6,
+  M7, V7, M8, V8, M9, V9 and the pad layer are unchanged, the power grid
+  included, as the layer-by-layer comparison of the two GDS files shows
+  (``make lf-gds-compare``, run r23).
+* The ports, the pins and their order, the outline and the OCC programming
+  are unchanged.
+* Scan chain 13 grows from 1,024 to 1,034 flip-flops. Chain 0 stays the
+  longest at 1,273, so the shift count is the same, and chain 15 is
+  untouched.
+* 42 of the 294 spare cells are used and 252 stay free (see `Spare cells`_).
+  The ten spare flip-flops in use hang on clk_cli leaf nets of the existing
+  tree, so clk_cli reaches 456 ungated flip-flops. Its insertion is 230.9 ps
+  at SS and 138.8 ps at FF, and its skew 19.7 and 17.3 ps, against 230.9,
+  138.7, 19.8 and 17.4 ps in release 2.0 (run r23). The other figures under
+  `Clocks`_ are unchanged.
+
+The views of release 2.0 must be replaced by the set of release 2.1 as a
+whole. Release 2.1's GDS has the SHA-256 checksum
+``7528d8e57a2c989e459ead08ed33af26b7fc13e3427bd2b20cba4f65cf85d8a9``.
+
 Release 2.0
 ~~~~~~~~~~~
 
@@ -207,8 +246,9 @@ in 42 groups of seven. A group stands in one row and holds, from west to east,
 one each of ``TIELOx1``, ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AO22x1``,
 ``BUFx2`` and ``DFFHQNx1``, all RVT. The tie cell drives the group's net
 ``spare_<group>_low``, which holds every input of the other six cells, the
-flip-flop's clock included, and their outputs are open. The spare flip-flops are plain cells on no scan
-chain. The cells are named ``spare_<group>_<cell>``, where the cell is one of
+flip-flop's clock included, and their outputs are open. In release 2.0 the
+spare flip-flops are plain cells on no scan chain. The cells are named
+``spare_<group>_<cell>``, where the cell is one of
 ``tie``, ``nand2``, ``nor2``, ``inv``, ``ao22``, ``buf`` and ``dff`` (for
 example ``spare_17_ao22``). The netlist and the GDS contain them, so a
 connectivity check of the top will see their open outputs.
@@ -270,6 +310,26 @@ Group  x (um)   y (um)
 40     175.662  121.230
 41     13.230   135.270
 =====  =======  =======
+
+Release 2.1 uses 42 cells from 22 groups, 34 of them west of x = 65 um, where
+18 of the groups stand. The inputs of a used cell leave its group's tie net,
+and every tie cell still holds the unused inputs of its group. The ten
+flip-flops in use form five synchronizer pairs on scan chain 13. The
+*Specification*, *Spare-cell mapping*, gives the role of every cell, and
+``make lf-eco`` reports the count by cell type and group.
+
+========  ======  ====
+Cell      In use  Free
+========  ======  ====
+TIELOx1   0       42
+NAND2x1   2       40
+NOR2x1    5       37
+INVx1     6       36
+AO22x1    11      31
+BUFx2     8       34
+DFFHQNx1  10      32
+Total     42      252
+========  ======  ====
 
 Clocks
 ------
@@ -334,6 +394,8 @@ Reset           Domain       A reset of this domain alone
                              empty, and ``line_tx_valid`` is low. Credits and stored
                              frames are lost, every client returns to HUNT, and the
                              encoder ends its frame in progress with an error block.
+                             Every client gets Local Fault blocks in place of idles
+                             until its hunt is in SYNC again.
 ``rst_ring_n``  clk_ring     The node drops a packet in flight and its configuration
                              returns to every client enabled. Traffic runs on and the
                              counters keep their values.
@@ -344,6 +406,14 @@ Reset           Domain       A reset of this domain alone
 A counter read of a domain in reset is answered at once with the status bit.
 *Interface*, *Resets* gives the outcome at every port and the first access
 that is accepted after each reset.
+
+``rst_core_n`` must be held low while the line PLL that gives clk_core is
+unlocked. The encoder learns of a lost line from each client's ``in_sync``,
+which needs clk_core edges to fall, and its flags have no reset. If clk_core
+stops while ``rst_core_n`` stays high, the flags keep their last value and a
+client that was in SYNC keeps getting idles. With ``rst_core_n`` low, the
+core reset reaches the encoder without clk_core edges and every client gets
+Local Fault blocks.
 
 Power
 -----
@@ -550,10 +620,12 @@ chain 15, in the RTL and in the netlist alike, in their true polarity.
     scan_in[15] -> u_occ_core count -> u_occ_cli count -> scan_out[15]
 
 The other chains hold every other flip-flop, the ring domain's included,
-except the spare flip-flops.
+except the spare flip-flops that are not in use. Release 2.1 adds the ten
+that it uses to chain 13.
 The tester shifts all chains together for as many cycles as the longest chain
-has flip-flops (1,259 in release 1.2, run r11, and the chain lengths of
-release 2.0 come with its netlist). The last bit shifted into chain 15
+has flip-flops (1,259 in release 1.2, run r11, and 1,273 in releases 2.0 and
+2.1, chain 0). The other chain lengths come with the netlist. The last bit
+shifted into chain 15
 therefore lands in the core OCC and the bit before it in the client OCC, and
 the earlier bits of chain 15 leave through ``scan_out[15]``. The count
 registers load only while ``scan_en`` is high, so a clk_shift pulse in capture

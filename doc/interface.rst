@@ -142,7 +142,8 @@ blocks*.
 * A frame ends with the terminate type for the bytes in its last block.
 * An ordered-set frame is sent once, as an 8'h4B block between frames, with
   O code 0 for 8'h9C and 4'hF for 8'h5C.
-* Idle blocks (8'h1E, every code 7'h00) fill the rest.
+* Idle blocks (8'h1E, every code 7'h00) fill the rest, or Local Fault blocks
+  in their place while the client is out of SYNC (see *Local Fault*).
 
 Lane rate
 ~~~~~~~~~
@@ -152,13 +153,20 @@ The bus gives each client 33 slots for every 32 blocks of its lane. For every
 block and sends the owed idles at the next gap between frames. The largest
 debt is 8 blocks, after up to 31 blocks since the last payment and then a
 2,008-byte frame of 252 blocks. In any window of a client's slots at least
-1/33 of them, less 9, carry whole idle blocks.
+1/33 of them, less 9, carry whole idle blocks or the Local Fault blocks sent
+in their place.
 
 The client PCS must delete idle blocks to go from 161.13 M blocks/s on the bus
 to 156.25 M blocks/s on its lane, which is at least one whole idle block in 33.
 It must also buffer the blocks that arrive faster than its lane sends them
 while no idle block comes, which is 283/33 = 8.6 blocks in the worst case
 above. The PCS therefore needs a buffer of 9 blocks per client.
+
+Since release 2.1 a client out of SYNC gets Local Fault blocks only, so its
+PCS must delete the surplus Local Fault blocks as it deletes idles. IEEE 802.3
+clause 49 allows a repeated sequence ordered set to be deleted for clock
+compensation. The buffer rule above counts idle and Local Fault blocks
+together.
 
 Error blocks
 ~~~~~~~~~~~~
@@ -177,6 +185,56 @@ the frame's last one.
 A frame cut by the deframer counts in ``dmp_drops`` only. A frame ended in one
 of the other cases was stored whole and has been counted in ``dmp_frames``,
 and no counter records its end.
+
+Local Fault
+~~~~~~~~~~~
+
+Since release 2.1 the encoder signals a lost line to the client with Local
+Fault. While a client's hunt is not in SYNC (see *Delineation*), or while the
+clk_core domain is in reset, every block that would be an idle block goes out
+as a Local Fault (LF) block in the same slot. The frames already in the
+client's egress FIFO, ordered sets from the line, the error block that ends a
+starved frame and the count of owed idles are unchanged. When the hunt is in
+SYNC again, idle blocks come back.
+
+The LF block is an 8'h55 block with two sequence ordered sets that carry the
+Local Fault code. Bit 0 is the first bit on the wire.
+
+=======  =====================  ========
+Bits     Field                  LF block
+=======  =====================  ========
+1:0      sync header            2'b01
+9:2      block type             8'h55
+33:10    lanes 1 to 3           00 00 01
+37:34    O0                     4'h0
+41:38    O4                     4'h0
+65:42    lanes 5 to 7           00 00 01
+=======  =====================  ========
+
+Lane bytes are listed from the lowest lane up, so lanes 3 and 7 hold 8'h01.
+``cli_tx_block`` is therefore 66'h0400_0000_0400_0155 for an LF block, against
+66'h079 for an idle block, and the two differ in bits 2, 3, 5, 8, 26 and 58.
+
+A client's hunt enters or leaves SYNC at a clk_core edge. From that edge, the
+client's idle slots carry the new kind of block at the pins from the third
+clk_cli edge after it and at the latest by the sixth, or the seventh when the
+first synchronizer stage resolves late, so within 7 clk_cli cycles (10.9 ns,
+*Specification*, *Local Fault*). An idle slot before then may carry either kind. The
+same bound holds from the fall of ``rst_core_n``. The first blocks after a
+reset are as follows.
+
+* After ``rst_cli_n`` alone, held low for more than two clk_cli cycles, every
+  client out of SYNC gets LF blocks from the first block on, and every client
+  in SYNC gets idles.
+* After ``rst_core_n`` alone, every client restarts in HUNT and gets LF
+  blocks from within the bound until its hunt is in SYNC again.
+* After both resets together, the first block of every client is an LF
+  block.
+
+The flags that make this choice have no reset, and ``in_sync`` needs clk_core
+edges to fall. A clk_core that stops while ``rst_core_n`` stays high therefore
+leaves each client with the kind of block it had (*Integration notes*,
+*Resets*).
 
 Line TX
 -------
@@ -456,8 +514,9 @@ Where requests meet
        Setting it starts the client at its next start block, and the rest of a
        frame in progress is discarded without an error.
        Clearing a ``dmp_enable`` bit ends the client's frame in progress with
-       an error block and discards its entries, and the client then sends
-       idles. Setting it starts the client at its next frame. Which block is
+       an error block and discards its entries, and the client then gets
+       idles, or LF blocks while it is out of SYNC. Setting it starts the
+       client at its next frame. Which block is
        the first affected is free.
    * - A FIFO entry written in the cycle a reset clears the FIFO
      - The entry is lost and the consumer aborts the frame, as under *Resets*.
@@ -494,9 +553,10 @@ low and its inputs are ignored.
        to zero and every client returns to HUNT. The five core counters are
        cleared.
      - The parser ends a frame that meets the clearing FIFO as errored. The
-       encoder ends its frame in progress with an error block and sends idles
-       until frames arrive. Reads of the core counters are answered at once
-       with the status bit, and status bit 8 is set.
+       encoder ends its frame in progress with an error block and sends every
+       client LF blocks in place of idles until the client's hunt is in SYNC
+       again (see *Local Fault*). Reads of the core counters are answered at
+       once with the status bit, and status bit 8 is set.
    * - rst_ring_n
      - The node drops any packet in flight. ``ring_out_valid`` is low and
        ``ring_in`` is ignored. Scratch returns to 0 and control to
@@ -514,7 +574,8 @@ The first access after each reset behaves as follows.
   sampled at the 11th edge or later begins a frame that is carried. A frame
   whose start block is sampled before the FIFO of its client opens is
   discarded whole and is not counted, and the rest of its blocks are ignored
-  without errors. The encoder's first block is an idle with tag 0, and its
+  without errors. The encoder's first block has tag 0 and is an idle, or an
+  LF block while client 0 is out of SYNC or the core domain is in reset. Its
   debt of idles starts at zero.
 * After ``rst_core_n``, the crossing FIFOs refuse client entries until their
   clear is over, which is within 20 ns of the pin rising (21 clk_core

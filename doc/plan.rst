@@ -74,7 +74,9 @@ encoder rebuilds start, data, terminate and ordered-set blocks from them. The
 encoder sends one block per clk_cli cycle with the tags in rotation. It sends
 idles between frames, and for every 32 blocks it sends to a client it owes
 one extra idle block, which goes out at the next gap. Each client therefore
-leaves at its lane rate.
+leaves at its lane rate. Since release 2.1 a client whose hunt is out of SYNC,
+and every client while the core domain is in reset, gets Local Fault blocks
+in place of these idles (see `Local Fault`_).
 
 The register ring node, on clk_ring, holds the configuration and reads the
 per-client frame, drop and error counters by snapshot from their own
@@ -829,9 +831,216 @@ lengths are handed over with the netlist.
 
 Every flip-flop behind a clock gate is on a chain like any other, because the
 gates' test enable is scan_en. In shift every gate is open, and in capture the
-functional enables decide which banks take the pulse. The 42 spare flip-flops
-stay plain DFFHQN cells and are on no chain, so that a metal-only change can
-use them as functional registers.
+functional enables decide which banks take the pulse. In release 2.0 the 42
+spare flip-flops stay plain DFFHQN cells and are on no chain, so that a
+metal-only change can use them as functional registers. Release 2.1 puts ten
+of them on chain 13 (see `Scan and crossings of the pairs`_).
+
+Local Fault
+-----------
+
+Release 2.0 sends idle blocks to a client whose cHEC hunt is out of SYNC, so
+the client's MAC sees a link that is up and silent. A 10GBASE-R transport
+reports such a loss with Local Fault (link fault signalling, IEEE 802.3
+clause 46), and release 2.1 adds that rule. It is made on the routed database
+of release 2.0 with the spare cells and the metal layers alone. No cell is
+added, removed, moved, resized or swapped, so the base layers of release 2.0
+are kept. The RTL of release 2.0 stays frozen, and release 2.1's RTL is a
+patch applied to a copy of it.
+
+The rule
+~~~~~~~~
+
+While a client's hunt is not in SYNC, or while the clk_core domain is in
+reset, every block that release 2.0 would send to that client as an idle
+block is sent as a Local Fault (LF) block instead. The frames already in the
+egress FIFO, ordered sets from the line, the error block that ends a starved
+frame and the owed idles that set the client's rate are unchanged, because an
+LF block takes exactly the slot of one idle block. When the hunt is back in
+SYNC, idles come back.
+
+Once its FIFO has drained, a client out of SYNC therefore gets LF blocks
+only, 33 for every 32 blocks of its lane. Its PCS must delete the surplus LF
+blocks as it deletes idles, which IEEE 802.3 clause 49 allows for a repeated
+sequence ordered set. The PCS buffer of 9 blocks (*Interface*, *Lane rate*)
+counts idle and LF blocks together.
+
+The LF block has the control sync header (01), block type 0x55 and two
+sequence ordered sets with the Local Fault code, that is O0 and O4 zero and
+data 00 00 01 in lanes 1 to 3 and in lanes 5 to 7. With bit 0 as the first
+bit on the wire, ``cli_tx_block[1:0]`` as the sync header and bits 9:2 as the
+block type, it reads from bit 65 down as follows.
+
+::
+
+    LF = {8'h01, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'h55, 2'b01}
+
+The fourth byte from the left holds O4 and O0. The LF block differs from the
+idle block in six of its 66 bits.
+
+========  ==========  ========
+Bit       Idle block  LF block
+========  ==========  ========
+2         0           1
+3         1           0
+5         1           0
+8         0           1
+26        0           1
+58        0           1
+========  ==========  ========
+
+Flags and select
+~~~~~~~~~~~~~~~~
+
+Each client's ``in_sync`` (the top bit of its hunt state, on clk_core) goes
+into clk_cli through two flip-flops without reset, ``lf_in_sync_meta[c]`` and
+then ``lf_out_of_sync[c]``. The core domain's reset ``core_rst``, the output
+of the core reset synchronizer, goes through two more, ``lf_core_rst_meta``
+and then ``lf_core_up``. rst_core_n sets ``core_rst`` asynchronously, so this
+flag needs no clk_core edge to assert. The second flip-flop of each pair
+stores the inverse of the first, because that is what the spare flip-flop's
+QN output gives it.
+
+::
+
+    lf_out_of_sync[c] = ~lf_in_sync_meta[c]
+    lf_core_up        = ~lf_core_rst_meta
+    lf_select         = paid & (lf_out_of_sync[slot] | ~lf_core_up)
+
+``paid`` is the encoder's signal that is high exactly when it chooses an idle
+block for the slot. The six bits are forced at the input of the TX pin
+register. Bits 2, 8, 26 and 58 become the bit OR ``lf_select``, and bits 3
+and 5 become the bit AND NOT ``lf_select``. A frame block or an error block in
+the slot of a client out of SYNC passes unchanged. We force the bits rather
+than XOR them, so that a select of 1 defines them even while the flags are
+still unknown.
+
+Response time
+~~~~~~~~~~~~~
+
+A change of a client's ``in_sync`` happens at a clk_core edge and reaches the
+pins in the client's next idle slot after the following steps.
+
+============================================  ==============
+Step                                          clk_cli cycles
+============================================  ==============
+Synchronizer, two flip-flops                  2
+Wait for the client's slot, at most one turn  3
+Encoder output register                       1
+Late resolution of the first stage            1
+Total, or 10.9 ns at 1.5515 ns                7
+============================================  ==============
+
+The bound holds in both directions, from SYNC to LF and back. It also holds
+from rst_core_n falling, because the core reset synchronizer sets
+asynchronously. After rst_core_n rises the core reset ends two clk_core edges
+later and the hunt restarts in HUNT, so LF goes on until each client's hunt
+is in SYNC again.
+
+Flags after resets
+~~~~~~~~~~~~~~~~~~
+
+The five pairs have no reset, so they keep sampling through a reset of
+either domain.
+
+* After a clk_cli reset alone (rst_cli_n low for more than two clk_cli
+  cycles), the pairs already hold the current flags, so the first blocks are
+  LF for every client out of SYNC.
+* After a core reset alone, every client is out of SYNC, because the hunt
+  restarts. Each gets LF from within the bound above until it regains SYNC.
+* After a joint reset the first block of every client is LF.
+
+A client's ``in_sync`` needs clk_core edges to fall. If clk_core stops
+without a reset, as when the line PLL is lost with rst_core_n high, the flags
+keep their last value and a client that was in SYNC keeps getting idles. The
+integrator must therefore hold rst_core_n low while the line PLL is unlocked
+(*Integration notes*, *Resets*).
+
+Spare-cell mapping
+~~~~~~~~~~~~~~~~~~
+
+The 294 spare cells of release 2.0 stand in 42 groups of seven, 18 of the
+groups west of x = 65 um, and ``make lf-eco`` connects them on the final
+database. Release 2.1 uses 42 cells from 22 groups, 34 of them west of
+x = 65 um.
+
+========  ====  =====================================================================
+Cell      Used  Role
+========  ====  =====================================================================
+DFFHQNx1  10    five synchronizer pairs, one for each client and one for the core
+                reset
+AO22x1    11    five scan muxes on the first stages, three for the four-to-one flag
+                select by slot, one for the select (an AND of the idle choice and
+                the flag), two for the bits forced to 0
+NOR2x1    5     four for the bits forced to 1, one for the idle choice
+NAND2x1   2     the slot's client out of SYNC or the core in reset, the select's
+                inverse
+INVx1     6     four for the bits forced to 1, the core reset flag, slot bit 1
+BUFx2     8     two repeaters on each client's ``in_sync`` wire from the hunt in the
+                east to the west
+TIELOx1   0     every tie cell still ties the unused inputs of its group
+Total     42
+========  ====  =====================================================================
+
+252 spare cells stay free. A first estimate was about nine AO22, eight
+flip-flops and fifteen NAND2, NOR2 and INV cells. The mapping has two more
+flip-flops and AO22 cells and two fewer of the others. The
+netlist of release 2.0 has no clk_cli-side copy of the core reset, so a fifth
+pair synchronizes it, with two more flip-flops and one more AO22. The idle
+choice is no single net of release 2.0's netlist either, but two of its nets
+give it. One is high unless the slot's client is between frames (neither
+sending a frame nor owing its terminate), and the other is low between frames
+exactly when the encoder picks an idle rather than an ordered set or a start.
+They were found by simulating the TX register's input cone on random states
+and proved by SAT on release 2.0's netlist against "the block is the idle
+block". One spare NOR2 of the two is the idle choice. A first mapping took
+the between-frames net alone, and sign-off's equivalence check failed on the
+six forced bits, because that net is high for ordered-set and start blocks
+too.
+
+Scan and crossings of the pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair's first stage takes its D through an AO22 scan mux, which passes
+the foreign flag while scan_en is low and the chain's scan input while it is
+high. The second stage's D is wired straight to the first stage's QN. Both
+stages hang on one ungated clk_cli leaf net that drives only flip-flops, so
+the flags run every cycle and take the OCC's capture pulses, and the link
+between the stages, with no logic in it, meets hold at FF without a hold
+cell. scan_en is static in every mode that times the crossing.
+
+The pairs are stitched into scan chain 13, a clk_cli chain, each between two
+flip-flops of the chain. The flip-flop after each pair is on the same clock
+leaf wherever chain 13 has one there. Every spare flip-flop inverts (QN), so a
+pair as a whole passes its bits with the same polarity as two scan
+flip-flops.
+
+=====  ===========  ===========
+Chain  Release 2.0  Release 2.1
+=====  ===========  ===========
+0      1,273        1,273
+13     1,024        1,034
+=====  ===========  ===========
+
+Chain 0 stays the longest, so the tester's shift count and the OCC
+programming are unchanged, and chain 15 is untouched.
+
+Sign-off checks two new crossings, both gated only by scan_en. Each client's
+hunt state goes into its pair's first stage as a synchronizer crossing, and
+the core reset goes into the core pair's first stage as a reset crossing in
+the functional mode.
+
+Metal layers
+~~~~~~~~~~~~
+
+Only the 100 nets whose connections change are routed again, that is the new
+nets, the nets that gain or lose a pin and the spare groups' tie nets. Every
+other wire of release 2.0 is held in place. New wiring is on M2 to M4 with the
+vias V1 to V3. Cutting the six TX register inputs and the other rerouted nets
+removes their old wires, some of which ran up to M6 in release 2.0, so M1 to
+M6 and V1 to V5 change. V6, M7, V7, M8, V8, M9, V9 and the pad layer are
+unchanged, the power grid on M8 and M9 included, and so are every base layer,
+every cell and its place, the pins, the pin order and the outline.
 
 Sign-off
 --------

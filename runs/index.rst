@@ -214,6 +214,15 @@ table.
      - none, detailed route clean
      - 0 (router and deck, default draw and twelve seeds)
      - 74,313 cells, 58.8%, 37.29 mW
+   * - r23 release 2.1: Local Fault, metal-only change with spare cells
+     - 8e7e943
+     - ECO on r21's routed database, sign-off run: gatesim failed (resets, seed 2), every other check passed
+     - +41.3 (sign-off, SS)
+     - 0
+     - +17.7 (sign-off, FF)
+     - none, 0 violations in the ECO's detailed route
+     - 0 (default draw; seeds 10, 3 and 1)
+     - 74,313 cells, 58.8%, 37.31 mW
 
 Records:
 
@@ -237,3 +246,4 @@ Records:
 * `Release 2.0 layout: one-corner hold list, test-mode and bump studies, drc draws <r20_studies.rst>`_
 * `Release 2.0 layout with release 1.2's hold: the routed-design ECO at a wider margin <r21_hold_eco.rst>`_
 * `Release 2.0: the clean-checkout run and the release run of r21's layout <r22_release.rst>`_
+* `Release 2.1: Local Fault as a metal-only change on release 2.0 <r23_local_fault.rst>`_

@@ -31,3 +31,19 @@ lumbyn_gfp_eco_accept,setup_slack_ns,0.0234
 lumbyn_gfp_eco_accept,synth_cells,68263
 lumbyn_gfp_eco_accept,timed_endpoints,104379
 lumbyn_gfp_eco_accept,wire_length_um,454130
+lumbyn_gfp_lf,bench_demapper_blocks_per_kcycle,1000
+lumbyn_gfp_lf,bench_latency_ps,11992
+lumbyn_gfp_lf,bench_mapper_blocks_per_kcycle,1000
+lumbyn_gfp_lf,cell_area_um2,11721.4
+lumbyn_gfp_lf,core_area_um2,29700.6
+lumbyn_gfp_lf,die_area_um2,31240.2
+lumbyn_gfp_lf,excepted_endpoints,26702
+lumbyn_gfp_lf,exceptions,40
+lumbyn_gfp_lf,hold_slack_ns,0.017678
+lumbyn_gfp_lf,max_delays_ns,20.4927
+lumbyn_gfp_lf,period_ns,0.9412
+lumbyn_gfp_lf,power_mw,37.3135
+lumbyn_gfp_lf,setup_slack_ns,0.041296
+lumbyn_gfp_lf,synth_cells,58488
+lumbyn_gfp_lf,timed_endpoints,105967
+lumbyn_gfp_lf,wire_length_um,418432

@@ -5,25 +5,124 @@ back, with preamble and ordered-set transparency. It is one of ten slices of a
 400G muxponder and is implemented flat on ASAP7 as the block `lumbyn_gfp`, with
 eight `fakeram_256x64` frame stores, at 1.0625 GHz on the line side and
 644.53125 MHz on the client side. Since release 2.0 its register banks and
-store clocks are gated in the RTL. The specification is in
+store clocks are gated in the RTL, and since release 2.1 a client whose line
+is out of SYNC gets Local Fault in place of idles, a metal-only change on
+release 2.0's layout. The specification is in
 [doc/](doc/index.rst): the plan (`doc/plan.rst`), the interface document
 (`doc/interface.rst`), the unit interfaces, the design review table and the
 integration notes.
 
 ![Placed cells of lumbyn_gfp coloured by unit](doc/images/placement_units.png)
 
-The picture shows the placed cells of the layout of release 2.0 (run r21)
+The picture shows the placed cells of release 2.1's layout (run r23)
 coloured by unit (`make unit-picture`). The mapper runs west to east through
 the north half, from the parser and the ingress lanes under their stores to
 the packer in the north-east beside the line pins. The demapper runs back
 through the south half, from the cHEC hunt beside the line pins through the
 deframer in the middle band to the egress lanes, the encoder and the counters
 in the west. The magenta marks are the 487 clock gates, each beside the bank
-that it clocks, and the yellow marks are the 42 groups of spare cells. The
-OCCs (red frames) sit beside the clock pins of their clocks. A routed view on
-M7 is in `doc/images/routed.png` (`make picture`).
+that it clocks, the yellow marks the 42 groups of spare cells, and the cyan
+marks the 42 spare cells that release 2.1 uses. The OCCs (red frames) sit
+beside the clock pins of their clocks. A routed view on M7 is in
+`doc/images/routed.png` (`make picture`).
 
 ## Status
+
+### Release 2.1: Local Fault as a metal-only change
+
+**Release 2.1 is built on release 2.0's routed database with 42 spare cells
+and new metal on M2 to M4 (run r23): no cell added, removed, resized or
+moved, every base layer and V6 to M9 unchanged. Its sign-off run r23
+ended with every check passed but one, the gate-level simulation of the
+bench's `resets` run from one random start; in run r24, on the same layout
+rebuilt byte for byte from the committed files, sign-off's gate-level
+simulation passed all 24 runs (see Open).** The RTL of release
+2.0 stays frozen at c9b3dd3; release 2.1's RTL, bench and model changes are
+patches in `eco/lf/`, applied to a copy by `make lf-src`, and its layout is
+`make lf-eco`. `make signoff` now builds release 2.0's database, the change,
+our own checks of it and the sign-off run of `signoff/lumbyn_gfp_lf.toml`.
+Release 2.0 stays buildable from commit 6e7b29c.
+
+| Target | Release 2.1 (run r23) | Release 2.0 (run r21) |
+|---|---|---|
+| Metal-only: cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off frozen check) | |
+| Nets rerouted, at most the 100 changed plus 5 | 100 | |
+| Unchanged layers | every base layer, V6, M7, V7, M8, V8, M9, V9 (sign-off frozen check and `make lf-gds-compare`) | |
+| Changed masks | M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6 (`make lf-gds-compare`) | |
+| Spare cells | 42 used in 22 groups (11 AO22, 10 DFF, 8 BUF, 6 INV, 5 NOR2, 2 NAND2), 252 free | 294 free |
+| Power at most 50 mW | 37.31 mW | 37.29 mW |
+| Setup at SS, every mode | +41.3 ps | +41.3 ps |
+| Hold at FF, every mode | +17.7 ps | +17.7 ps |
+| Hold list, 10 ps at FF, each mode a session | 0 endpoints under 10 ps; the pairs' stage links +21 ps or more by the flow's extraction | 0 |
+| Slew, port budgets, clock slew and port skew | pass | pass |
+| Ring ports | +3,864.8 ps setup, +32.8 ps hold at worst | +3,867.0 / +33.1 ps |
+| Throughput | 1,000 and 1,000 | the same |
+| Latency at most 16 ns | 11,992 ps on the RTL, 11,295 ps on the routed netlist | 11,992 / 11,315 ps |
+| Insertion at most 350 ps, skew at most 80 ps | clk_core 312.6/193.3 ps, skew 31.7/22.6 ps; clk_cli 230.9/138.8 ps, skew 19.7/17.3 ps (SS/FF), 456 ungated clk_cli sinks | 312.6/193.3, 31.7/22.6; 230.9/138.7, 19.8/17.4 |
+| SLVT at most 28% | 2.9% | 2.9% |
+| Static drop at most 3% | 1.13% | 1.13% |
+| Signals on M1 to M7 | no net above M7 | the same |
+| Capture exceptions only between asynchronous clocks | pass (`make lf-studies`) | pass |
+| OCC pulses | pass, synthesized and routed netlists | pass |
+| Four-state TX pins after reset | no X on the RTL and both netlists; with clk_core stopped no X on the RTL and, from power-up values, on both netlists (see weaknesses) | |
+| Scan flush with the pairs | 16 chains, chain 13 1,034 flip-flops, chain 0 the longest at 1,273 (`make lf-scan-check`) | chain 13 1,024 |
+| Equivalence with the patched RTL | sign-off equiv and rtl pass | EQUIVALENT |
+| Crossings | 20 of 20, the five spare-cell synchronizers among them | |
+| Function | bench 18/18, lines 100.0% and branches 99.65% with the extra bench, mutants 100% | the same |
+
+Figures come from run r23 (`runs/r23_local_fault.rst`): the sign-off run of
+`signoff/lumbyn_gfp_lf.toml` with `--record`, our own checks (`make
+lf-checks`, `make lf-studies`) and the drc draws named there.
+
+Closed for release 2.1:
+
+- The rule, its response time (at most 7 clk_cli cycles) and the reset
+  behaviour in the specification, the interface document and the
+  integration notes, with `rst_core_n` held low while the line PLL is
+  unlocked, and review findings 14 to 17 with their tests.
+- RTL, bench and model as patches; the locked bench fails on the patched RTL
+  in all 12 runs, and a fault that removes the rule fails the bench.
+- The mapping onto spare cells by table (`flow/lf_map.tcl`), counted by cell
+  type and group before routing (`runs/r23_map_count.txt`).
+- The metal-only ECO with a frozen sign-off configuration, and the GDS
+  comparison with release 2.0, seen to fail on a GDS with one cell moved.
+
+Open:
+
+- The release runs of 2.1 (`make signoff` on a clean checkout and the
+  `--release` run, run r24). Release 2.1 is not signed off until both pass.
+- The cause of r23's gate-level failure (`resets` from the random start of
+  seed 2, "cli_tx client 0: unexpected frame of 208 bytes, cut" at
+  24,845 ns) is not established: the bench that r23 ran was not kept, and
+  the committed bench patch passes sign-off's gate-level simulation in r24.
+- drc draws on release 2.1 beyond the default one, with the count of the
+  100 windows over the changed nets that they check (r24).
+
+
+Known weaknesses of release 2.1 (with those of release 2.0 below):
+
+- Both netlists, started from all X in four states with clk_core stopped
+  under `rst_core_n`, show X at the TX pins (`make
+  lf-reset-check-stopped-x`, a listed miss): the egress FIFO's read-side
+  clear is X-pessimistic in four states, as on release 2.0. From power-up
+  values (seeds 1 to 3) and on the RTL there is no X.
+- The locked part of the bench's `resets` run fails on the RTL with
+  Verilator seeds 4, 5, 6 and 8 (`+verilator+seed+N +verilator+rand+reset+2`),
+  around the clk_cli reset: a cut frame followed by a lost one, or frames of
+  208 bytes that the bench expects dropped. Release 2.0's RTL with the
+  locked bench fails with seed 4 in the same way (a start block followed by
+  an error block from the egress reader), so this is release 2.0
+  behaviour or bench bookkeeping, not yet told apart. Sign-off's seeds pass.
+- The masks M1 to M6 change, not M2 to M4 alone: the rerouted nets lost
+  their old wires on M1, M5 and M6.
+- The synthesis team's equivalence checker has not given an answer on the
+  ECO netlist (not run to the end); sign-off's equiv and rtl checks pass.
+- The bench measures a response of 3 to 6 clk_cli edges; the documents
+  state at most 7 cycles with the synchronizer's metastability.
+- New cases sit at the end of the existing `resets`, `os_flood` and
+  `egress_burst` runs, since the bench may hold twelve runs at most.
+
+### Release 2.0
 
 **Release 2.0 is commit 6e7b29c, signed off: power recovery by clock
 gating in the RTL, at 37.29 mW against the specification's 50 mW (71.38 mW
