@@ -223,6 +223,15 @@ table.
      - none, 0 violations in the ECO's detailed route
      - 0 (default draw; seeds 10, 3 and 1)
      - 74,313 cells, 58.8%, 37.31 mW
+   * - r24 release 2.1 rebuilt from 7344bc0, sign-off's gatesim alone
+     - 7344bc0
+     - synthesis to GDS in an empty build folder, same DEF and GDS as r23; gatesim 24 of 24, own checks as r23
+     - +41.3 (r23)
+     - 0
+     - +17.7 (r23)
+     - none
+     - not run
+     - 74,313 cells, 58.8%
 
 Records:
 
@@ -247,3 +256,4 @@ Records:
 * `Release 2.0 layout with release 1.2's hold: the routed-design ECO at a wider margin <r21_hold_eco.rst>`_
 * `Release 2.0: the clean-checkout run and the release run of r21's layout <r22_release.rst>`_
 * `Release 2.1: Local Fault as a metal-only change on release 2.0 <r23_local_fault.rst>`_
+* `Release 2.1: rebuild from the committed files and sign-off's gate-level simulation <r24_rebuild.rst>`_

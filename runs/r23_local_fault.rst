@@ -121,7 +121,7 @@ synchronizers, the rule-removed fault failed the bench as it must, LVS and
 the default drc draw passed, coverage 100.0% of lines and 99.65% of branches
 with the extra bench, mutants all caught.
 
-r24 (``runs/r24_release.rst``) rebuilt release 2.0 and the change from the
+r24 (``runs/r24_rebuild.rst``) rebuilt release 2.0 and the change from the
 committed files in an empty build folder: the final DEF and GDS are r23's
 byte for byte (GDS sha256 7528d8e5...). Sign-off's gatesim alone on that
 layout (``--only gatesim``, its own ``--out``) passed 24 of 24 runs, the
@@ -166,8 +166,8 @@ each with its own ``--out``, passed on r23's GDS. The draws of seeds 30,
 39, 34, 2 and 4 were started on the same GDS and their results were lost
 with the build folder, so they count as not run. Which of the 100
 windows over the changed nets (``flow/report/eco_windows.py``) those draws
-covered was not counted before the build folder was lost; r24 repeats the
-draws and counts them.
+covered was not counted before the build folder was lost, and no draw
+was repeated in r24.
 
 Own equivalence run
 ~~~~~~~~~~~~~~~~~~~

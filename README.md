@@ -90,13 +90,16 @@ Closed for release 2.1:
 Open:
 
 - The release runs of 2.1 (`make signoff` on a clean checkout and the
-  `--release` run, run r24). Release 2.1 is not signed off until both pass.
+  `--release` run) have not run. Release 2.1 is not signed off until both
+  pass; r23's whole sign-off run failed gatesim, and r24 ran gatesim alone
+  (`runs/r24_rebuild.rst`).
 - The cause of r23's gate-level failure (`resets` from the random start of
   seed 2, "cli_tx client 0: unexpected frame of 208 bytes, cut" at
   24,845 ns) is not established: the bench that r23 ran was not kept, and
   the committed bench patch passes sign-off's gate-level simulation in r24.
 - drc draws on release 2.1 beyond the default one, with the count of the
-  100 windows over the changed nets that they check (r24).
+  100 windows over the changed nets that they check: seeds 10, 3 and 1
+  passed in r23, but their windows were not counted.
 
 
 Known weaknesses of release 2.1 (with those of release 2.0 below):
