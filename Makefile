@@ -191,6 +191,32 @@ bench:
 function:
 	signoff run signoff/lumbyn_gfp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
+# The resets run from Verilator's random starts, a listed miss (see the README's
+# weaknesses). The seed drives the bench's traffic as well as the register starts.
+SEEDS_SRC  ?= $(PROJECT_DIR)
+SEEDS_OUT  ?= $(BUILD_DIR)/resets_seeds
+SEEDS_LIST ?= 1 2 3 4 5 6 7 8
+
+.PHONY: resets-seeds lf-resets-seeds
+resets-seeds:
+	mkdir -p $(SEEDS_OUT)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module lumbyn_gfp_tb -Mdir $(SEEDS_OUT)/obj -o lumbyn_gfp_tb \
+	  $(SEEDS_SRC)/rtl/lumbyn_pkg.sv $(filter-out %/lumbyn_pkg.sv,$(sort $(wildcard $(SEEDS_SRC)/rtl/*.sv))) \
+	  $(PROJECT_DIR)/sim/fakeram_256x64.v $(PROJECT_DIR)/sim/asap7_cells.v \
+	  $(SEEDS_SRC)/model/gfp_model_pkg.sv $(SEEDS_SRC)/tb/lumbyn_gfp_tb.sv > $(SEEDS_OUT)/build.log 2>&1 || { tail -n 20 $(SEEDS_OUT)/build.log; exit 1; }
+	status=0; for seed in $(SEEDS_LIST); do \
+	  $(SEEDS_OUT)/obj/lumbyn_gfp_tb +test=resets +period_ns=0.9412 +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $(SEEDS_OUT)/seed$$seed.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SEEDS_OUT)/seed$$seed.log | tail -n 1); \
+	  first=$$(grep -m 1 '^ERROR' $(SEEDS_OUT)/seed$$seed.log); \
+	  echo "seed $$seed: $${verdict:-no verdict} $$first"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+lf-resets-seeds: lf-src
+	$(MAKE) resets-seeds SEEDS_SRC=$(LF_SRC) SEEDS_OUT=$(LF_DIR)/resets_seeds
+
 # The testbench with the clock-gate checks bound into the design, as the
 # sign-off bench builds it (tests/gating/ is among its files). GATE_DUTY=1
 # prints every gate's enable duty at the end of each run.

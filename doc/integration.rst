@@ -54,6 +54,14 @@ The views of release 2.0 must be replaced by the set of release 2.1 as a
 whole. Release 2.1's GDS has the SHA-256 checksum
 ``7528d8e57a2c989e459ead08ed33af26b7fc13e3427bd2b20cba4f65cf85d8a9``.
 
+A fault of releases 2.0 and 2.1 was found after release 2.1 was signed off.
+The encoder starts a frame toward a client with one egress FIFO entry in
+hand, so when the store's write queue takes the client's next reader slot
+right after the start, the frame is cut with an error block at the client
+pins although the line did not pause. The client's MAC counts it as a bad
+frame. The bench met it once in eight runs of ``resets`` with other traffic
+(run r25). It needs an RTL change and is open.
+
 Release 2.0
 ~~~~~~~~~~~
 

@@ -342,6 +342,12 @@ in normal traffic, and every even depth from 6 to 16 gives the same throughput
 and latency, because a show-ahead FIFO's latency does not depend on its
 depth.
 
+The encoder of releases 2.0 and 2.1 starts a frame with one entry in hand,
+not two, so a reader slot that the store's write queue takes right after the
+start starves the frame with an error block (seen in the ``resets`` run from
+traffic seed 4, ``make resets-seeds``). This is an open fault; the fix, a
+start that waits for a second entry or the frame's end, is an RTL change.
+
 Clocks, resets and modes
 ------------------------
 
