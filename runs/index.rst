@@ -232,6 +232,17 @@ table.
      - none
      - not run
      - 74,313 cells, 58.8%
+   * - r25 release 2.1: clean-checkout and release runs
+     - f078f07
+     - release 2.0's database and the metal-only change from clean
+       checkouts, whole sign-off run and release run: SIGNOFF PASS, same DEF
+       and GDS as r23
+     - +41.3 (sign-off, SS)
+     - 0
+     - +17.7 (sign-off, FF)
+     - none
+     - 0 (router and deck, default draw and eight seeds)
+     - 74,313 cells, 58.8%, 37.31 mW
 
 Records:
 
@@ -257,3 +268,4 @@ Records:
 * `Release 2.0: the clean-checkout run and the release run of r21's layout <r22_release.rst>`_
 * `Release 2.1: Local Fault as a metal-only change on release 2.0 <r23_local_fault.rst>`_
 * `Release 2.1: rebuild from the committed files and sign-off's gate-level simulation <r24_rebuild.rst>`_
+* `Release 2.1: the clean-checkout run and the release run <r25_release.rst>`_

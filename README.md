@@ -30,18 +30,27 @@ beside the clock pins of their clocks. A routed view on M7 is in
 
 ### Release 2.1: Local Fault as a metal-only change
 
-**Release 2.1 is built on release 2.0's routed database with 42 spare cells
-and new metal on M2 to M4 (run r23): no cell added, removed, resized or
-moved, every base layer and V6 to M9 unchanged. Its sign-off run r23
-ended with every check passed but one, the gate-level simulation of the
-bench's `resets` run from one random start; in run r24, on the same layout
-rebuilt byte for byte from the committed files, sign-off's gate-level
-simulation passed all 24 runs (see Open).** The RTL of release
-2.0 stays frozen at c9b3dd3; release 2.1's RTL, bench and model changes are
-patches in `eco/lf/`, applied to a copy by `make lf-src`, and its layout is
-`make lf-eco`. `make signoff` now builds release 2.0's database, the change,
-our own checks of it and the sign-off run of `signoff/lumbyn_gfp_lf.toml`.
-Release 2.0 stays buildable from commit 6e7b29c.
+**Release 2.1 is commit f078f07, signed off: Local Fault toward a client
+whose line is out of SYNC, built on release 2.0's routed database with 42
+spare cells and new metal (run r23), with no cell added, removed, resized or
+moved and every base layer and V6 to M9 unchanged.** `make signoff` on a
+clean checkout of f078f07 ended in SIGNOFF PASS with 30 checks passed, and
+the release run on another clean checkout of it, with the locked limits,
+testbench and model compared, ended in SIGNOFF PASS with 31 checks passed,
+frozen 13 of 13, goals 10 of 10 and 18 of 18 recorded figures within
+tolerance (run r25, `runs/signoff_clean_f078f07.txt` and
+`runs/signoff_release_f078f07.txt`). Both rebuilt r23's final DEF and GDS
+byte for byte, so the figures below, which come from r23, are those of the
+release. The commits after f078f07 record these runs, add `make
+resets-seeds` and list two faults found after the release in `tb/pending`
+(see Open); the design, flow and sign-off configuration are unchanged.
+
+The RTL of release 2.0 stays frozen at c9b3dd3; release 2.1's RTL, bench
+and model changes are patches in `eco/lf/`, applied to a copy by `make
+lf-src`, and its layout is `make lf-eco`. `make signoff` builds release
+2.0's database, the change, our own checks of it and the sign-off run of
+`signoff/lumbyn_gfp_lf.toml`. Release 2.0 stays buildable from commit
+6e7b29c.
 
 | Target | Release 2.1 (run r23) | Release 2.0 (run r21) |
 |---|---|---|
@@ -72,7 +81,10 @@ Release 2.0 stays buildable from commit 6e7b29c.
 
 Figures come from run r23 (`runs/r23_local_fault.rst`): the sign-off run of
 `signoff/lumbyn_gfp_lf.toml` with `--record`, our own checks (`make
-lf-checks`, `make lf-studies`) and the drc draws named there.
+lf-checks`, `make lf-studies`) and the drc draws named there. The release
+runs of r25 (`runs/r25_release.rst`) gave the same figures and the same own
+checks, with gatesim 24 of 24 and coverage by the locked bench alone, which
+binds at a release, of 99.64% of lines and 98.43% of branches.
 
 Closed for release 2.1:
 
@@ -86,20 +98,34 @@ Closed for release 2.1:
   type and group before routing (`runs/r23_map_count.txt`).
 - The metal-only ECO with a frozen sign-off configuration, and the GDS
   comparison with release 2.0, seen to fail on a GDS with one cell moved.
+- Release 2.1 at commit f078f07: `make signoff` on a clean checkout and the
+  `--release` run, both SIGNOFF PASS, with r23's DEF and GDS bytes (run
+  r25). r23's gate-level failure did not come back in r24 or r25.
+- Hand-off views from release 2.1's final database (`make handoff` in r25's
+  release checkout), GDS SHA-256
+  7528d8e57a2c989e459ead08ed33af26b7fc13e3427bd2b20cba4f65cf85d8a9.
+- drc on release 2.1's layout: the default draw and seeds 10, 3, 1, 2, 30,
+  4, 39 and 34, each with its own `--out`, all without an error, checked
+  240 of the 330 windows and 98 of the 100 windows over the changed nets
+  (run r25). Windows 9,10 and 14,10 over the changed nets were never drawn;
+  seeds 5 to 9 and 11 to 20 do not draw them either.
 
 Open:
 
-- The release runs of 2.1 (`make signoff` on a clean checkout and the
-  `--release` run) have not run. Release 2.1 is not signed off until both
-  pass; r23's whole sign-off run failed gatesim, and r24 ran gatesim alone
-  (`runs/r24_rebuild.rst`).
+- Two faults found after the release, both in `tb/pending` and described
+  under the weaknesses below: the encoder starts a frame with one egress
+  FIFO entry in hand (a design fault of releases 2.0 and 2.1 that needs an
+  RTL change), and the locked model and bench expect a frame dropped after a
+  clk_cli reset that the interface carries.
 - The cause of r23's gate-level failure (`resets` from the random start of
   seed 2, "cli_tx client 0: unexpected frame of 208 bytes, cut" at
-  24,845 ns) is not established: the bench that r23 ran was not kept, and
-  the committed bench patch passes sign-off's gate-level simulation in r24.
-- drc draws on release 2.1 beyond the default one, with the count of the
-  100 windows over the changed nets that they check: seeds 10, 3 and 1
-  passed in r23, but their windows were not counted.
+  24,845 ns) is not established: the bench that r23 ran was not kept. The
+  committed bench patch passed sign-off's gate-level simulation in r24 and
+  in both runs of r25.
+- The synthesis team's equivalence checker gives no answer on the ECO
+  netlist: `make equivalence` with the ECO netlist ended without a relation
+  between the registers after 1,020 s, and a run with the resets named used
+  up its budget at 2,190 s (run r25). Sign-off's equiv and rtl checks pass.
 
 
 Known weaknesses of release 2.1 (with those of release 2.0 below):
@@ -109,17 +135,33 @@ Known weaknesses of release 2.1 (with those of release 2.0 below):
   lf-reset-check-stopped-x`, a listed miss): the egress FIFO's read-side
   clear is X-pessimistic in four states, as on release 2.0. From power-up
   values (seeds 1 to 3) and on the RTL there is no X.
-- The locked part of the bench's `resets` run fails on the RTL with
-  Verilator seeds 4, 5, 6 and 8 (`+verilator+seed+N +verilator+rand+reset+2`),
-  around the clk_cli reset: a cut frame followed by a lost one, or frames of
-  208 bytes that the bench expects dropped. Release 2.0's RTL with the
-  locked bench fails with seed 4 in the same way (a start block followed by
-  an error block from the egress reader), so this is release 2.0
-  behaviour or bench bookkeeping, not yet told apart. Sign-off's seeds pass.
+- The bench's `resets` run fails on the RTL of releases 2.0 and 2.1 from
+  traffic seeds 4, 5, 6 and 8 (`make resets-seeds`, `make lf-resets-seeds`,
+  a listed miss; seeds 1, 2, 3 and 7 and sign-off's seeds pass). The
+  Verilator seed changes the bench's traffic, not the outcome of the random
+  register starts: every seed gives the same log from all-zero starts. Two
+  causes, both in `tb/pending`:
+  - Seed 4 at 1,316 ns, before any reset in mid-run, is a design fault. The
+    encoder starts a frame toward a client with one egress FIFO entry in
+    hand. The reader skipped client 0's next slot because the store's write
+    queue held two words, the second entry was still in the pointer
+    synchronizer at the encoder's next slot, and the frame went out as an
+    error block. The interface allows starvation only for a line pause
+    longer than the head start. A start that waits for a second entry or
+    the frame's end removes it (tried on a copy of the RTL: seed 4 then
+    fails only as below, and the 12 bench runs pass), but that is an RTL
+    change, so neither release 2.0 nor the metal-only 2.1 has it.
+  - Seeds 5, 6 and 8, and seed 4 from 2,954 ns, are a fault of the locked
+    model and bench. The model keeps the last terminate of the frames that
+    the clk_cli reset flushes, so the early probe frame's start slips past
+    the ingress FIFO's opening (the 27th clk_cli edge after the pin rises
+    with seed 4), and the bench keeps the fate "dropped" that it gave the
+    frame when it queued it. The RTL carries the frame, as the interface
+    requires for a start sampled at the 11th edge or later.
 - The masks M1 to M6 change, not M2 to M4 alone: the rerouted nets lost
   their old wires on M1, M5 and M6.
-- The synthesis team's equivalence checker has not given an answer on the
-  ECO netlist (not run to the end); sign-off's equiv and rtl checks pass.
+- The synthesis team's equivalence checker gives no answer on the ECO
+  netlist (run r25); sign-off's equiv and rtl checks pass.
 - The bench measures a response of 3 to 6 clk_cli edges; the documents
   state at most 7 cycles with the synchronizer's metastability.
 - New cases sit at the end of the existing `resets`, `os_flood` and
@@ -240,7 +282,9 @@ Closed for release 2.0:
 
 Open:
 
-- Nothing in release 2.0. The known weaknesses below stay as they are.
+- The encoder's start with one egress FIFO entry in hand, found after the
+  release (see release 2.1's weaknesses and `tb/pending`). It needs an RTL
+  change.
 
 Known weaknesses:
 
@@ -322,6 +366,7 @@ placement and equivalence.
 | `make handoff` | Views for the slice integrator into `build/handoff/` (after the sign-off run, whose parasitics it takes) |
 | `make pin-table` | The pin table of the integration notes, from the final DEF |
 | `make bench` | The testbench in Verilator, every run or those named |
+| `make resets-seeds`, `make lf-resets-seeds` | The bench's `resets` run from Verilator seeds 1 to 8 on release 2.0's RTL or release 2.1's patched copy (`SEEDS_LIST` for others); a listed miss that fails seeds 4, 5, 6 and 8 |
 | `make gate-bench` | The testbench with the clock-gate enable checks of `tests/gating/` bound into the units (`GATE_DUTY=1` prints each gate's enable duty) |
 | `make counter-check` | The split counters against a plain 32-bit count through eight wraps of the low half |
 | `make power-units` | Sign-off's power of a run (`POWER_RUN`) by unit and class, checked against its figures |
