@@ -191,6 +191,12 @@ bench:
 function:
 	signoff run signoff/lumbyn_gfp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
+# The same for release 2.2's patched RTL, bench and model, with its faults
+.PHONY: start-function
+start-function: start-src
+	signoff run signoff/lumbyn_gfp_start.toml --only lock,design,bench,coverage,mutants,faults -j 8 \
+	  --out build/signoff/start_function
+
 # The resets run from Verilator's random starts, a listed miss (see the README's
 # weaknesses). The seed drives the bench's traffic as well as the register starts.
 SEEDS_SRC  ?= $(PROJECT_DIR)
@@ -274,7 +280,8 @@ ci-equivalence: ci-place
 ci-early: ci-place
 	signoff run signoff/lumbyn_gfp.toml --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: docs function gate-bench counter-check synth ci-place floorplan-check-fault ci-equivalence ci-early
+ci: docs function start-function start-resets-seeds gate-bench counter-check synth ci-place floorplan-check-fault \
+  ci-equivalence ci-early
 
 # Placed timing of every mode at the slow corner
 .PHONY: placed-timing
@@ -409,20 +416,23 @@ power-sources: eco
 	python3 $(PROJECT_DIR)/flow/report/power_sources.py $(FLOW_WORK)/results/final.def $(CHECKS_DIR)/power_sources.toml
 	cmp $(CHECKS_DIR)/power_sources.toml $(PROJECT_DIR)/signoff/power_sources.toml
 
-# Release 2.1 is signed off on the metal-only change, which starts from release
-# 2.0's final database: both are built, the change gets our own checks, and the
-# sign-off run is that of release 2.1 (release 2.0's own stays at its commit).
+# Release 2.2 is signed off on its metal-only change, which starts from release
+# 2.1's final database, which starts from release 2.0's: all three are built,
+# release 2.2's change gets our own checks, and the sign-off run is that of
+# release 2.2 (the runs of releases 2.0 and 2.1 stay at their commits).
 include $(PROJECT_DIR)/flow/lf.mk
+include $(PROJECT_DIR)/flow/start.mk
 
-signoff: synth eco power-sources lf-synth
+signoff: synth eco power-sources lf-synth start-synth
 	$(MAKE) lf-eco-stage
-	$(MAKE) lf-checks
-	signoff run signoff/lumbyn_gfp_lf.toml $(SIGNOFF_ARGS)
+	$(MAKE) start-eco-stage
+	$(MAKE) start-checks
+	signoff run signoff/lumbyn_gfp_start.toml $(SIGNOFF_ARGS)
 
-# Views for the slice integrator, from release 2.1's final database
-FINAL_RESULTS      := $(LF_RESULTS)
-FINAL_GDS          := $(FLOW_WORK)/results/lf_final.gds
-SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/lumbyn_gfp_lf/parasitics
+# Views for the slice integrator, from release 2.2's final database
+FINAL_RESULTS      := $(START_RESULTS)
+FINAL_GDS          := $(FLOW_WORK)/results/start_final.gds
+SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/lumbyn_gfp_start/parasitics
 include $(PROJECT_DIR)/flow/handoff.mk
 
 # Capture-mode exceptions on the final database at the slow corner
@@ -538,7 +548,7 @@ power-units-fault:
 	grep 'power_units: FAIL' $(CHECKS_DIR)/power_fault/units.log
 
 # Placed cells coloured by unit, for the README
-UNIT_DB  ?= $(LF_RESULTS)/6_final.odb
+UNIT_DB  ?= $(START_RESULTS)/6_final.odb
 UNIT_DIR ?= $(BUILD_DIR)/unit_picture
 UNIT_PNG ?= $(PROJECT_DIR)/doc/images/placement_units.png
 

@@ -46,6 +46,7 @@ GROUPS = [
     ("clock gate", (255, 0, 200)),
     ("spare cell", (255, 235, 0)),
     ("spare cell in use", (0, 200, 255)),
+    ("spare cell, release 2.2", (0, 215, 0)),
     ("repair, other", GREY),
 ]
 GROUP_INDEX = {name: index + 1 for index, (name, _) in enumerate(GROUPS)}
@@ -80,6 +81,8 @@ def group(kind, unit):
         return "spare cell"
     if kind == "spare_used":
         return "spare cell in use"
+    if kind == "spare_start":
+        return "spare cell, release 2.2"
     if kind != "logic":
         return "repair, other"
     lane = re.fullmatch(r"u_(ing|egr)\[(\d)\]", unit)
@@ -136,7 +139,7 @@ def main():
         fine[bottom:top, left:right] = GROUP_INDEX[name]
         if name in ("clock tree", "OCC"):
             on_top.append((name, x0, y0, x1, y1))
-        elif name in ("clock gate", "spare cell", "spare cell in use"):
+        elif name in ("clock gate", "spare cell", "spare cell in use", "spare cell, release 2.2"):
             marked.append((name, x0, y0, x1, y1))
 
     blocks = fine.reshape(rows, SUBPIXELS, columns, SUBPIXELS).transpose(0, 2, 1, 3).reshape(rows, columns, -1)
@@ -182,7 +185,8 @@ def main():
     # Each cell gets a square of at least MARK pixels with a black edge. The edges go down
     # first, so that the marks of neighbouring cells (a spare group) merge into one patch.
     marks = []
-    marked.sort(key=lambda mark: mark[0] == "spare cell in use")
+    marked.sort(key=lambda mark: ("spare cell in use", "spare cell, release 2.2").index(mark[0]) + 1
+                if mark[0] in ("spare cell in use", "spare cell, release 2.2") else 0)
     for name, x0, y0, x1, y1 in marked:
         left, bottom = pixel(x0, y0)
         right, top = pixel(x1, y1)

@@ -63,6 +63,13 @@ foreach inst [$block getInsts] {
         set kind($id) spare_used
       }
     }
+    # Release 2.2's cells drive its start_* nets
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [string match start_* [$net getName]]} {
+        set kind($id) spare_start
+      }
+    }
     set unit($id) spare
   } elseif {[string match ICG* [$master getName]] && ![string match u_occ_* $top]} {
     set kind($id) gate
