@@ -243,3 +243,38 @@ the testbench run or netlist run that covers it.
      - The count by cell type and group before routing (the map_count report
        of ``make lf-eco``), and the sign-off check of the frozen layout (no
        cell added, removed, resized or moved)
+   * - 18
+     - The bound on lost reader slots came from no rule of the interface.
+       With one client's line words one a cycle, the write backlog holds
+       every reader slot of that client, and no start threshold within the
+       FIFO's seven places covers a run of more than about 45 cycles.
+     - high
+     - The interface bounds one client's words (two in consecutive cycles,
+       three in any eight, the line rate over a long window), and the
+       specification derives from it one lost slot at most in a run,
+       ``START_ENTRIES`` = 2 and the FIFO's cover in mid-frame (*Egress
+       start*).
+     - ``make port-search`` (the lost slots under the bound and without
+       it), the bench case ``start_hold`` (the longest hold that the bound
+       allows, after the second entry, at every line phase) and the bench's
+       line-bound monitor in every must-carry case
+   * - 19
+     - A gate on the selected head valid lengthened the encoder's worst
+       clk_cli cone.
+     - medium
+     - Each FIFO's own valid is gated ahead of the slot select, at the select
+       gate that takes it, from its head's flags and the two two-bit pointer
+       comparisons of release 2.1's netlist (five x1 spare cells per FIFO).
+     - ``make start-nets`` (SAT proofs of the comparison nets and of the
+       gated valid), ``make start-map-timing`` (the mapped netlist at SS in
+       func and capture before routing) and the sign-off setup of the ECO
+       netlist
+   * - 20
+     - One directed case could not both fail on release 2.1 and test release
+       2.2's margin.
+     - medium
+     - Two directed cases, each repeated with the line stimulus shifted one
+       clk_core cycle at a time across a whole client slot turn.
+     - ``start_loss`` (fails on release 2.1's RTL at some shifts, passes on
+       2.2's at every shift) and ``start_hold`` (passes on 2.2's at every
+       shift), both in the 2.2 bench

@@ -15,6 +15,42 @@ r18's.
 Release history
 ---------------
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 removes a fault of releases 1.0 to 2.1: the encoder started a
+frame toward a client with one egress FIFO entry in hand, so when the store's
+write backlog held back the read of the next entry, the frame reached the
+client pins cut with an error block although the line had not paused, and the
+client's MAC counted a bad frame. It is a metal-only change on the routed
+database of release 2.1, made with the spare cells (*Specification*, *Egress
+start*). For the integrator the following changes.
+
+* The ODTU multiplexer must keep each client's words on ``line_rx`` within
+  the bound of *Interface*, *Line RX*: at most two words of one client in
+  consecutive clk_core cycles and at most three in any eight. Its word
+  interleave of the four tributaries does so. Beyond the bound a frame in
+  progress toward that client may be ended with an error block.
+* A frame starts toward a client only with its end or a second entry in the
+  egress FIFO, so its first block may leave up to two client slots (12.4 ns)
+  later than in release 2.1. The slots in between carry idle or Local Fault
+  blocks, so the PCS deletes them as usual.
+* No cell was added, removed, moved, resized or swapped, so every base layer
+  of release 2.1 is kept. New wiring is on M2 to M4. Four flag nets of the
+  FIFOs' output registers and one comparison net gain a load and are routed
+  again, and their old wires ran up to M7, so M1 to M7 and V1 to V6 change,
+  thirteen masks. V7, M8, V8, M9, V9 and the pad layer are unchanged, the
+  power grid included (``make start-gds-compare``, run r26). No equal net
+  without wires on M5 to M7 carries these signals.
+* The ports, the pins and their order, the outline, the scan chains and the
+  OCC programming are unchanged.
+* 20 more spare cells are used, so 62 of the 294 are in use and 232 stay free
+  (see `Spare cells`_).
+
+The views of release 2.1 must be replaced by the set of release 2.2 as a
+whole. Release 2.2's GDS has the SHA-256 checksum
+``902fa2c70191407c705afa9f9ba8e35d5fc897e908e669ad057f3e9dd16a3d4d``.
+
 Release 2.1
 ~~~~~~~~~~~
 
@@ -54,13 +90,9 @@ The views of release 2.0 must be replaced by the set of release 2.1 as a
 whole. Release 2.1's GDS has the SHA-256 checksum
 ``7528d8e57a2c989e459ead08ed33af26b7fc13e3427bd2b20cba4f65cf85d8a9``.
 
-A fault of releases 2.0 and 2.1 was found after release 2.1 was signed off.
-The encoder starts a frame toward a client with one egress FIFO entry in
-hand, so when the store's write queue takes the client's next reader slot
-right after the start, the frame is cut with an error block at the client
-pins although the line did not pause. The client's MAC counts it as a bad
-frame. The bench met it once in eight runs of ``resets`` with other traffic
-(run r25). It needs an RTL change and is open.
+A fault of releases 2.0 and 2.1 was found after release 2.1 was signed off:
+the encoder starts a frame with one egress FIFO entry in hand (run r25).
+Release 2.2 removes it.
 
 Release 2.0
 ~~~~~~~~~~~
@@ -320,7 +352,9 @@ Group  x (um)   y (um)
 =====  =======  =======
 
 Release 2.1 uses 42 cells from 22 groups, 34 of them west of x = 65 um, where
-18 of the groups stand. The inputs of a used cell leave its group's tie net,
+18 of the groups stand. Release 2.2 uses 20 more from nine groups, all west of
+x = 65 um: four INVx1, eight NAND2x1 and eight NOR2x1, five for each egress
+FIFO (``make start-eco`` reports them). The inputs of a used cell leave its group's tie net,
 and every tie cell still holds the unused inputs of its group. The ten
 flip-flops in use form five synchronizer pairs on scan chain 13. The
 *Specification*, *Spare-cell mapping*, gives the role of every cell, and
@@ -330,13 +364,13 @@ flip-flops in use form five synchronizer pairs on scan chain 13. The
 Cell      In use  Free
 ========  ======  ====
 TIELOx1   0       42
-NAND2x1   2       40
-NOR2x1    5       37
-INVx1     6       36
+NAND2x1   10      32
+NOR2x1    13      29
+INVx1     10      32
 AO22x1    11      31
 BUFx2     8       34
 DFFHQNx1  10      32
-Total     42      252
+Total     62      232
 ========  ======  ====
 
 Clocks

@@ -139,6 +139,13 @@ blocks*.
   characters after the previous /T/. A frame that waits behind another thus
   follows it after 6 to 9 characters, counting /T/, unless owed idle blocks
   come between them.
+* Since release 2.2 a frame starts only when its egress FIFO holds the
+  frame's last entry at its head, or ``START_ENTRIES`` (2) entries, the head
+  included. Until then the client's slot carries what an empty FIFO gives:
+  an idle block, a Local Fault block in its place, or an owed idle. The wait
+  always ends, because the reader starts a frame with at least 16 of its
+  words stored (all of a shorter one), and a frame cut in the store ends
+  with an entry of its own.
 * A frame ends with the terminate type for the bytes in its last block.
 * An ordered-set frame is sent once, as an 8'h4B block between frames, with
   O code 0 for 8'h9C and 4'hF for 8'h5C.
@@ -177,8 +184,12 @@ the frame's last one.
 
 * The deframer cut the frame because its store was full (see *Line RX*).
 * The egress FIFO has no entry when the frame needs its next bytes. This is a
-  starved frame, for example one whose line words pause for longer than the
-  cut-through head start (see *Line RX*).
+  starved frame. Since release 2.2 it happens only when the client's line
+  words pause for longer than the cut-through head start, or come beyond
+  the bound of *Line RX*. In releases 2.0 and 2.1 (and 1.0 to 1.2) a frame
+  could also be starved under the bound, because it started with one FIFO
+  entry in hand and the store's write backlog could hold back the read of
+  its second entry.
 * The egress FIFO is cleared by a reset while the frame is in progress.
 * ``dmp_enable`` of the client falls during the frame.
 
@@ -311,8 +322,23 @@ Line RX
 -------
 
 Words arrive on ``line_rx_data`` with ``line_rx_valid`` high and the client in
-``line_rx_tag``, at up to one per cycle, in any tag order and with gaps. Each
-client's words form its own GFP byte stream.
+``line_rx_tag``, at up to one per cycle and with gaps. Each client's words
+form its own GFP byte stream. The ODTU multiplexer interleaves its four
+tributaries word by word, so one client's words are spread over the line.
+Since release 2.2 the interface bounds them, counted in clk_core cycles:
+
+===============================================  =========
+One client's words                               At most
+===============================================  =========
+In consecutive cycles                            2
+In any 8 consecutive cycles                      3
+Over a long window                               the client's line rate
+===============================================  =========
+
+A run of words beyond this bound is outside the interface. The block then
+still delineates and stores every word, but a frame that is being sent to
+the client at that time may be starved and ended with an error block (see
+*Error blocks*). Releases up to 2.1 allowed the words in any tag order.
 
 Delineation
 ~~~~~~~~~~~

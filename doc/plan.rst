@@ -342,11 +342,73 @@ in normal traffic, and every even depth from 6 to 16 gives the same throughput
 and latency, because a show-ahead FIFO's latency does not depend on its
 depth.
 
-The encoder of releases 2.0 and 2.1 starts a frame with one entry in hand,
-not two, so a reader slot that the store's write queue takes right after the
-start starves the frame with an error block (seen in the ``resets`` run from
-traffic seed 4, ``make resets-seeds``). This is an open fault; the fix, a
-start that waits for a second entry or the frame's end, is an RTL change.
+Egress start
+~~~~~~~~~~~~
+
+Each egress store has one port. A read wins it over a buffered write that
+has not yet waited a cycle, and the reader holds a client's reads back while
+the deframer's write queue for that store holds two words or more, so that
+the queue never overruns. A reader slot of the client is then lost. The
+queue reaches two words when a read delays a buffered write while the
+client's next line word arrives, or when one line word completes two store
+words, which happens only at a frame's end. While the client's line words
+arrive one a cycle the queue never drains, and every reader slot is lost.
+This is why *Line RX* in the interface bounds one client's words to two in
+consecutive cycles and three in any eight cycles.
+
+``make port-search`` tries every line pattern within the bound over 22
+cycles, with one two-word end among them, at every reader slot phase, in a
+cycle model of the write queue, the write buffer and the reader slot:
+
+.. include:: ../runs/r26_port_search.txt
+   :literal:
+
+Under the bound at most one slot in any six consecutive slots of the client
+is lost (six slots are as many as 22 cycles hold), so the longest run of lost
+slots is one. With one word every cycle, which "any tag order" allowed, every
+slot after the first is lost. The model is ours
+and leaves out the deframer's pipeline ahead of the queue, which delays the
+words but does not bunch them. The ``start_hold`` bench case checks the
+result on the RTL.
+
+The encoder takes a client's entries one every 6.206 ns (four clk_cli
+cycles), and the reader delivers one every 3.765 ns (four clk_core cycles)
+when no slot is lost, four cycles after its pick. An entry written to the
+egress FIFO is seen by the read side after 2 to 3 clk_cli cycles (3.10 to
+4.65 ns) and is at the head one cycle later (6.21 ns at most).
+
+Releases 2.0 and 2.1 start a frame as soon as its first entry is at the head,
+at 4.65 ns after that entry's write at the earliest. The second entry is
+needed 6.206 ns later, so it must be written within 4.65 ns of the first.
+One lost slot puts it 7.53 ns behind, and the frame is starved when the
+client's encoder slot falls early enough, in about one line phase in five.
+
+Since release 2.2 a frame starts only with ``START_ENTRIES`` = 2 entries in
+the FIFO (the head and one seen behind it), or with its last entry at the
+head. The start is then at least 3.10 ns after the second entry's write,
+and the third entry is needed 12.41 ns after the start, so it must be
+written within 9.31 ns of the second. With one lost slot it is written
+7.53 ns after the second, which leaves 1.78 ns. Two lost slots (11.29 ns)
+would starve the frame, which the bound excludes. ``START_ENTRIES`` = 2 is
+therefore enough, and the gate needs only the FIFO's pointer comparison.
+
+Later in the frame the FIFO level rises, because the reader delivers at
+least five entries in any six of the client's slots (22.6 ns) while the
+encoder takes 3.6. Entry k is needed 6.206 (k - 1) ns after the start and
+written at most 3.765 (k - 2 + ceil((k - 2) / 6)) ns after the second, so
+the margin grows from 1.78 ns at the third entry. Once the FIFO is full
+its six entries and output register cover 43 ns of held reads. Frames of one
+entry, ordered sets and cut frames carry their end in the first entry and
+never wait. A waiting slot goes out as an idle block, a Local Fault block in
+its place or an owed idle, so the lane rate rule of *Client TX* holds. The
+start moves by at most two client slots (12.4 ns), which adds to the
+demapper's latency and not to the mapper's, which the latency target
+covers.
+
+Releases 1.0 to 1.2 carry the same fault: at commits e20c123, a259772 and
+2eea1f9 the encoder's start condition, the reader's hold on the write
+backlog, the store's port rule and the FIFO's read side read as in release
+2.0. We did not run their benches with the new cases.
 
 Clocks, resets and modes
 ------------------------
