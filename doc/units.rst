@@ -187,6 +187,11 @@ Units
   clk_cli cycle and a gate's enable is due a leaf level before its
   registers' clock edge. The egress FIFOs keep the default 0. The output
   register has its own gate on the read side, opened by each load.
+  Since release 2.2 ``rd_more`` is high while the read pointer differs from
+  the synchronized write pointer, that is while an entry waits behind the
+  output register. The top level gates each egress FIFO's ``rd_valid`` into
+  the encoder with it: an entry with ``sof`` and without ``eof`` is seen only
+  while ``rd_more`` is high (``START_ENTRIES`` = 2).
 
 ``map_builder`` (clk_core, one per client)
   ``clk``, ``test_en``, ``rst``; FIFO read side ``fifo_valid``,
