@@ -149,10 +149,10 @@ START_DB   := $(START_RESULTS)/6_final.odb
 START_SPEF := $(START_RESULTS)/6_final.spef
 
 .PHONY: start-checks
-start-checks:
+start-checks: start-src
 	$(MAKE) start-nets
 	$(MAKE) lf-scan-check LF_NETLIST=$(START_NETLIST)
-	$(MAKE) lf-reset-check LF_SYNTH=$(START_SYNTH) LF_NETLIST=$(START_NETLIST) LF_SRC=$(START_SRC) \
+	$(MAKE) lf-reset-check LF_SYNTH=$(START_SYNTH) LF_NETLIST=$(START_NETLIST) \
 	  LF_RTL_FILES="$(START_SRC)/rtl/lumbyn_pkg.sv $(filter-out $(START_SRC)/rtl/lumbyn_pkg.sv,$(wildcard $(START_SRC)/rtl/*.sv)) \
 	  $(PROJECT_DIR)/sim/fakeram_256x64.v $(PROJECT_DIR)/sim/asap7_cells.v"
 	$(MAKE) start-gds-compare
