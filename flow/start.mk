@@ -165,9 +165,11 @@ start-checks: start-src
 
 # After release 2.2's sign-off run: the ring ports with its parasitics, and
 # the capture-mode exceptions classed on its final database
+START_RING_SPEF ?= $(BUILD_DIR)/signoff/lumbyn_gfp_start/parasitics/SS.spef
+
 .PHONY: start-studies
 start-studies:
-	$(MAKE) ring-ports RING_DB=$(START_DB) RING_SPEF=$(BUILD_DIR)/signoff/lumbyn_gfp_start/parasitics/SS.spef \
+	$(MAKE) ring-ports RING_DB=$(START_DB) RING_SPEF=$(START_RING_SPEF) \
 	  RING_OUT=$(START_CHECKS)/ring_ports.txt CHECKS_DIR=$(START_CHECKS)
 	$(MAKE) exceptions EXCEPTIONS_DB=$(START_DB) EXCEPTIONS_SPEF=$(START_SPEF) CHECKS_DIR=$(START_CHECKS)
 

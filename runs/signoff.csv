@@ -47,3 +47,19 @@ lumbyn_gfp_lf,setup_slack_ns,0.041296
 lumbyn_gfp_lf,synth_cells,58488
 lumbyn_gfp_lf,timed_endpoints,105967
 lumbyn_gfp_lf,wire_length_um,418432
+lumbyn_gfp_start,bench_demapper_blocks_per_kcycle,1000
+lumbyn_gfp_start,bench_latency_ps,11992
+lumbyn_gfp_start,bench_mapper_blocks_per_kcycle,1000
+lumbyn_gfp_start,cell_area_um2,11721.4
+lumbyn_gfp_start,core_area_um2,29700.6
+lumbyn_gfp_start,die_area_um2,31240.2
+lumbyn_gfp_start,excepted_endpoints,26702
+lumbyn_gfp_start,exceptions,40
+lumbyn_gfp_start,hold_slack_ns,0.018019
+lumbyn_gfp_start,max_delays_ns,20.4927
+lumbyn_gfp_start,period_ns,0.9412
+lumbyn_gfp_start,power_mw,37.3161
+lumbyn_gfp_start,setup_slack_ns,0.041296
+lumbyn_gfp_start,synth_cells,58485
+lumbyn_gfp_start,timed_endpoints,105967
+lumbyn_gfp_start,wire_length_um,419252

@@ -5,28 +5,124 @@ back, with preamble and ordered-set transparency. It is one of ten slices of a
 400G muxponder and is implemented flat on ASAP7 as the block `lumbyn_gfp`, with
 eight `fakeram_256x64` frame stores, at 1.0625 GHz on the line side and
 644.53125 MHz on the client side. Since release 2.0 its register banks and
-store clocks are gated in the RTL, and since release 2.1 a client whose line
+store clocks are gated in the RTL, since release 2.1 a client whose line
 is out of SYNC gets Local Fault in place of idles, a metal-only change on
-release 2.0's layout. The specification is in
+release 2.0's layout, and since release 2.2 a frame toward a client starts
+only with its end or a second entry in hand, a metal-only change on release
+2.1's layout. The specification is in
 [doc/](doc/index.rst): the plan (`doc/plan.rst`), the interface document
 (`doc/interface.rst`), the unit interfaces, the design review table and the
 integration notes.
 
 ![Placed cells of lumbyn_gfp coloured by unit](doc/images/placement_units.png)
 
-The picture shows the placed cells of release 2.1's layout (run r23)
+The picture shows the placed cells of release 2.2's layout (run r26)
 coloured by unit (`make unit-picture`). The mapper runs west to east through
 the north half, from the parser and the ingress lanes under their stores to
 the packer in the north-east beside the line pins. The demapper runs back
 through the south half, from the cHEC hunt beside the line pins through the
 deframer in the middle band to the egress lanes, the encoder and the counters
 in the west. The magenta marks are the 487 clock gates, each beside the bank
-that it clocks, the yellow marks the 42 groups of spare cells, and the cyan
-marks the 42 spare cells that release 2.1 uses. The OCCs (red frames) sit
+that it clocks, the yellow marks the 42 groups of spare cells, the cyan
+marks the 42 spare cells that release 2.1 uses, and the green marks the 20
+that release 2.2 adds. The OCCs (red frames) sit
 beside the clock pins of their clocks. A routed view on M7 is in
 `doc/images/routed.png` (`make picture`).
 
 ## Status
+
+### Release 2.2: the egress start fault, on the spare cells
+
+**Release 2.2 is a candidate at this commit: the change, its own checks
+and sign-off's layout, timing, logic and function checks are done (run r26),
+and the release runs, `make signoff` on a clean checkout and the
+`--release` run, have not run yet.** Release 2.1 (commit f078f07) is the
+signed-off release until they pass.
+
+Releases 1.0 to 2.1 could end a frame toward a client in an error block
+under ordinary traffic: the encoder started it with one egress FIFO entry in
+hand, and a reader slot lost to the store's write backlog right after the
+start starved it. Release 2.2 starts a frame only when the FIFO holds its
+end at the head or a second entry behind it (`START_ENTRIES` = 2), and the
+interface bounds one client's line words (two in consecutive clk_core
+cycles, three in any eight), from which the specification derives one lost
+reader slot at most in a run and 1.78 ns of margin at the third entry
+(*Specification*, *Egress start*). The change is five x1 spare cells per
+egress FIFO on release 2.1's routed database, gating the FIFO's valid at the
+encoder's slot select with the FIFO's own pointer comparisons, and no cell
+is added, removed, resized or moved (run r26, `runs/r26_egress_start.rst`).
+
+Release 2.1's RTL, bench and model patches in `eco/lf/` stay as they are;
+release 2.2's are `eco/start/`, applied after them by `make start-src`, and
+its layout is `make start-eco`. `make signoff` builds release 2.0's
+database, release 2.1's change, release 2.2's change, our own checks of it
+and the sign-off run of `signoff/lumbyn_gfp_start.toml`. Release 2.1 stays
+buildable from commit f078f07.
+
+| Target | Release 2.2 (run r26) | Release 2.1 (run r23) |
+|---|---|---|
+| Metal-only: cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off frozen check) | |
+| Nets rerouted, at most the 53 changed plus 3 | 53 | 100 |
+| Unchanged layers | every base layer, V7, M8, V8, M9, V9 and the pad layer (sign-off frozen check and `make start-gds-compare`) | |
+| Changed masks against release 2.1 | M1 to M7 and V1 to V6 (`make start-gds-compare`) | M1 to M6, V1 to V5 against 2.0 |
+| Spare cells | 20 more in 9 groups west of x = 65 um (4 INV, 8 NAND2, 8 NOR2), 62 in use, 232 free | 42 in use |
+| Mapped netlist, SS, wires from placement | worst path through a new cell +295.7 ps (func and capture), clk_cli worst in func unchanged at +147.7 ps (`make start-map-timing`) | |
+| Power at most 50 mW | 37.32 mW | 37.31 mW |
+| Setup at SS, every mode | +41.3 ps | +41.3 ps |
+| Hold at FF, every mode | +18.0 ps | +17.7 ps |
+| Slew, port budgets, clock slew and port skew | pass | pass |
+| Ring ports | +3,864.8 ps setup, +32.8 ps hold at worst | the same |
+| Insertion at most 350 ps, skew at most 80 ps | clk_core 312.6/193.3 ps, skew 31.7/22.6 ps; clk_cli 230.9/138.8 ps, skew 19.7/17.3 ps (SS/FF) | the same |
+| Static drop at most 3% | 1.13% | 1.13% |
+| Equivalence with the patched RTL | sign-off equiv passes; rtl in the release runs | pass |
+| Crossings | 20 of 20 | 20 of 20 |
+| Net proofs | the eight comparison nets of 2.1 and the four gated valids of 2.2 proved by SAT (`make start-nets`) | |
+| Scan flush | 17,050 flip-flops on the chains, as in 2.1 | |
+| Resets run, traffic seeds 1 to 8 | pass on 2.2's RTL (`make start-resets-seeds`) | seeds 4, 5, 6, 8 fail |
+| Directed start cases (end of `egress_burst`) | `start_loss` fails on 2.1's RTL at shifts 4 and 5 (shift 5 alone in its own run) and passes on 2.2's at every shift; `start_hold` loses the third entry's reader slot and passes on 2.2's at every shift | |
+
+Figures come from run r26 (`runs/r26_egress_start.rst`): sign-off's
+layout, timing and logic checks on release 2.2's final database
+(`--only`, out folder `start_a`), its function checks (`make
+start-function`: bench 18 of 18, coverage, mutants), our own checks (`make
+start-checks`, `make start-studies`) and the mapping runs. Coverage by the
+locked-style bench alone is 99.6% of lines and 98.4% of branches, as in
+release 2.1.
+
+Closed for release 2.2:
+
+- The bound on one client's line words in the interface, `START_ENTRIES`,
+  the FIFO's cover and the start rule in the specification, the start rule
+  and the starvation cases in the interface, the burst bound, the start
+  rule, the changed masks, the spare cells and the GDS checksum in the
+  integration notes, and review findings 18 to 20 with their tests.
+- Releases 1.0 to 1.2 carry the same fault: their encoder start, reader
+  hold, store port and FIFO read side read as in release 2.0 (not run).
+- RTL, bench and model as patches on release 2.1's; the bench and model
+  patch corrects the model's gap after a flush and takes a frame's fate from
+  its start, adds the two directed cases at the end of `egress_burst`, keeps
+  the loopback within the bound through an interleaver, and checks the bound
+  at the line RX pins in every must-carry case. A fault that removes the
+  wait fails the bench.
+- The mapping, its SAT proofs and its timing before routing, the metal-only
+  ECO, the frozen sign-off configuration and the GDS comparison with
+  release 2.1.
+
+Open:
+
+- The release runs of release 2.2.
+- drc over the changed nets: the draws of seeds 3, 6 and 15 passed; seed 12,
+  which completes the 29 windows over the changed nets with them, is
+  running. Windows 9,10 and 14,10 over release 2.1's nets were not drawn by
+  any of 50 seeds tried (1 to 31 and 33 to 51); see
+  `runs/r26_egress_start.rst`.
+- The cause of r23's gate-level failure is not established (see
+  `runs/r26_egress_start.rst`): on release 2.1's routed netlist the resets
+  run from seeds 4 to 19 showed the start fault's signature twice (seed 4
+  at 1,316 ns, seed 9 at 24,852 ns, where r23 failed at 24,845 ns), but not
+  r23's message.
+- The synthesis team's equivalence checker was not run on release 2.2's
+  netlist; it gave no answer on release 2.1's (run r25).
 
 ### Release 2.1: Local Fault as a metal-only change
 
@@ -330,7 +426,9 @@ Known weaknesses:
 
 The test command is `make -j2 ci` (what `.ci/run` calls on a clean checkout). It
 renders every document, runs the sign-off command's function checks (lock,
-design, bench, coverage, mutants), the gate bench and the counter check,
+design, bench, coverage, mutants) on the locked configuration and on release
+2.2's (with its faults), release 2.2's resets run from eight seeds, the gate
+bench and the counter check,
 synthesis, the flow through global
 placement with the floorplan and scan check and its moved-pin fault run,
 equivalence of the placed netlist with the RTL, and the early sign-off run on
@@ -366,14 +464,21 @@ placement and equivalence.
 | `make handoff` | Views for the slice integrator into `build/handoff/` (after the sign-off run, whose parasitics it takes) |
 | `make pin-table` | The pin table of the integration notes, from the final DEF |
 | `make bench` | The testbench in Verilator, every run or those named |
-| `make resets-seeds`, `make lf-resets-seeds` | The bench's `resets` run from Verilator seeds 1 to 8 on release 2.0's RTL or release 2.1's patched copy (`SEEDS_LIST` for others); a listed miss that fails seeds 4, 5, 6 and 8 |
+| `make resets-seeds`, `make lf-resets-seeds`, `make start-resets-seeds` | The bench's `resets` run from Verilator seeds 1 to 8 on release 2.0's RTL, release 2.1's or release 2.2's patched copy (`SEEDS_LIST` for others); 2.0 and 2.1 fail seeds 4, 5, 6 and 8 (a listed miss), 2.2 passes all eight and runs in CI |
+| `make start-src`, `make start-synth` | Release 2.2's patched copy of the sources (`eco/lf/` then `eco/start/`) in `build/start/src`, and its synthesis |
+| `make start-map`, `make start-map-timing` | Release 2.2's mapping onto the spare cells alone, and static timing of it and of release 2.1 at SS in func and capture with wires estimated from placement |
+| `make start-eco` | Release 2.2's metal-only change on release 2.1's final database: `build/flow/results/start_final.def` and `start_final.gds` |
+| `make start-checks`, `make start-studies` | Our own checks of release 2.2 (net proofs, scan flush, four-state TX pins, GDS layers against 2.1, reset, OCC, latency, clocks, figures, hold list), and the ring ports and capture exceptions after its sign-off run |
+| `make start-nets`, `make start-nets-fault` | SAT proofs of the comparison nets that release 2.2 reads and of its gated valids, and the same on two bad claims, which must fail |
+| `make port-search` | Lost reader slots under the interface's bound on one client's line words, in a cycle model of one store's port |
+| `make start-function` | `signoff run --only lock,design,bench,coverage,mutants,faults` on release 2.2's configuration |
 | `make gate-bench` | The testbench with the clock-gate enable checks of `tests/gating/` bound into the units (`GATE_DUTY=1` prints each gate's enable duty) |
 | `make counter-check` | The split counters against a plain 32-bit count through eight wraps of the low half |
 | `make power-units` | Sign-off's power of a run (`POWER_RUN`) by unit and class, checked against its figures |
 | `make outline-compare` | Die, core, pin order, ring pairs, store rows and bump lattice against release 1.2's final DEF (reduced copy in `tests/cases/`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make equivalence` | Equivalence of the synthesized netlist, or of `NETLIST=path` with scan held off |
-| `make signoff` | The level from a clean checkout: synthesis to GDS with the routed-design ECO, our own checks, equivalence of the final netlist, and the whole sign-off run of `signoff/lumbyn_gfp.toml` (`SIGNOFF_ARGS=--record` to record its figures) |
+| `make signoff` | The level from a clean checkout: synthesis to GDS with the routed-design ECO (release 2.0), release 2.1's and release 2.2's changes, our own checks of release 2.2, and the whole sign-off run of `signoff/lumbyn_gfp_start.toml` (`SIGNOFF_ARGS=--record` to record its figures) |
 | `make ci` | What CI runs |
 
 A flow stage is redone when the content of its inputs changes. `build/` should
