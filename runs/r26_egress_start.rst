@@ -180,8 +180,23 @@ The drc draws depend on the seed alone: seed 3 drew the same 66 windows on
 release 2.2's layout as on release 2.1's. Of the draws known, seeds 3, 6, 12
 and 15 together cover the 29 windows over the changed nets that
 ``flow/report/eco_windows.py`` finds between release 2.1's and 2.2's final
-DEF. Windows 9,10 and 14,10, over release 2.1's changed nets, were drawn by
+DEF. ``signoff run signoff/lumbyn_gfp_start.toml --only drc --seed N -j 3``,
+each with its own ``--out``, passed for all four on release 2.2's GDS
+(1,440 to 1,732 s each, beside other runs), with no marker in a judged rule.
+
+====  ====================  ==============================
+Seed  New windows (of 330)  New over the changed nets (29)
+====  ====================  ==============================
+3     66                    12
+6     51                    10
+12    31                    5
+15    31                    2
+All   179                   29
+====  ====================  ==============================
+
+Windows 9,10 and 14,10, over release 2.1's changed nets, were drawn by
 none of 50 seeds (1 to 31 and 33 to 51; seeds 21 and above were started
-only until their window files existed). Both lie mostly over an ingress
-store, where the draws rarely fall: 56 windows, most of them over the
-stores, were drawn by none of the 50.
+only until their window files existed). Window 9,10 lies almost wholly
+over an ingress store and 14,10 in part over one, and the draws rarely fall
+there: 56 windows, most of them over the stores, were drawn by none of the
+50.

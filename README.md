@@ -111,11 +111,11 @@ Closed for release 2.2:
 Open:
 
 - The release runs of release 2.2.
-- drc over the changed nets: the draws of seeds 3, 6 and 15 passed; seed 12,
-  which completes the 29 windows over the changed nets with them, is
-  running. Windows 9,10 and 14,10 over release 2.1's nets were not drawn by
-  any of 50 seeds tried (1 to 31 and 33 to 51); see
-  `runs/r26_egress_start.rst`.
+- Windows 9,10 and 14,10 over release 2.1's changed nets were not drawn by
+  any of 50 drc seeds tried (1 to 31 and 33 to 51), so drc has not checked
+  them on any release; see `runs/r26_egress_start.rst`. The draws of seeds
+  3, 6, 12 and 15 passed on release 2.2's GDS and cover all 29 windows over
+  its changed nets (179 of 330 windows in all).
 - The cause of r23's gate-level failure is not established (see
   `runs/r26_egress_start.rst`): on release 2.1's routed netlist the resets
   run from seeds 4 to 19 showed the start fault's signature twice (seed 4
