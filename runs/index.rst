@@ -270,3 +270,4 @@ Records:
 * `Release 2.1: rebuild from the committed files and sign-off's gate-level simulation <r24_rebuild.rst>`_
 * `Release 2.1: the clean-checkout run and the release run <r25_release.rst>`_
 * `Release 2.2: the egress start fault as a metal-only change on release 2.1 <r26_egress_start.rst>`_
+* `Release 2.2: the clean-checkout run and the release run <r27_release.rst>`_

@@ -33,11 +33,14 @@ beside the clock pins of their clocks. A routed view on M7 is in
 
 ### Release 2.2: the egress start fault, on the spare cells
 
-**Release 2.2 is a candidate at this commit: the change, its own checks
-and sign-off's layout, timing, logic and function checks are done (run r26),
-and the release runs, `make signoff` on a clean checkout and the
-`--release` run, have not run yet.** Release 2.1 (commit f078f07) is the
-signed-off release until they pass.
+**Release 2.2 is commit 2314336, signed off.** `make signoff` on a clean
+checkout of 2314336 ended in SIGNOFF PASS with 30 checks passed, and the
+release run on another clean checkout of it, with the locked limits,
+testbench and model compared, ended in SIGNOFF PASS with 31 checks passed,
+frozen 11 of 11, goals 10 of 10, faults 2 of 2 and 18 of 18 recorded
+figures within tolerance (run r27, `runs/signoff_clean_2314336.txt` and
+`runs/signoff_release_2314336.txt`). Both rebuilt r26's final DEF and GDS
+byte for byte. The commits after 2314336 record runs and documents only.
 
 Releases 1.0 to 2.1 could end a frame toward a client in an error block
 under ordinary traffic: the encoder started it with one egress FIFO entry in
@@ -74,7 +77,7 @@ buildable from commit f078f07.
 | Ring ports | +3,864.8 ps setup, +32.8 ps hold at worst | the same |
 | Insertion at most 350 ps, skew at most 80 ps | clk_core 312.6/193.3 ps, skew 31.7/22.6 ps; clk_cli 230.9/138.8 ps, skew 19.7/17.3 ps (SS/FF) | the same |
 | Static drop at most 3% | 1.13% | 1.13% |
-| Equivalence with the patched RTL | sign-off equiv passes; rtl in the release runs | pass |
+| Equivalence with the patched RTL | sign-off equiv and rtl pass (r27) | pass |
 | Crossings | 20 of 20 | 20 of 20 |
 | Net proofs | the eight comparison nets of 2.1 and the four gated valids of 2.2 proved by SAT (`make start-nets`) | |
 | Scan flush | 17,050 flip-flops on the chains, as in 2.1 | |
@@ -110,7 +113,10 @@ Closed for release 2.2:
 
 Open:
 
-- The release runs of release 2.2.
+- `tb/pending` keeps its two rows for releases 2.0 and 2.1 (and 1.0 to 1.2
+  for the design fault); release 2.2 removes both.
+- `resets` from further random starts was not run on release 2.2's routed
+  netlist beyond sign-off's three starts and all ones (run r27).
 - Windows 9,10 and 14,10 over release 2.1's changed nets were not drawn by
   any of 50 drc seeds tried (1 to 31 and 33 to 51), so drc has not checked
   them on any release; see `runs/r26_egress_start.rst`. The draws of seeds
