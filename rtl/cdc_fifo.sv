@@ -23,7 +23,8 @@ module cdc_fifo
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_valid,
-  output logic             rd_clear
+  output logic             rd_clear,
+  output logic             rd_more
 );
 
   localparam int CODES = 2 * DEPTH;
@@ -259,6 +260,8 @@ module cdc_fifo
   logic [PW-1:0]    rd_index_next;
 
   assign rd_valid = out_valid && !rd_clearing;
+  // Entries behind the output register, as the read side sees them
+  assign rd_more = rd_gray != wr_gray_at_rd;
   assign rd_data = out_data;
   assign rd_pop = rd_en && rd_valid;
   assign rd_load = !rd_clearing && (rd_gray != wr_gray_at_rd) && (!out_valid || rd_pop);

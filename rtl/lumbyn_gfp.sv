@@ -210,7 +210,8 @@ module lumbyn_gfp (
       .rd_en    (ing_rd_pop[c]),
       .rd_data  (ing_rd_data[c]),
       .rd_valid (ing_rd_valid[c]),
-      .rd_clear (ing_rd_clear[c])
+      .rd_clear (ing_rd_clear[c]),
+      .rd_more  ()
     );
 
     map_builder u_builder (
@@ -364,6 +365,8 @@ module lumbyn_gfp (
   blk_entry_t  egr_rd_data [CLIENTS];
   logic [3:0]  egr_rd_pop;
   logic [3:0]  egr_rd_clear;
+  logic [3:0]  egr_rd_more;
+  logic [3:0]  egr_start_valid;
 
   for (genvar c = 0; c < CLIENTS; c++) begin : u_egr
     gfp_store u_store (
@@ -396,8 +399,20 @@ module lumbyn_gfp (
       .rd_en    (egr_rd_pop[c]),
       .rd_data  (egr_rd_data[c]),
       .rd_valid (egr_rd_valid[c]),
-      .rd_clear (egr_rd_clear[c])
+      .rd_clear (egr_rd_clear[c]),
+      .rd_more  (egr_rd_more[c])
     );
+
+    // Release 2.2: the encoder sees a frame's first entry only when the frame
+    // also ends in it, or when a second entry is behind it (START_ENTRIES).
+    // Ordered sets and err entries carry the frame's end, and entries that are
+    // not starts pass, so only a start waits, and a second entry always comes.
+    assign egr_start_valid[c] = egr_rd_valid[c]
+        && (egr_rd_more[c] || !egr_rd_data[c].sof || egr_rd_data[c].eof);
+  end
+
+  if (START_ENTRIES != 2) begin : g_start_entries
+    $error("the egress start gate serves START_ENTRIES = 2 alone");
   end
 
   dmp_reader u_reader (
@@ -424,11 +439,30 @@ module lumbyn_gfp (
     .fifo_wr_ready    (egr_wr_ready)
   );
 
+  // Local Fault flags: each client's hunt state and the core reset
+  // into clk_cli through two flip-flops without a reset. The second flip-flop
+  // holds the inverse of the first: lf_out_of_sync[c] is high while client c's
+  // hunt is not in SYNC, lf_core_up is low while the core domain is in reset.
+  // core_rst is set by rst_core_n without clk_core edges.
+  logic [3:0] lf_in_sync_meta;
+  logic [3:0] lf_out_of_sync;
+  logic       lf_core_rst_meta;
+  logic       lf_core_up;
+
+  always_ff @(posedge cli_clk) begin
+    lf_in_sync_meta <= in_sync_core;
+    lf_out_of_sync <= ~lf_in_sync_meta;
+    lf_core_rst_meta <= core_rst;
+    lf_core_up <= !lf_core_rst_meta;
+  end
+
   dmp_encoder u_encoder (
     .clk        (cli_clk),
     .test_en    (scan_en),
     .rst        (cli_rst),
-    .fifo_valid (egr_rd_valid),
+    .lf_out_of_sync (lf_out_of_sync),
+    .lf_core_up (lf_core_up),
+    .fifo_valid (egr_start_valid),
     .fifo_data  (egr_rd_data),
     .fifo_clear (egr_rd_clear),
     .fifo_pop   (egr_rd_pop),

@@ -8,6 +8,10 @@ package lumbyn_pkg;
   localparam int MAX_PAYLOAD_BYTES = 2008;
   localparam int OS_SPACING = 8;
   localparam int START_WORDS = 16;
+  // Entries in an egress FIFO, the head included, before the encoder starts a
+  // frame that does not end in its first entry. The gate in lumbyn_gfp
+  // compares the FIFO's pointers, so it serves the value 2 alone.
+  localparam int START_ENTRIES = 2;
   localparam int ACCEPT_WORDS = 32;
   localparam int SNAPSHOT_TIMEOUT = 64;
 
