@@ -198,12 +198,10 @@ module map_parser
 
     // Stream position
     // A block with a bad sync header or an unknown type also ends the frame, so that the
-    // idle after an errored terminate is not counted as a second error.
+    // idle after an errored terminate is not counted as a second error. A start sets it
+    // below only where the start begins a frame.
     if (bad || is_idle || is_os0 || is_os4 || is_term) begin
       n_in_frame = 1'b0;
-    end
-    if (is_s0 || is_s4) begin
-      n_in_frame = 1'b1;
     end
 
     // Abort left over from a refused entry
@@ -257,9 +255,14 @@ module map_parser
 
     // Frame start
     // A start that finds the slot taken by an abort is skipped whole. That needs a FIFO
-    // that refused an entry of the frame before, or a start inside a frame.
+    // that refused an entry of the frame before, or a start inside a frame. A start with a
+    // code error, or one inside a frame that lost its slot to the old frame's abort, begins
+    // no frame, so the client is outside one and the new frame's terminate is an error. A
+    // start that the FIFO refuses, or that meets an abort left over between frames, still
+    // begins a frame, which is then discarded whole without errors.
     if (is_s0 || is_s4) begin
       n_fwd = 1'b0;
+      n_in_frame = !enable || (!code_err && !(s_in_frame && write));
       if (enable && !code_err && !write) begin
         write = 1'b1;
         entry.sof = 1'b1;
