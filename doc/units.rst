@@ -216,6 +216,12 @@ Units
   ``clk``, ``test_en``, ``rst``, ``line_rx_data[63:0]``, ``line_rx_valid``,
   ``line_rx_tag[1:0]`` (pins, registered inside), ``in_sync[3:0]``, the
   delineated word stream to the deframer (its own choice), ``ev_hec_err[3:0]``.
+  Each client word goes to the deframer five clk_core edges after the edge
+  that samples it (``dl_valid``), with lane masks of its payload area, its
+  type header end and a frame's last byte. The cHEC is checked on the last
+  three bytes of the client's previous word and all of its current one, so a
+  header is decided with the word in which it ends, and no word waits for the
+  client's next one.
 
 ``dmp_deframer`` (clk_core)
   ``clk``, ``test_en``, ``rst``. Descrambling, tHEC and UPI checks, byte
@@ -342,7 +348,7 @@ Unit              Gated banks and their enables
                   Each read-ahead entry (``u_ahead_gate``): store data for
                   that entry. Read addresses of all clients
                   (``u_address_gate``): any read launch.
-``dmp_hunt``      Per client, the previous word (``u_prev_word_gate``): a
+``dmp_hunt``      Per client, the previous word's last three bytes (``u_prev_word_gate``): a
                   word of the client. Gap count (``u_gap_gate``): a
                   candidate-stage word of the client. Carried type header
                   end (``u_carry_gate``): a header found and passed in the

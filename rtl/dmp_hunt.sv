@@ -1,11 +1,13 @@
 // cHEC hunt and frame delineation for the line RX words.
 // Each client's GFP stream is delineated on its own (HUNT, PRESYNC, SYNC),
 // with its state in per-client registers and one datapath selected by the
-// tag. We check a client's headers one client word late, on the window of its
-// previous and current words, so the eight alignments of the previous word
-// also catch headers that run into the current word. The delayed word leaves
-// with lane masks of its payload area, its last type header byte and the
-// last byte of a frame.
+// tag. We check a client's headers on a window of the last three bytes of its
+// previous word and all of its current word, so the eight alignments cover
+// every header that ends in the current word, and the current word leaves at
+// once with lane masks of its payload area, its last type header byte and the
+// last byte of a frame. A header that starts in lanes 5 to 7 is checked with
+// the client's next word, but the word it starts in already knows its place
+// from the PLI, so no word waits for the client's next one.
 module dmp_hunt
   import lumbyn_pkg::*;
 (
@@ -78,13 +80,16 @@ module dmp_hunt
     in_data <= line_rx_data;
   end
 
-  // Previous and current word of the client
-  logic [3:0][63:0] prev_word;
+  // Tail of the previous word and the current word of the client
+  localparam int TAIL_BITS = 24;
+  localparam int WINDOW_BITS = TAIL_BITS + 64;
+
+  logic [3:0][TAIL_BITS-1:0] prev_word;
   logic [3:0]   have_prev;
   logic         win_valid;
   logic [1:0]   win_tag;
   logic         win_have;
-  logic [127:0] win_bytes;
+  logic [WINDOW_BITS-1:0] win_bytes;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,41 +105,37 @@ module dmp_hunt
     end
   end
 
-  // The low 40 window bits are never read and are trimmed in synthesis, so
-  // they stay here and only [127:40] is gated.
-  localparam int WINDOW_LOW = 40;
-  localparam int WINDOW_GATES = gates_for(128 - WINDOW_LOW);
+  localparam int WINDOW_GATES = gates_for(WINDOW_BITS);
 
-  logic [127:0] win_next;
+  logic [WINDOW_BITS-1:0] win_next;
 
   assign win_next = {prev_word[in_tag], in_data};
 
   always_ff @(posedge clk) begin
     win_tag <= in_tag;
-    win_bytes[WINDOW_LOW-1:0] <= win_next[WINDOW_LOW-1:0];
   end
 
-  // Previous word per client, first stage behind the pin registers
-  localparam int WORD_GATES = gates_for(64);
-  localparam int WORD_SLICE = 64 / WORD_GATES;
+  // Previous word's tail per client, first stage behind the pin registers
+  localparam int TAIL_GATES = gates_for(TAIL_BITS);
+  localparam int TAIL_SLICE = TAIL_BITS / TAIL_GATES;
 
   logic [3:0] prev_word_enable;
 
   for (genvar c = 0; c < 4; c++) begin : g_prev_word
-    logic [WORD_GATES-1:0] prev_word_clock;
+    logic [TAIL_GATES-1:0] prev_word_clock;
 
     assign prev_word_enable[c] = in_valid && in_tag == 2'(c);
 
-    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(WORD_GATES)) u_prev_word_gate (
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(TAIL_GATES)) u_prev_word_gate (
       .clk     (clk),
       .en      (prev_word_enable[c]),
       .test_en (test_en),
       .gclk    (prev_word_clock)
     );
 
-    for (genvar g = 0; g < WORD_GATES; g++) begin : g_slice
+    for (genvar g = 0; g < TAIL_GATES; g++) begin : g_slice
       always_ff @(posedge prev_word_clock[g]) begin
-        prev_word[c][g * WORD_SLICE +: WORD_SLICE] <= in_data[g * WORD_SLICE +: WORD_SLICE];
+        prev_word[c][g * TAIL_SLICE +: TAIL_SLICE] <= in_data[g * TAIL_SLICE +: TAIL_SLICE];
       end
     end
   end
@@ -153,15 +154,16 @@ module dmp_hunt
   );
 
   for (genvar g = 0; g < WINDOW_GATES; g++) begin : g_win_bytes
-    localparam int LOW = WINDOW_LOW + g * GATE_SINKS;
-    localparam int WIDTH = (128 - LOW < GATE_SINKS) ? 128 - LOW : GATE_SINKS;
+    localparam int LOW = g * GATE_SINKS;
+    localparam int WIDTH = (WINDOW_BITS - LOW < GATE_SINKS) ? WINDOW_BITS - LOW : GATE_SINKS;
 
     always_ff @(posedge win_bytes_clock[g]) begin
       win_bytes[LOW +: WIDTH] <= win_next[LOW +: WIDTH];
     end
   end
 
-  // Header check at the eight alignments of the previous word
+  // Header check at the eight alignments of the window. Alignments 0 to 2
+  // start in the previous word's tail, so they need one.
   logic [7:0]  hdr_match;
   logic [7:0]  hdr_fits;
   logic [7:0]  hdr_short;
@@ -172,8 +174,8 @@ module dmp_hunt
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       logic [31:0] header;
-      header = win_bytes[127 - 8 * p -: 32] ^ CORE_XOR;
-      hdr_match[p] = win_have && (crc16(header[31:16]) == header[15:0]);
+      header = win_bytes[WINDOW_BITS - 1 - 8 * p -: 32] ^ CORE_XOR;
+      hdr_match[p] = (win_have || p >= 3) && (crc16(header[31:16]) == header[15:0]);
 
       // In HUNT a header must also give a length that we carry. A chance cHEC
       // match in payload could otherwise hold PRESYNC for up to 64 KB.
@@ -191,7 +193,7 @@ module dmp_hunt
 
   logic        chk_valid;
   logic [1:0]  chk_tag;
-  logic [71:0] chk_bytes;
+  logic [WINDOW_BITS-1:0] chk_bytes;
   logic [7:0]  chk_match;
   logic [7:0]  chk_fits;
   logic [7:0]  chk_short;
@@ -214,8 +216,7 @@ module dmp_hunt
   end
 
   // Check stage data, loaded with win_valid
-  localparam int BYTE_GATES = gates_for(72);
-  localparam int BYTE_SLICE = 72 / BYTE_GATES;
+  localparam int BYTE_GATES = gates_for(WINDOW_BITS);
   localparam int GAP_GATES = gates_for(8 * 17);
   localparam int GAP_GROUP = 8 / GAP_GATES;
 
@@ -238,8 +239,11 @@ module dmp_hunt
   );
 
   for (genvar g = 0; g < BYTE_GATES; g++) begin : g_chk_bytes
+    localparam int LOW = g * GATE_SINKS;
+    localparam int WIDTH = (WINDOW_BITS - LOW < GATE_SINKS) ? WINDOW_BITS - LOW : GATE_SINKS;
+
     always_ff @(posedge chk_bytes_clock[g]) begin
-      chk_bytes[g * BYTE_SLICE +: BYTE_SLICE] <= win_bytes[56 + g * BYTE_SLICE +: BYTE_SLICE];
+      chk_bytes[LOW +: WIDTH] <= win_bytes[LOW +: WIDTH];
     end
   end
 
@@ -300,11 +304,10 @@ module dmp_hunt
 
   logic        cand_valid;
   logic [1:0]  cand_tag;
-  logic [71:0] cand_bytes;
+  logic [WINDOW_BITS-1:0] cand_bytes;
   logic [7:0]  cand_match;
   logic [7:0]  cand_fits;
   logic [7:0]  cand_short;
-  logic [7:0]  cand_area1;
   logic [7:0]  cand_ok2;
   logic [7:0]  cand_area;
   logic [2:0]  cand_pos [8];
@@ -344,8 +347,11 @@ module dmp_hunt
   );
 
   for (genvar g = 0; g < BYTE_GATES; g++) begin : g_cand_bytes
+    localparam int LOW = g * GATE_SINKS;
+    localparam int WIDTH = (WINDOW_BITS - LOW < GATE_SINKS) ? WINDOW_BITS - LOW : GATE_SINKS;
+
     always_ff @(posedge cand_bytes_clock[g]) begin
-      cand_bytes[g * BYTE_SLICE +: BYTE_SLICE] <= chk_bytes[g * BYTE_SLICE +: BYTE_SLICE];
+      cand_bytes[LOW +: WIDTH] <= chk_bytes[LOW +: WIDTH];
     end
   end
 
@@ -359,7 +365,6 @@ module dmp_hunt
   always_ff @(posedge cand_flags_clock[0]) begin
     cand_fits <= chk_fits;
     cand_short <= chk_short;
-    cand_area1 <= chk_area;
     cand_ok2 <= out_ok2;
   end
 
@@ -482,16 +487,16 @@ module dmp_hunt
 
   logic        dec_valid;
   logic [1:0]  dec_tag;
-  logic [71:0] dec_bytes;
+  logic [WINDOW_BITS-1:0] dec_bytes;
   logic        dec_hunting;
   logic        dec_found;
   logic        dec_passed;
   logic [2:0]  dec_h1;
   logic        dec_two;
-  logic        dec_area1;
   logic [2:0]  dec_last_pos;
   logic        dec_last_area;
   logic        dec_near;
+  logic        dec_ahead;
   logic [3:0]  dec_gap;
 
   always_ff @(posedge clk) begin
@@ -515,8 +520,11 @@ module dmp_hunt
   );
 
   for (genvar g = 0; g < BYTE_GATES; g++) begin : g_dec_bytes
+    localparam int LOW = g * GATE_SINKS;
+    localparam int WIDTH = (WINDOW_BITS - LOW < GATE_SINKS) ? WINDOW_BITS - LOW : GATE_SINKS;
+
     always_ff @(posedge dec_bytes_clock[g]) begin
-      dec_bytes[g * BYTE_SLICE +: BYTE_SLICE] <= cand_bytes[g * BYTE_SLICE +: BYTE_SLICE];
+      dec_bytes[LOW +: WIDTH] <= cand_bytes[LOW +: WIDTH];
     end
   end
 
@@ -527,30 +535,29 @@ module dmp_hunt
     dec_passed <= passed;
     dec_h1 <= h1;
     dec_two <= two;
-    dec_area1 <= cand_area1[h1];
     dec_last_pos <= cand_pos[h1];
     dec_last_area <= cand_area[h1];
-    dec_near <= !hunting && (cur_gap[16:4] == '0) && (cur_gap[3:0] != 4'd0) && (cur_gap[3:0] <= 4'd8);
+    dec_near <= !hunting && (cur_gap[16:4] == '0) && (cur_gap[3:0] >= 4'd4) && (cur_gap[3:0] <= 4'd11);
+    dec_ahead <= !hunting && !found && (cur_gap[16:4] == '0) && (cur_gap[3:0] <= 4'd10);
     dec_gap <= cur_gap[3:0];
   end
 
   // Lane marks
   //
-  // Per client we keep the header bytes carried over from the previous word,
-  // whether the frame in progress has a payload area, and a type header end
-  // that falls into the next word.
-  logic [1:0]  carry_hdr [4];
+  // Window position w is lane w - 3 of the current word. Per client we keep
+  // whether the frame in progress has a payload area and a type header end
+  // that falls into the next word. The bytes of a header that runs in from
+  // the previous word are never area, since the old frame's area ends where
+  // the header starts and the new one begins after it.
   logic [3:0]  carry_area;
   logic [3:0]  carry_thend;
-  logic [3:0][2:0] carry_lane;
+  logic [3:0][1:0] carry_lane;
   logic [3:0][15:0] carry_pli;
   logic [3:0]  carry_keep;
 
-  logic [15:0] pli_first;
   logic [15:0] pli_last;
-  logic [3:0]  area_low;
   logic [3:0]  area_high;
-  logic        first_frame;
+  logic        new_area;
   logic [7:0]  mark_area;
   logic [7:0]  mark_thend;
   logic [7:0]  mark_last;
@@ -558,37 +565,44 @@ module dmp_hunt
   logic        mark_keep;
 
   always_comb begin
-    pli_first = dec_bytes[71:56] ^ CORE_XOR[31:16];
-    pli_last = dec_bytes[71 - 8 * dec_last_pos -: 16] ^ CORE_XOR[31:16];
+    pli_last = dec_bytes[WINDOW_BITS - 1 - 8 * dec_last_pos -: 16] ^ CORE_XOR[31:16];
 
-    area_low = {2'b00, carry_hdr[dec_tag]};
-    area_high = dec_found ? {1'b0, dec_h1} : 4'd8;
-    first_frame = dec_found && dec_passed && !dec_two && dec_area1;
+    // The old frame's area ends at the header found, or at one that starts in
+    // lanes 5 to 7 and is checked with the next word
+    if (dec_found) begin
+      area_high = (dec_h1 < 3'd3) ? 4'd0 : {1'b0, dec_h1} - 4'd3;
+    end else if (dec_ahead) begin
+      area_high = dec_gap - 4'd3;
+    end else begin
+      area_high = 4'd8;
+    end
+    new_area = dec_found && dec_passed && dec_last_area;
 
     mark_area = '0;
     if (carry_area[dec_tag]) begin
-      mark_area = lane_range(area_low, area_high);
+      mark_area = lane_range(4'd0, area_high);
     end
-    if (first_frame && !dec_h1[2]) begin
-      mark_area = mark_area | lane_range({1'b0, dec_h1} + 4'd4, 4'd8);
+    if (new_area && dec_last_pos != 3'd7) begin
+      mark_area = mark_area | lane_range({1'b0, dec_last_pos} + 4'd1, 4'd8);
     end
 
     mark_thend = '0;
-    mark_pli = pli_first;
+    mark_pli = pli_last;
     mark_keep = !dec_hunting;
     if (carry_thend[dec_tag]) begin
-      mark_thend[carry_lane[dec_tag]] = 1'b1;
+      mark_thend[{1'b0, carry_lane[dec_tag]}] = 1'b1;
       mark_pli = carry_pli[dec_tag];
       mark_keep = carry_keep[dec_tag];
-    end else if (first_frame && dec_h1 == 3'd0) begin
-      mark_thend[7] = 1'b1;
+    end else if (new_area && !dec_last_pos[2]) begin
+      mark_thend[dec_last_pos + 3'd4] = 1'b1;
     end
 
+    // A frame of PLI 4 to 7 can end in the word where its header ends
     mark_last = '0;
     if (carry_area[dec_tag] && dec_near) begin
-      mark_last[3'(dec_gap - 4'd1)] = 1'b1;
-    end else if (first_frame && dec_h1 == 3'd0 && pli_first == 16'd4) begin
-      mark_last[7] = 1'b1;
+      mark_last[3'(dec_gap - 4'd4)] = 1'b1;
+    end else if (new_area && !dec_last_pos[2] && pli_last <= 16'(7 - dec_last_pos)) begin
+      mark_last[3'({1'b0, dec_last_pos} + pli_last[3:0])] = 1'b1;
     end
   end
 
@@ -596,19 +610,15 @@ module dmp_hunt
     if (rst) begin
       carry_area <= '0;
       carry_thend <= '0;
-      carry_hdr <= '{default: '0};
     end else if (dec_valid) begin
       if (dec_found && dec_passed) begin
-        // A header at lane 5 to 7 runs 1 to 3 bytes into the next word
-        carry_hdr[dec_tag] <= dec_last_pos[2] ? dec_last_pos[1:0] : 2'd0;
+        // A type header that starts at lane 5 or later ends in the next word
         carry_area[dec_tag] <= dec_last_area;
-        carry_thend[dec_tag] <= dec_last_area && dec_last_pos != 3'd0;
+        carry_thend[dec_tag] <= dec_last_area && dec_last_pos[2];
       end else if (dec_found) begin
-        carry_hdr[dec_tag] <= 2'd0;
         carry_area[dec_tag] <= 1'b0;
         carry_thend[dec_tag] <= 1'b0;
       end else begin
-        carry_hdr[dec_tag] <= 2'd0;
         carry_thend[dec_tag] <= 1'b0;
       end
     end
@@ -622,7 +632,7 @@ module dmp_hunt
 
     assign carry_enable[c] = dec_valid && dec_found && dec_passed && dec_tag == 2'(c);
 
-    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(3 + 16 + 1))) u_carry_gate (
+    clk_gate #(.DRIVE(BANK_GATE_DRIVE), .VT(BANK_GATE_VT), .COPIES(gates_for(2 + 16 + 1))) u_carry_gate (
       .clk     (clk),
       .en      (carry_enable[c]),
       .test_en (test_en),
@@ -630,7 +640,7 @@ module dmp_hunt
     );
 
     always_ff @(posedge carry_clock) begin
-      carry_lane[c] <= dec_last_pos - 3'd1;
+      carry_lane[c] <= dec_last_pos[1:0];
       carry_pli[c] <= pli_last;
       carry_keep[c] <= dec_two || !dec_hunting;
     end
@@ -644,6 +654,9 @@ module dmp_hunt
       dl_valid <= dec_valid;
     end
   end
+
+  localparam int WORD_GATES = gates_for(64);
+  localparam int WORD_SLICE = 64 / WORD_GATES;
 
   logic                  dl_data_enable;
   logic [WORD_GATES-1:0] dl_data_clock;
@@ -659,7 +672,7 @@ module dmp_hunt
 
   for (genvar g = 0; g < WORD_GATES; g++) begin : g_dl_data
     always_ff @(posedge dl_data_clock[g]) begin
-      dl_data[g * WORD_SLICE +: WORD_SLICE] <= dec_bytes[8 + g * WORD_SLICE +: WORD_SLICE];
+      dl_data[g * WORD_SLICE +: WORD_SLICE] <= dec_bytes[g * WORD_SLICE +: WORD_SLICE];
     end
   end
 
