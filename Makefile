@@ -183,28 +183,42 @@ docs:
 	    $(BUILD_DIR)/doc/$$(basename $$page .rst).html || exit 1; \
 	done
 
-# Testbench, on its own and as sign-off runs it
-.PHONY: bench function
-bench:
-	tb/run_bench.sh
+# Testbench of the release
+# The locked testbench and model take the patches of releases 2.1, 2.2 and
+# 3.0 in that order, in a copy of rtl/, tb/, model/, sim/, tests/ and
+# design.json in build/release/src, which sign-off reads. The copy is
+# rewritten only when its content changes. The RTL is rtl/ as it stands.
+REL_DIR     := $(BUILD_DIR)/release
+REL_SRC     := $(REL_DIR)/src
+REL_PATCHES := $(addprefix $(PROJECT_DIR)/,eco/lf/bench.patch eco/lf/model.patch eco/start/bench.patch \
+  eco/start/model.patch bench/parser_hunt.patch)
 
-function:
-	signoff run signoff/lumbyn_gfp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+.PHONY: rel-src bench function
+rel-src:
+	rm -rf $(REL_DIR)/src.new
+	mkdir -p $(REL_DIR)/src.new
+	cp -r $(addprefix $(PROJECT_DIR)/,rtl tb model sim tests design.json) $(REL_DIR)/src.new/
+	for patch in $(REL_PATCHES); do \
+	  patch -d $(REL_DIR)/src.new -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	if diff -r -q $(REL_DIR)/src.new $(REL_SRC) > /dev/null 2>&1; then rm -rf $(REL_DIR)/src.new; \
+	else rm -rf $(REL_SRC) && mv $(REL_DIR)/src.new $(REL_SRC); fi
+	python3 $(PROJECT_DIR)/eco/design_json.py $(REL_SRC)/design.json build/release/src/ $(REL_DIR)/design.json
 
-# The same for release 2.2's patched RTL, bench and model, with its faults
-.PHONY: start-function
-start-function: start-src
-	signoff run signoff/lumbyn_gfp_start.toml --only lock,design,bench,coverage,mutants,faults -j 8 \
-	  --out build/signoff/start_function
+bench: rel-src
+	$(MAKE) gate-bench GATE_BENCH=$(BUILD_DIR)/bench GATE_CHECKS=
+
+function: rel-src
+	signoff run signoff/lumbyn_gfp.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/function
 
 # The resets run from Verilator's random starts, a listed miss (see the README's
 # weaknesses). The seed drives the bench's traffic as well as the register starts.
-SEEDS_SRC  ?= $(PROJECT_DIR)
+SEEDS_SRC  ?= $(REL_SRC)
 SEEDS_OUT  ?= $(BUILD_DIR)/resets_seeds
 SEEDS_LIST ?= 1 2 3 4 5 6 7 8
 
-.PHONY: resets-seeds lf-resets-seeds
-resets-seeds:
+.PHONY: resets-seeds
+resets-seeds: rel-src
 	mkdir -p $(SEEDS_OUT)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module lumbyn_gfp_tb -Mdir $(SEEDS_OUT)/obj -o lumbyn_gfp_tb \
@@ -220,25 +234,23 @@ resets-seeds:
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-lf-resets-seeds: lf-src
-	$(MAKE) resets-seeds SEEDS_SRC=$(LF_SRC) SEEDS_OUT=$(LF_DIR)/resets_seeds
-
 # The testbench with the clock-gate checks bound into the design, as the
 # sign-off bench builds it (tests/gating/ is among its files). GATE_DUTY=1
 # prints every gate's enable duty at the end of each run.
-GATE_BENCH ?= $(BUILD_DIR)/gate_bench
-GATE_RUNS  ?= workload term_lanes collisions store_wrap big_frames egress_burst resets errors os_flood ring_regs occ accept_edge
-GATE_RTL   ?= $(PROJECT_DIR)/rtl
+GATE_BENCH  ?= $(BUILD_DIR)/gate_bench
+GATE_RUNS   ?= workload term_lanes collisions store_wrap big_frames egress_burst resets errors os_flood ring_regs occ accept_edge
+GATE_RTL    ?= $(PROJECT_DIR)/rtl
+GATE_CHECKS ?= $(sort $(wildcard $(PROJECT_DIR)/tests/gating/*.sv))
 
 .PHONY: gate-bench
-gate-bench:
+gate-bench: rel-src
 	mkdir -p $(GATE_BENCH)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module lumbyn_gfp_tb -Mdir $(GATE_BENCH)/obj -o lumbyn_gfp_tb \
 	  $(GATE_RTL)/lumbyn_pkg.sv $(filter-out %/lumbyn_pkg.sv,$(sort $(wildcard $(GATE_RTL)/*.sv))) \
 	  $(PROJECT_DIR)/sim/fakeram_256x64.v $(PROJECT_DIR)/sim/asap7_cells.v \
-	  $(PROJECT_DIR)/model/gfp_model_pkg.sv $(PROJECT_DIR)/tb/lumbyn_gfp_tb.sv \
-	  $(sort $(wildcard $(PROJECT_DIR)/tests/gating/*.sv)) > $(GATE_BENCH)/build.log 2>&1 || { tail -n 20 $(GATE_BENCH)/build.log; exit 1; }
+	  $(REL_SRC)/model/gfp_model_pkg.sv $(REL_SRC)/tb/lumbyn_gfp_tb.sv \
+	  $(GATE_CHECKS) > $(GATE_BENCH)/build.log 2>&1 || { tail -n 20 $(GATE_BENCH)/build.log; exit 1; }
 	status=0; for run in $(GATE_RUNS); do \
 	  $(GATE_BENCH)/obj/lumbyn_gfp_tb +test=$$run +period_ns=0.9412 $(if $(GATE_DUTY),+gate_duty) \
 	    > $(GATE_BENCH)/$$run.log 2>&1; \
@@ -277,10 +289,10 @@ counter-check-fault:
 ci-equivalence: ci-place
 	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v
 
-ci-early: ci-place
+ci-early: ci-place rel-src
 	signoff run signoff/lumbyn_gfp.toml --early $(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: docs function start-function start-resets-seeds gate-bench counter-check synth ci-place floorplan-check-fault \
+ci: docs function resets-seeds gate-bench counter-check synth ci-place floorplan-check-fault \
   ci-equivalence ci-early
 
 # Placed timing of every mode at the slow corner
@@ -394,10 +406,10 @@ design-figures:
 # The workload run of the testbench on the routed netlist, which measures the
 # latency of the requirements' item 7 under full load (cells without delays)
 FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
-LATENCY_SRC   ?= $(PROJECT_DIR)
+LATENCY_SRC   ?= $(REL_SRC)
 
 .PHONY: netlist-latency
-netlist-latency: $(SIM_CELLS) simulator
+netlist-latency: $(SIM_CELLS) simulator rel-src
 	mkdir -p $(CHECKS_DIR)
 	$(call netlist_sim,lumbyn_gfp_tb,$(SIM_CELLS) $(LATENCY_SRC)/rtl/lumbyn_pkg.sv $(FINAL_NETLIST) \
 	  $(LATENCY_SRC)/model/gfp_model_pkg.sv $(LATENCY_SRC)/tb/lumbyn_gfp_tb.sv,+test=workload +period_ns=0.9412) \
@@ -416,23 +428,18 @@ power-sources: eco
 	python3 $(PROJECT_DIR)/flow/report/power_sources.py $(FLOW_WORK)/results/final.def $(CHECKS_DIR)/power_sources.toml
 	cmp $(CHECKS_DIR)/power_sources.toml $(PROJECT_DIR)/signoff/power_sources.toml
 
-# Release 2.2 is signed off on its metal-only change, which starts from release
-# 2.1's final database, which starts from release 2.0's: all three are built,
-# release 2.2's change gets our own checks, and the sign-off run is that of
-# release 2.2 (the runs of releases 2.0 and 2.1 stay at their commits).
-include $(PROJECT_DIR)/flow/lf.mk
-include $(PROJECT_DIR)/flow/start.mk
+signoff: synth eco power-sources rel-src
+	$(MAKE) netlist-checks PLACED_DB=$(ECO_RESULTS)/6_final.odb CHECKS_DIR=$(FINAL_CHECKS)
+	$(MAKE) netlist-latency CHECKS_DIR=$(FINAL_CHECKS)
+	$(MAKE) clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_REPORT=$(FINAL_CHECKS)/clock_tree.txt \
+	  CHECKS_DIR=$(FINAL_CHECKS)
+	$(MAKE) outline-compare CHECKS_DIR=$(FINAL_CHECKS)
+	signoff run signoff/lumbyn_gfp.toml $(SIGNOFF_ARGS)
 
-signoff: synth eco power-sources lf-synth start-synth
-	$(MAKE) lf-eco-stage
-	$(MAKE) start-eco-stage
-	$(MAKE) start-checks
-	signoff run signoff/lumbyn_gfp_start.toml $(SIGNOFF_ARGS)
-
-# Views for the slice integrator, from release 2.2's final database
-FINAL_RESULTS      := $(START_RESULTS)
-FINAL_GDS          := $(FLOW_WORK)/results/start_final.gds
-SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/lumbyn_gfp_start/parasitics
+# Views for the slice integrator, from the final database
+FINAL_RESULTS      := $(ECO_RESULTS)
+FINAL_GDS          := $(FLOW_WORK)/results/final.gds
+SIGNOFF_PARASITICS := $(BUILD_DIR)/signoff/lumbyn_gfp/parasitics
 include $(PROJECT_DIR)/flow/handoff.mk
 
 # Capture-mode exceptions on the final database at the slow corner
@@ -548,7 +555,7 @@ power-units-fault:
 	grep 'power_units: FAIL' $(CHECKS_DIR)/power_fault/units.log
 
 # Placed cells coloured by unit, for the README
-UNIT_DB  ?= $(START_RESULTS)/6_final.odb
+UNIT_DB  ?= $(ECO_RESULTS)/6_final.odb
 UNIT_DIR ?= $(BUILD_DIR)/unit_picture
 UNIT_PNG ?= $(PROJECT_DIR)/doc/images/placement_units.png
 
@@ -589,7 +596,7 @@ outline-compare-fault:
 # Layout picture of the final DEF, for the README
 .PHONY: picture
 picture:
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FLOW_WORK)/results/lf_final.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FLOW_WORK)/results/final.def \
 	  PICTURE_RESOLUTION=0.3 PICTURE_PNG=$(PROJECT_DIR)/doc/images/routed.png \
 	  openroad -no_splash -exit $(PROJECT_DIR)/flow/report/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	file $(PROJECT_DIR)/doc/images/routed.png

@@ -29,10 +29,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The stock initialization sizes a first core from these figures.
-# floorplan.tcl then sizes the die again, counting the scan flops.
+# floorplan.tcl then sets release 2.0's core, 211.950 x 140.130 um in a die
+# of 216.270 x 144.450 um.
 export CORE_UTILIZATION  = 54
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN       = 2.16
+export CORE_ROWS         = 519
+export CORE_SITES        = 3925
 export MACRO_HALO        = 2.0
 export MACRO_CHANNEL     = 14.0
 export FOOTPRINT_TCL     = $(FLOW_DIR)/floorplan.tcl

@@ -47,15 +47,14 @@ set gate_area [master_area [$db findMaster AND2x2_ASAP7_75t_R]]
 set cell_area [expr {$cell_area + $::env(SCAN_CHAINS) * $gate_area}]
 
 # Core and die
-# The die is 1.5 times as wide as it is tall, so the core height h solves
-# (1.5 h + margin) h = area with equal margins all round.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# The core keeps release 2.0's outline, CORE_ROWS rows of CORE_SITES sites,
+# so that a new layout takes the old one's place in the slice with the same
+# pins and bumps. Release 2.0 sized it from its own netlist at
+# CORE_UTILIZATION, 1.5 times as wide as tall.
 set margin $::env(CORE_MARGIN)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {(-$margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
-set rows [expr {int(round($height / $row_height))}]
+set rows $::env(CORE_ROWS)
+set sites $::env(CORE_SITES)
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round(($core_area / $core_height) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -1,5 +1,9 @@
-include = ["signoff/lumbyn_gfp.limits.toml", "signoff/power_sources.toml", "signoff/lumbyn_gfp.common.toml"]
-design = "design.json"
+# Release 3.0: the RTL of release 2.2 with the parser's in-frame state taken
+# only from a start that begins a frame and the hunt passing each word on as
+# it comes, laid out from synthesis on
+include = ["signoff/lumbyn_gfp.limits.toml", "signoff/power_sources.toml", "signoff/lumbyn_gfp.crossings.toml",
+  "signoff/lumbyn_gfp.common.toml"]
+design = "build/release/design.json"
 patience = 3
 
 [files]
@@ -27,5 +31,22 @@ reason = "the carry into a counter's high half needs 65,536 events of one counte
 # PLI-4 frames in HUNT and SYNC, and the OCC counts held without scan_en
 [[extra_bench]]
 top = "lumbyn_gfp_extra_tb"
-files = ["model/gfp_model_pkg.sv", "tests/extra/lumbyn_gfp_extra_tb.sv"]
+files = ["build/release/src/model/gfp_model_pkg.sv", "build/release/src/tests/extra/lumbyn_gfp_extra_tb.sv"]
 plusargs = ["+test=lanes", "+test=queue", "+test=hunt", "+test=cover"]
+
+# Each of the four changes since release 2.0, taken out, must fail the bench
+[[fault]]
+patch = "tests/faults/parser_start_follow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hunt_ahead_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/egress_wait_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/local_fault_removed.patch"
+fails = "bench"
