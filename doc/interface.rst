@@ -300,22 +300,27 @@ faster than that wait for it.
    * - Lone request L, from the cycle the pulse is at the pin to the cycle
        its word is at the pin, with the next word ready and no other credit
        outstanding
-     - to be measured
-     - at least 2, set by the input and output registers
+     - 2
+     - set by the input and output registers
    * - Rebuild time R, the longest time from a client's word leaving to its
        next word being ready, with all four clients rebuilding
-     - to be measured
-     - at least 3 (grant and two build stages)
-   * - Bound under collisions
-     - L + 3 + H + nR
-     - n credits of the same client outstanding ahead of it, H header words
-       of other clients sent in between
+     - 10
+     - 3 at least (grant and two build stages), 4 while the four clients
+       rebuild in turn, longer while other clients' header words are built
+       first
+   * - Bound under collisions, from the cycle the pulse is at the pin to the
+       cycle its word is at the pin
+     - L + R + 1 + 3H + n(R + 3), or 13 + 3H + 13n
+     - n earlier credits of the same client whose words are not at the pin
+       by the pulse's cycle, H header words of other clients at the pin in
+       between
 
-The RTL engineer fills in L and R from the packer's measurement, and the
-testbench checks every credit against the bound. When all four clients
-request in one cycle with their next words ready and no header word pending,
-the four words leave in four consecutive cycles starting L cycles later. When
-a client's requests come at least R cycles apart, its words never wait for a
+Each header word of another client can cost three cycles, because after it
+the rotation starts again behind that client. The specification derives the
+bound (*Specification*, *Credit latency*). When all four clients request in
+one cycle with their next words ready and no header word pending, the four
+words leave in four consecutive cycles starting L cycles later. When a
+client's requests come at least R cycles apart, its words never wait for a
 rebuild.
 
 Line RX
@@ -514,8 +519,8 @@ Where requests meet
      - Each becomes a credit. Their words leave in later cycles, one per cycle,
        in the order of *Credits*, and none is lost.
    * - Requests of one client in consecutive cycles
-     - The credits add up, to 15 at most. The words leave in stream order, each
-       within R cycles of the one before while credits remain.
+     - The credits add up, to 15 at most. The words leave in stream order,
+       each within the bound of *Credits*.
    * - A store write and read in one cycle
      - The read goes first unless the buffered write has already waited one
        cycle, so a write waits one cycle at most. The store does not forward

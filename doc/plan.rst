@@ -199,6 +199,43 @@ measured count and the margin shrinks accordingly.
 The demapper's latency has no requirement. Its depth is set by the hunt and
 deframer pipelines, the cut-through threshold and the crossing FIFO.
 
+Credit latency
+~~~~~~~~~~~~~~
+
+The packer registers a credit pulse at the pin, grants from the registered
+request and registers the granted word at the output, so a lone request whose
+word is ready is answered L = 2 cycles after its pulse, pin to pin. After a
+grant the client's next word is rebuilt. The build select can take it in the
+grant cycle, and the two build stages have it ready three cycles after the
+grant. The select takes one client per cycle and serves words that start a
+frame first. With all four clients rebuilding in turn a rebuild takes 4
+cycles, and one that waits behind other clients' header builds takes longer.
+The longest rebuild measured under full load on all four clients (mixed
+frames, and ordered-set floods, with each client holding up to 15 credits) is
+10 cycles, and we take R = 10.
+
+We bound a credit's latency from the arbitration alone. Let its pulse be at the
+pin in cycle 0, so that it can be granted from cycle 1 on, and let n be the
+client's earlier credits whose words are not at the pin by cycle 0. Until the
+credit's own grant, every cycle is of one of three kinds.
+
+* One of the client's earlier words is granted, n cycles at most.
+* The client's next word is not ready. This lasts up to R - 1 cycles after
+  each of its grants, and up to R - 2 cycles from cycle 1, because its
+  previous word was granted in cycle -1 at the latest.
+* Its word is ready and another client's word is granted. The rotation serves
+  each client between the last one served and ours once, which is three words
+  at most. A header word of another client goes first and restarts the
+  rotation behind its own client, after which two more words can come before
+  ours, so each such header word costs three cycles.
+
+The word waits ready in n + 1 stretches. With H header words of other clients
+in between, the wait is at most n + n(R - 1) + (R - 2) + 3(n + 1) + 3H cycles,
+and the latency at most L + R + 1 + 3H + n(R + 3), which is 13 + 3H + 13n
+cycles. For example, a credit with one earlier credit of its client
+outstanding and one header word of another client in between is answered
+within 29 cycles.
+
 Memories
 --------
 
