@@ -96,15 +96,21 @@ limits the rate per client.
   of any type, have passed since the last set forwarded.
 * A set that comes sooner and differs from the last one forwarded is held as
   pending. A newer one replaces it. The pending set is forwarded at the
-  client's first idle or ordered-set block after the spacing ends.
-* A set that comes sooner and equals the last one forwarded is deleted.
+  client's first idle or ordered-set block after the spacing ends. If that
+  block is itself an ordered set, it is then judged against the set just
+  forwarded.
+* A set that comes sooner and equals the last one forwarded is deleted, and a
+  pending set stays.
+* A set that comes after the spacing but cannot be forwarded in its own block,
+  because the block ends a frame or the client's crossing FIFO refuses
+  entries, is held as pending even if it equals the last one forwarded.
 
 A client in continuous fault therefore gives one ordered-set frame per 8
 blocks, or 19% of its line rate. The far end then sees a set every 16
 columns, well within the four per 128 columns that its reconciliation sublayer
 needs to hold a fault. A client that alternates Local and Remote Fault in every
 block gets the same rate, and the set forwarded at each spacing end is the
-newest.
+newest pending set.
 
 Errors
 ~~~~~~
@@ -114,6 +120,7 @@ Each of the following counts one in the client's ``blk_errors`` counter.
 * A sync header of 2'b00 or 2'b11.
 * A block type not in the table, including 8'h66 and 8'h55.
 * A control code other than idle (7'h00) where the block type puts one.
+* An ordered set whose O code is neither 0 nor 4'hF.
 * A start block inside a frame, or a terminate block outside one.
 * An idle or ordered-set block inside a frame (the terminate is missing).
 
@@ -121,7 +128,13 @@ An error inside a frame ends that frame as errored, and the builder drops it
 and counts it in ``map_drops``. The client is then outside a frame, so an
 errored terminate followed by an idle block counts one error, not two. A start
 block inside a frame ends the old frame as errored, and whether it begins a new
-frame is free. An error outside a frame affects nothing else.
+frame is free. An error outside a frame affects nothing else. A block with
+one of the first four errors forwards no ordered set, its own or a pending
+one. A data block outside a frame is ignored and not counted.
+
+Whether an idle or ordered-set block that ends a frame forwards a set in its
+own block is free. A set that it carries and does not forward is held as
+pending or deleted as *Ordered sets* describes.
 
 A client whose ``map_enable`` bit is clear has its blocks ignored, and its
 errors are not counted. A reset of clk_cli or clk_core alone loses the
@@ -351,11 +364,15 @@ Delineation
 Each client is delineated on its own. In HUNT the cHEC is checked at all eight
 byte alignments of each word, across the boundary with the client's previous
 word, after the core header mask is removed. A correct header moves the client
-to PRESYNC. If the next header, found by the PLI, is also correct the client
-goes to SYNC, and frames are delivered from that header on. A cHEC error in
-PRESYNC or SYNC returns the client to HUNT and counts one in ``hec_errors``.
-No single-error correction is done. A client in SYNC shows in ``in_sync`` of
-the status register.
+to PRESYNC. In HUNT, a correct header whose PLI is over 4 + 2,008 is passed
+over. If the next header, found by the PLI, is also correct the client goes to
+SYNC, and frames are delivered from that header on. The descrambler takes in
+the payload areas from the header that moved the client to PRESYNC on, although
+that frame is not delivered, so the first frame delivered after SYNC can fail
+its tHEC (counted in ``hec_errors`` and ``dmp_drops``) when that header was an
+idle frame's. A cHEC error in PRESYNC or SYNC returns the client to HUNT and
+counts one in ``hec_errors``. No single-error correction is done. A client in
+SYNC shows in ``in_sync`` of the status register.
 
 Checks and drops
 ~~~~~~~~~~~~~~~~
@@ -363,7 +380,9 @@ Checks and drops
 The payload area is descrambled with x^43 + 1, whose state is per client and
 skips core headers. A frame is then checked at its type header and is either
 accepted or dropped whole. Idle frames (PLI 0) and the reserved control frames
-(PLI 1 to 3) are skipped, write nothing and are not counted.
+(PLI 1 to 3) are skipped, write nothing and are not counted. The payload bytes
+of a reserved control frame are not descrambled and leave the descrambler's
+state unchanged.
 
 =========================================================  =====================
 Condition at the type header                               Outcome
@@ -392,8 +411,14 @@ frame. No margin is added, so a software model of the store that follows this
 rule agrees with the block word for word. Release 1.1 asked for four free
 words more whenever one of those two words belonged to the same client, so a
 frame that closely followed its client's previous word could be dropped with
-room to spare. An accepted frame is written to the store word by word. If a
-word finds the store full, the frame is cut there. Its remaining words are
+room to spare. A store word is freed when the reader reads it, and the free
+words count it two clk_core cycles later. The reader runs ahead of the client
+pins, so at any time a client has up to ``FIFO_DEPTH`` + 1 (7) freed words
+whose first block has not yet been on ``cli_tx`` or been discarded by the
+encoder: six in the egress FIFO, one of which can still be in the reader's
+read, and one in the FIFO's output register. An accepted frame is written to
+the store word by word. If a word finds the store full, the frame is cut
+there. Its remaining words are
 discarded, the encoder ends it with an error block once the words before the
 cut have left, and it counts in ``dmp_drops``. The cut stays open until then,
 and meanwhile a new frame of the client is accepted only if all of its words
@@ -558,8 +583,10 @@ Resets
 Each reset pin is asserted asynchronously. Its domain leaves reset at the
 second rising edge of its clock after the pin rises, and a transfer sampled at
 that domain's pins from the third edge on is accepted. A pin that rises close
-to an edge can add one cycle. While a domain is in reset, its valid outputs are
-low and its inputs are ignored.
+to an edge can add one cycle. While a domain is in reset its inputs are
+ignored. Its valid outputs are low from the first edge of its clock after the
+pin falls, or the second if the pin falls close to an edge. At power-up, with
+the pin low from the start, they are low from the first edge.
 
 .. list-table::
    :header-rows: 1
@@ -606,12 +633,19 @@ The first access after each reset behaves as follows.
   whose start block is sampled before the FIFO of its client opens is
   discarded whole and is not counted, and the rest of its blocks are ignored
   without errors. The encoder's first block has tag 0 and is an idle, or an
-  LF block while client 0 is out of SYNC or the core domain is in reset. Its
-  debt of idles starts at zero.
+  LF block while client 0 is out of SYNC or the core domain is in reset. It
+  leaves at the third clk_cli edge after the pin rises, one edge later if the
+  pin rises close to an edge. Its debt of idles starts at zero.
 * After ``rst_core_n``, the crossing FIFOs refuse client entries until their
   clear is over, which is within 20 ns of the pin rising (21 clk_core
   cycles). Start blocks in that time are discarded as above, and a start block
   sampled later begins a frame that is carried.
+* After both resets, a start block is carried if it is sampled after both of
+  the bounds above.
+* An ordered set sampled while its client's FIFO refuses entries after a reset
+  is held as pending or deleted as *Ordered sets* describes, so it can be
+  forwarded after frames that the client sent later. A set that the FIFO takes
+  during a clk_core reset, before the clear begins, is lost in the clear.
 * After ``rst_core_n``, a request sampled at the third clk_core edge is a
   credit and is answered with idle frames, and a word sampled there enters the
   hunt in HUNT.
