@@ -7,13 +7,41 @@ insertion, so a slice can take the place of any other. The *Specification* and t
 *Interface* describe the design, and this note adds what the slice
 integrator needs at the boundary.
 
-Figures come from run r21, the routed layout of release 2.0, unless
-stated. Run r21 differs from run r18 only by the hold cells of the
-routed-design ECO: the floorplan, pins, spare cells and clock trees are
-r18's.
+Figures come from run r28, the routed layout of release 3.0, where a row
+names its run. Figures of earlier runs name theirs.
 
 Release history
 ---------------
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is a new layout, made from synthesis of release 2.2's RTL with
+three repairs. It replaces every view of release 2.2.
+
+* The parser counts a lane 4 start block with a control code error as one
+  block error and leaves the client between frames, and a start block inside
+  a frame that loses its slot to the old frame's abort begins no frame, so
+  the new frame's terminate counts as a second block error (*Interface*,
+  *Errors*).
+* The hunt passes each client word on as it comes. In releases 1.0 to 2.2 a
+  client's last line word waited in the hunt for the client's next word, so a
+  pause of the client's line words right after a frame's last word starved a
+  cut-through frame, which reached the client ended by an error block, and
+  held back a frame of up to 16 words. The client's ``in_sync`` now changes
+  four clk_core edges after the word in which the deciding header ends
+  (*Interface*, *Delineation*), and frames toward the client leave sooner by
+  the gap between two of the client's words.
+* The outline, the pins and their order, the bump lattice and the power grid
+  are those of release 2.0, but every cell and wire is placed and routed
+  anew, so every mask changes. Release 3.0's GDS has the SHA-256 checksum
+  ``379612106d8158d5f5fd7b2d71b5d162e3c5d0d87b3481ac75271e7205ec8174``.
+* The Local Fault flags of release 2.1 and the egress start gate of release
+  2.2 are now RTL logic, and no spare cell is in use. The block holds 287
+  spare cells in 41 groups (see `Spare cells`_).
+* The scan chains are stitched anew. Chain 0 is the longest at 1,268
+  flip-flops, so the tester shifts 1,268 cycles (release 2.2: 1,273), and
+  chain 15 is unchanged (see `OCC programming`_).
 
 Release 2.2
 ~~~~~~~~~~~
@@ -135,7 +163,8 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` (``HANDOFF_DIR``)
-from the final database of release 2.0. The database, GDS, DEF, netlist and
+from the final database of the layout that ``make signoff`` builds, release
+3.0's. The database, GDS, DEF, netlist and
 parasitics are make variables (``FINAL_RESULTS``, ``FINAL_DB``, ``FINAL_GDS``,
 ``FINAL_DEF``, ``HANDOFF_NETLIST``, ``FINAL_SPEF_ss`` and ``FINAL_SPEF_ff``),
 so the views can be written again from any routed run. The parasitics are
@@ -145,15 +174,8 @@ is missing or empty. It takes about two minutes, or one with ``-j4``.
 
 The GDS is written without dates, so two builds of the same layout give the
 same bytes and the integrator can check the hand-off by its checksum.
-``make handoff`` writes ``lumbyn_gfp.gds.sha256`` beside it. The views of release
-2.0 come from the layout of run r21 and have the GDS checksum
-``d56f6cc9c28f4a2b6f53592f1a71128d3a699e0440f8b25a2a4411a5568add43``, which
-both release runs gave again from clean checkouts of commit 6e7b29c (run
-r22). The
-layout of commit bc8c31b (run r19, checksum
-``461a3b6da61ca7fe95470ceb262c39d25b32afe9c8126b840b8e597fd9d0c2a8``) had
-less hold at FF and is replaced; the two differ only by the hold cells of
-the routed-design ECO.
+``make handoff`` writes ``lumbyn_gfp.gds.sha256`` beside it. The checksum of
+each release is in `Release history`_.
 
 ==========================  ============================================================
 File                        Contents
@@ -281,26 +303,25 @@ pairs.
 Spare cells
 -----------
 
-The block holds 294 spare cells for metal-only changes, 0.5% of its cells,
-in 42 groups of seven. A group stands in one row and holds, from west to east,
+The block holds 287 spare cells for metal-only changes, 0.5% of its cells,
+in 41 groups of seven. A group stands in one row and holds, from west to east,
 one each of ``TIELOx1``, ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AO22x1``,
 ``BUFx2`` and ``DFFHQNx1``, all RVT. The tie cell drives the group's net
 ``spare_<group>_low``, which holds every input of the other six cells, the
-flip-flop's clock included, and their outputs are open. In release 2.0 the
-spare flip-flops are plain cells on no scan chain. The cells are named
+flip-flop's clock included, and their outputs are open. The spare flip-flops
+are plain cells on no scan chain. The cells are named
 ``spare_<group>_<cell>``, where the cell is one of
 ``tie``, ``nand2``, ``nor2``, ``inv``, ``ao22``, ``buf`` and ``dff`` (for
 example ``spare_17_ao22``). The netlist and the GDS contain them, so a
-connectivity check of the top will see their open outputs.
+connectivity check of the top will see their open outputs. None is in use.
 
 The groups are placed and fixed in the floorplan on a grid of ten rows, in
 the middle of the gaps between tap cells and clear of the store rows, their
-halos and channels. The south (demapper) half holds 22 groups (0 to 21) and
-the north (mapper) half 20 (22 to 41). Beside the store rows a grid row has
-room only west and east of the stores, so most groups sit in the middle band.
+halos and channels. Beside the store rows a grid row has room only west and
+east of the stores, so most groups sit in the middle band.
 
 The table gives the location of each group's first cell, its tie cell, in die
-coordinates (runs r18 and r21). The floorplan step writes every cell of every group,
+coordinates (release 3.0). The floorplan step writes every cell of every group,
 with its master and orientation, to ``spare_cells.csv`` among the flow's
 reports.
 
@@ -328,50 +349,27 @@ Group  x (um)   y (um)
 18     113.022  65.340
 19     137.970  65.340
 20     162.918  65.340
-21     187.866  65.340
-22     13.230   79.110
-23     38.178   79.110
-24     63.126   79.110
-25     88.074   79.110
-26     113.022  79.110
-27     137.970  79.110
-28     162.918  79.110
-29     187.866  79.110
-30     13.230   93.150
-31     38.178   93.150
-32     63.126   93.150
-33     88.074   93.150
-34     113.022  93.150
-35     162.918  93.150
-36     187.866  93.150
-37     13.230   107.190
-38     175.662  107.190
-39     13.230   121.230
-40     175.662  121.230
-41     13.230   135.270
+21     13.230   79.110
+22     38.178   79.110
+23     63.126   79.110
+24     88.074   79.110
+25     113.022  79.110
+26     137.970  79.110
+27     162.918  79.110
+28     187.866  79.110
+29     13.230   93.150
+30     38.178   93.150
+31     63.126   93.150
+32     88.074   93.150
+33     113.022  93.150
+34     162.918  93.150
+35     187.866  93.150
+36     13.230   107.190
+37     175.662  107.190
+38     13.230   121.230
+39     175.662  121.230
+40     13.230   135.270
 =====  =======  =======
-
-Release 2.1 uses 42 cells from 22 groups, 34 of them west of x = 65 um, where
-18 of the groups stand. Release 2.2 uses 20 more from nine groups, all west of
-x = 65 um: four INVx1, eight NAND2x1 and eight NOR2x1, five for each egress
-FIFO (``make start-eco`` reports them). The inputs of a used cell leave its group's tie net,
-and every tie cell still holds the unused inputs of its group. The ten
-flip-flops in use form five synchronizer pairs on scan chain 13. The
-*Specification*, *Spare-cell mapping*, gives the role of every cell, and
-``make lf-eco`` reports the count by cell type and group.
-
-========  ======  ====
-Cell      In use  Free
-========  ======  ====
-TIELOx1   0       42
-NAND2x1   10      32
-NOR2x1    13      29
-INVx1     10      32
-AO22x1    11      31
-BUFx2     8       34
-DFFHQNx1  10      32
-Total     62      232
-========  ======  ====
 
 Clocks
 ------
@@ -662,11 +660,10 @@ chain 15, in the RTL and in the netlist alike, in their true polarity.
     scan_in[15] -> u_occ_core count -> u_occ_cli count -> scan_out[15]
 
 The other chains hold every other flip-flop, the ring domain's included,
-except the spare flip-flops that are not in use. Release 2.1 adds the ten
-that it uses to chain 13.
+except the spare flip-flops.
 The tester shifts all chains together for as many cycles as the longest chain
-has flip-flops (1,259 in release 1.2, run r11, and 1,273 in releases 2.0 and
-2.1, chain 0). The other chain lengths come with the netlist. The last bit
+has flip-flops (1,268 in release 3.0, chain 0, against 1,273 in releases 2.0
+to 2.2). The other chain lengths come with the netlist. The last bit
 shifted into chain 15
 therefore lands in the core OCC and the bit before it in the client OCC, and
 the earlier bits of chain 15 leave through ``scan_out[15]``. The count

@@ -128,7 +128,10 @@ An error inside a frame ends that frame as errored, and the builder drops it
 and counts it in ``map_drops``. The client is then outside a frame, so an
 errored terminate followed by an idle block counts one error, not two. A start
 block inside a frame ends the old frame as errored, and whether it begins a new
-frame is free. An error outside a frame affects nothing else. A block with
+frame is free. A start block that begins no frame, such as one with a control
+code error, leaves the client outside a frame, so the idle blocks after it
+count nothing and the terminate of its frame counts as one outside a frame.
+An error outside a frame affects nothing else. A block with
 one of the first four errors forwards no ordered set, its own or a pending
 one. A data block outside a frame is ignored and not counted.
 
@@ -239,7 +242,8 @@ Lane bytes are listed from the lowest lane up, so lanes 3 and 7 hold 8'h01.
 ``cli_tx_block`` is therefore 66'h0400_0000_0400_0155 for an LF block, against
 66'h079 for an idle block, and the two differ in bits 2, 3, 5, 8, 26 and 58.
 
-A client's hunt enters or leaves SYNC at a clk_core edge. From that edge, the
+A client's hunt enters or leaves SYNC at the clk_core edge that *Delineation*
+gives. From that edge, the
 client's idle slots carry the new kind of block at the pins from the third
 clk_cli edge after it and at the latest by the sixth, or the seventh when the
 first synchronizer stage resolves late, so within 7 clk_cli cycles (10.9 ns,
@@ -320,7 +324,8 @@ faster than that wait for it.
      - 10
      - 3 at least (grant and two build stages), 4 while the four clients
        rebuild in turn, longer while other clients' header words are built
-       first
+       first. 10 is the longest seen under full load, and the packer sets
+       no fixed limit
    * - Bound under collisions, from the cycle the pulse is at the pin to the
        cycle its word is at the pin
      - L + R + 1 + 3H + n(R + 3), or 13 + 3H + 13n
@@ -330,7 +335,9 @@ faster than that wait for it.
 
 Each header word of another client can cost three cycles, because after it
 the rotation starts again behind that client. The specification derives the
-bound (*Specification*, *Credit latency*). When all four clients request in
+bound (*Specification*, *Credit latency*). The testbench checks every
+credit against it in every run, counting as header words those that hold
+core-header bytes of a frame other than an idle frame. When all four clients request in
 one cycle with their next words ready and no header word pending, the four
 words leave in four consecutive cycles starting L cycles later. When a
 client's requests come at least R cycles apart, its words never wait for a
@@ -373,6 +380,14 @@ its tHEC (counted in ``hec_errors`` and ``dmp_drops``) when that header was an
 idle frame's. A cHEC error in PRESYNC or SYNC returns the client to HUNT and
 counts one in ``hec_errors``. No single-error correction is done. A client in
 SYNC shows in ``in_sync`` of the status register.
+
+A header is decided with the client's line word in which it ends: a header
+that starts in lanes 0 to 4 ends in the same word, and one that starts in
+lanes 5 to 7 ends in the client's next word. A change of the client's
+``in_sync`` takes effect at the fourth clk_core edge after the edge that
+samples that word. Each word goes on to the deframer as it comes, so a pause
+of the client's words after a frame's last word holds back no part of the
+frame.
 
 Checks and drops
 ~~~~~~~~~~~~~~~~

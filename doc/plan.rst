@@ -55,9 +55,16 @@ Demapper
 ~~~~~~~~
 
 Line words arrive on the east edge, tagged with their client, at up to one per
-clk_core cycle in any tag order. The hunt unit delineates each client's stream
-by checking the cHEC at all eight byte alignments of every word, and moves
-through HUNT, PRESYNC and SYNC as ITU-T G.7041 describes. The deframer
+clk_core cycle, within the bound of *Interface*, *Line RX*. The hunt unit
+delineates each client's stream by checking the cHEC at eight byte alignments
+of a window that holds the last three bytes of the client's previous word and
+all of its current word, and moves through HUNT, PRESYNC and SYNC as ITU-T
+G.7041 describes. Every header is thus decided with the word in which it ends.
+Each word goes on to the deframer as soon as it has passed the hunt's five
+stages, with the lane masks of its payload area. A header that starts in
+lanes 5 to 7 is checked with the client's next word, but in PRESYNC and SYNC
+the PLI already gives its place, so the word in which it starts ends the old
+frame's area there without waiting. The deframer
 descrambles the payload area, checks the tHEC and UPI, extracts the payload
 bytes at any offset and writes each frame to the client's egress store from a
 word boundary. An errored frame is dropped whole. A good frame is accepted
@@ -635,6 +642,12 @@ This is under the specification's 32,600 um2. Release 1.2 kept its die of
 220.968 x 147.420 um (32,575 um2) from release 1.1. The store rows and
 channels, the pin order and the bump pitch below are the same in both.
 
+Later layouts keep release 2.0's core of 519 rows of 3,925 sites
+(``CORE_ROWS`` and ``CORE_SITES``), so that the outline, the pins and the
+bump lattice stay and a new layout takes the old one's place in the slice.
+Release 3.0's netlist counts 10,362.6 um2 of cells in it, 53.8% of the core
+with the stores, and its 287 spare cells stand in 41 groups of seven.
+
 ::
 
      north  ring_in, ring_node_id, clk_ring, rst_ring_n
@@ -936,29 +949,24 @@ lengths are handed over with the netlist.
 
 Every flip-flop behind a clock gate is on a chain like any other, because the
 gates' test enable is scan_en. In shift every gate is open, and in capture the
-functional enables decide which banks take the pulse. In release 2.0 the 42
-spare flip-flops stay plain DFFHQN cells and are on no chain, so that a
-metal-only change can use them as functional registers. Release 2.1 puts ten
-of them on chain 13 (see `Scan and crossings of the pairs`_).
+functional enables decide which banks take the pulse. The spare flip-flops,
+one in each group of spare cells, stay plain DFFHQN cells and are on no
+chain, so that a metal-only change can use them as functional registers.
 
 Local Fault
 -----------
 
-Release 2.0 sends idle blocks to a client whose cHEC hunt is out of SYNC, so
-the client's MAC sees a link that is up and silent. A 10GBASE-R transport
-reports such a loss with Local Fault (link fault signalling, IEEE 802.3
-clause 46), and release 2.1 adds that rule. It is made on the routed database
-of release 2.0 with the spare cells and the metal layers alone. No cell is
-added, removed, moved, resized or swapped, so the base layers of release 2.0
-are kept. The RTL of release 2.0 stays frozen, and release 2.1's RTL is a
-patch applied to a copy of it.
+With idle blocks alone, a client whose cHEC hunt is out of SYNC would see a
+link that is up and silent. A 10GBASE-R transport reports such a loss with
+Local Fault (link fault signalling, IEEE 802.3 clause 46), and the encoder
+sends it in place of the idle blocks.
 
 The rule
 ~~~~~~~~
 
 While a client's hunt is not in SYNC, or while the clk_core domain is in
-reset, every block that release 2.0 would send to that client as an idle
-block is sent as a Local Fault (LF) block instead. The frames already in the
+reset, every block that would go to that client as an idle block is sent as
+a Local Fault (LF) block instead. The frames already in the
 egress FIFO, ordered sets from the line, the error block that ends a starved
 frame and the owed idles that set the client's rate are unchanged, because an
 LF block takes exactly the slot of one idle block. When the hunt is back in
@@ -1003,8 +1011,7 @@ then ``lf_out_of_sync[c]``. The core domain's reset ``core_rst``, the output
 of the core reset synchronizer, goes through two more, ``lf_core_rst_meta``
 and then ``lf_core_up``. rst_core_n sets ``core_rst`` asynchronously, so this
 flag needs no clk_core edge to assert. The second flip-flop of each pair
-stores the inverse of the first, because that is what the spare flip-flop's
-QN output gives it.
+stores the inverse of the first, which the kit's flip-flops give from QN.
 
 ::
 
@@ -1061,91 +1068,16 @@ keep their last value and a client that was in SYNC keeps getting idles. The
 integrator must therefore hold rst_core_n low while the line PLL is unlocked
 (*Integration notes*, *Resets*).
 
-Spare-cell mapping
-~~~~~~~~~~~~~~~~~~
-
-The 294 spare cells of release 2.0 stand in 42 groups of seven, 18 of the
-groups west of x = 65 um, and ``make lf-eco`` connects them on the final
-database. Release 2.1 uses 42 cells from 22 groups, 34 of them west of
-x = 65 um.
-
-========  ====  =====================================================================
-Cell      Used  Role
-========  ====  =====================================================================
-DFFHQNx1  10    five synchronizer pairs, one for each client and one for the core
-                reset
-AO22x1    11    five scan muxes on the first stages, three for the four-to-one flag
-                select by slot, one for the select (an AND of the idle choice and
-                the flag), two for the bits forced to 0
-NOR2x1    5     four for the bits forced to 1, one for the idle choice
-NAND2x1   2     the slot's client out of SYNC or the core in reset, the select's
-                inverse
-INVx1     6     four for the bits forced to 1, the core reset flag, slot bit 1
-BUFx2     8     two repeaters on each client's ``in_sync`` wire from the hunt in the
-                east to the west
-TIELOx1   0     every tie cell still ties the unused inputs of its group
-Total     42
-========  ====  =====================================================================
-
-252 spare cells stay free. A first estimate was about nine AO22, eight
-flip-flops and fifteen NAND2, NOR2 and INV cells. The mapping has two more
-flip-flops and AO22 cells and two fewer of the others. The
-netlist of release 2.0 has no clk_cli-side copy of the core reset, so a fifth
-pair synchronizes it, with two more flip-flops and one more AO22. The idle
-choice is no single net of release 2.0's netlist either, but two of its nets
-give it. One is high unless the slot's client is between frames (neither
-sending a frame nor owing its terminate), and the other is low between frames
-exactly when the encoder picks an idle rather than an ordered set or a start.
-They were found by simulating the TX register's input cone on random states
-and proved by SAT on release 2.0's netlist against "the block is the idle
-block". One spare NOR2 of the two is the idle choice. A first mapping took
-the between-frames net alone, and sign-off's equivalence check failed on the
-six forced bits, because that net is high for ordered-set and start blocks
-too.
-
 Scan and crossings of the pairs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each pair's first stage takes its D through an AO22 scan mux, which passes
-the foreign flag while scan_en is low and the chain's scan input while it is
-high. The second stage's D is wired straight to the first stage's QN. Both
-stages hang on one ungated clk_cli leaf net that drives only flip-flops, so
-the flags run every cycle and take the OCC's capture pulses, and the link
-between the stages, with no logic in it, meets hold at FF without a hold
-cell. scan_en is static in every mode that times the crossing.
-
-The pairs are stitched into scan chain 13, a clk_cli chain, each between two
-flip-flops of the chain. The flip-flop after each pair is on the same clock
-leaf wherever chain 13 has one there. Every spare flip-flop inverts (QN), so a
-pair as a whole passes its bits with the same polarity as two scan
-flip-flops.
-
-=====  ===========  ===========
-Chain  Release 2.0  Release 2.1
-=====  ===========  ===========
-0      1,273        1,273
-13     1,024        1,034
-=====  ===========  ===========
-
-Chain 0 stays the longest, so the tester's shift count and the OCC
-programming are unchanged, and chain 15 is untouched.
-
-Sign-off checks two new crossings, both gated only by scan_en. Each client's
-hunt state goes into its pair's first stage as a synchronizer crossing, and
-the core reset goes into the core pair's first stage as a reset crossing in
-the functional mode.
-
-Metal layers
-~~~~~~~~~~~~
-
-Only the 100 nets whose connections change are routed again, that is the new
-nets, the nets that gain or lose a pin and the spare groups' tie nets. Every
-other wire of release 2.0 is held in place. New wiring is on M2 to M4 with the
-vias V1 to V3. Cutting the six TX register inputs and the other rerouted nets
-removes their old wires, some of which ran up to M6 in release 2.0, so M1 to
-M6 and V1 to V5 change. V6, M7, V7, M8, V8, M9, V9 and the pad layer are
-unchanged, the power grid on M8 and M9 included, and so are every base layer,
-every cell and its place, the pins, the pin order and the outline.
+The ten flip-flops are ordinary clk_cli registers of the RTL, on an ungated
+clock leaf, so the flags run every cycle and take the OCC's capture pulses.
+They are swapped for scan flip-flops and stitched into the clk_cli chains
+like every other register, and the scan mux sits inside each cell. Sign-off
+checks two crossings: each client's hunt state into ``lf_in_sync_meta`` as a
+synchronizer crossing, and the core reset into ``lf_core_rst_meta`` as a
+reset crossing in the functional mode.
 
 Sign-off
 --------
