@@ -10,7 +10,10 @@ release 2.0 plan, which cuts power by clock gating in the RTL. Findings 14 to
 17 came from the same kind of review of the release 2.1 plan, which sends
 Local Fault in place of idles as a metal-only change. Every fix is in the
 specification, in *Interface* or in the integration notes, and each row names
-the testbench run or netlist run that covers it.
+the testbench run or netlist run that covers it. Findings 14, 17 and 19 concern
+the spare-cell forms of releases 2.1 and 2.2. From release 3.0 the same logic
+is RTL and laid out with the rest, and the scripts named in those rows run at
+commit 2314336.
 
 .. list-table::
    :header-rows: 1
