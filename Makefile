@@ -191,7 +191,7 @@ docs:
 REL_DIR     := $(BUILD_DIR)/release
 REL_SRC     := $(REL_DIR)/src
 REL_PATCHES := $(addprefix $(PROJECT_DIR)/,eco/lf/bench.patch eco/lf/model.patch eco/start/bench.patch \
-  eco/start/model.patch bench/parser_hunt.patch)
+  eco/start/model.patch bench/parser_hunt.patch bench/credit_bound.patch)
 
 .PHONY: rel-src bench function
 rel-src:
