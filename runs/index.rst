@@ -243,6 +243,17 @@ table.
      - none
      - 0 (router and deck, default draw and eight seeds)
      - 74,313 cells, 58.8%, 37.31 mW
+   * - r28 release 3.0: new layout from synthesis
+     - the commit that records it
+     - synthesis to the final database with the routed-design ECO,
+       sign-off's function and layout checks with ``--only``: 22 and 6
+       checks passed, none failed
+     - +39.1 (sign-off, SS)
+     - 0
+     - +17.4 (sign-off, FF)
+     - none
+     - 0 (router and deck, default draw)
+     - 72,899 cells, 58.3%, 37.11 mW
 
 Records:
 
@@ -271,3 +282,4 @@ Records:
 * `Release 2.1: the clean-checkout run and the release run <r25_release.rst>`_
 * `Release 2.2: the egress start fault as a metal-only change on release 2.1 <r26_egress_start.rst>`_
 * `Release 2.2: the clean-checkout run and the release run <r27_release.rst>`_
+* `Release 3.0: parser starts and the hunt's last word, laid out from synthesis <r28_release_3_0.rst>`_

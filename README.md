@@ -4,32 +4,123 @@ Lumbyn-GFP maps four 10GBASE-R clients into GFP-F frames for an ODU2 line and
 back, with preamble and ordered-set transparency. It is one of ten slices of a
 400G muxponder and is implemented flat on ASAP7 as the block `lumbyn_gfp`, with
 eight `fakeram_256x64` frame stores, at 1.0625 GHz on the line side and
-644.53125 MHz on the client side. Since release 2.0 its register banks and
-store clocks are gated in the RTL, since release 2.1 a client whose line
-is out of SYNC gets Local Fault in place of idles, a metal-only change on
-release 2.0's layout, and since release 2.2 a frame toward a client starts
-only with its end or a second entry in hand, a metal-only change on release
-2.1's layout. The specification is in
+644.53125 MHz on the client side. Its register banks and store clocks are
+gated in the RTL, a client whose line is out of SYNC gets Local Fault in
+place of idles, and a frame toward a client starts only with its end or a
+second entry in hand. Release 3.0 lays all of this out anew from synthesis,
+with two parser faults and the hunt's hold on a client's last word
+repaired. The specification is in
 [doc/](doc/index.rst): the plan (`doc/plan.rst`), the interface document
 (`doc/interface.rst`), the unit interfaces, the design review table and the
 integration notes.
 
 ![Placed cells of lumbyn_gfp coloured by unit](doc/images/placement_units.png)
 
-The picture shows the placed cells of release 2.2's layout (run r26)
+The picture shows the placed cells of release 3.0's layout (run r28)
 coloured by unit (`make unit-picture`). The mapper runs west to east through
 the north half, from the parser and the ingress lanes under their stores to
 the packer in the north-east beside the line pins. The demapper runs back
 through the south half, from the cHEC hunt beside the line pins through the
 deframer in the middle band to the egress lanes, the encoder and the counters
-in the west. The magenta marks are the 487 clock gates, each beside the bank
-that it clocks, the yellow marks the 42 groups of spare cells, the cyan
-marks the 42 spare cells that release 2.1 uses, and the green marks the 20
-that release 2.2 adds. The OCCs (red frames) sit
-beside the clock pins of their clocks. A routed view on M7 is in
-`doc/images/routed.png` (`make picture`).
+in the west. The magenta marks are the 486 clock gates, each beside the bank
+that it clocks, and the yellow marks the 41 groups of spare cells, none in
+use. The OCCs (red frames) sit beside the clock pins of their clocks. A
+routed view on M7 is in `doc/images/routed.png` (`make picture`).
 
 ## Status
+
+### Release 3.0: parser starts and the hunt's last word, laid out anew
+
+**Release 3.0 is a candidate; its release runs have not run yet.** The
+figures below come from run r28 (`runs/r28_release_3_0.rst`) on the commit
+that records it.
+
+Release 2.2's parser set a client's in-frame state for every start block,
+whether or not the start began a frame. A lane 4 start with a control code
+error then counted two block errors (the idle after it counted as one inside
+a frame), and a start inside a frame, which loses its slot to the old
+frame's abort, left its frame neither carried nor counted. Release 2.2's hunt
+passed each client word on only when the client's next word came, so a pause
+right after a frame's last line word starved a cut-through frame (error
+block at the client) and held back a frame of up to 16 words. Release 3.0
+sets the in-frame state only for a start that begins a frame, and checks
+the cHEC on the last three bytes of the previous word and all of the
+current one, so each word leaves the hunt as it comes (*Specification*,
+*Demapper*; *Interface*, *Errors* and *Delineation*).
+
+The three repairs are RTL changes, so release 3.0 is laid out from
+synthesis with release 2.2's RTL folded into `rtl/`: the outline, the pins,
+the bump lattice and the grid of release 2.0 stay (`CORE_ROWS` and
+`CORE_SITES`), and every cell and wire is new. The testbench is the locked
+one with the patches of releases 2.1, 2.2 and 3.0 (`make rel-src`). The
+metal-only stages of releases 2.1 and 2.2 (`eco/lf`, `eco/start`,
+`flow/lf.mk`, `flow/start.mk`) stay in the tree and run at commit 2314336;
+`make signoff` no longer uses them.
+
+| Target | Release 3.0 (run r28) | Release 2.2 (runs r26, r27) |
+|---|---|---|
+| Lane 4 start with a code error, one client between frames | `blk_errors` +1, nothing else (end of `errors`, each of C0 to C3) | +2 |
+| Start inside a frame, second start in lane 0 or 4, 0 to 50 data blocks after it | `blk_errors` +2, `map_drops` +1, `map_frames` +0 | +1, +1, +0 |
+| Line pause of 1 us after a frame's last word, 800 to 807 and 64 to 71 payload bytes | 16 of 16 frames whole on `cli_tx` before the line goes on (end of `big_frames`) | 16 of 16 fail |
+| Power at most 50 mW | 37.11 mW (stores 19.09, flip-flops 6.78, clock 6.51, logic 4.72, leakage 1.13 within them) | 37.32 mW |
+| Setup at SS, every mode | +39.1 ps (func and capture) | +41.3 ps |
+| Hold at FF, every mode | +17.4 ps; no endpoint under 10 ps by our own timing (`make hold-list`) | +18.0 ps |
+| Slew, port budgets, clock slew and port skew | pass | pass |
+| Insertion at most 350 ps, skew at most 80 ps | clk_core 307.2/187.1 ps, skew 28.6/19.2 ps; clk_cli 236.5/141.3 ps, skew 18.8/15.4 ps (SS/FF, `make clock-report`) | 312.6/193.3, 31.7/22.6; 230.9/138.8, 19.7/17.3 |
+| Throughput | 1,000 and 1,000 | the same |
+| Latency at most 16 ns | 11,992 ps on the RTL | 11,992 ps RTL, 11,295 ps routed |
+| Ring ports | +3,893.4 ps setup, +31.7 ps hold at worst (`make ring-ports`) | +3,864.8 / +32.8 ps |
+| SLVT at most 28% | 2.7% (1,993 of 72,899 cells) | 2.9% |
+| Static drop at most 3% | 0.85% | 1.13% |
+| Signals on M1 to M7 | no net above M7 | the same |
+| Outline, pin order, ring pairs, store rows, bump lattice | die 216.270 x 144.450 um as release 2.0, `make outline-compare` passes | the same |
+| Cells | 57,921 synthesized, 72,899 placed, 287 spare cells in 41 groups, none in use | 74,313 placed, 62 of 294 spares in use |
+| Scan | 16 chains, 16,919 flip-flops flushed (`make scan-check`), longest 1,268 | longest 1,273 |
+| OCC pulses, four-state reset | pass on the synthesized and routed netlists | pass |
+| Crossings, equivalence, rtl, lvs, drc (default draw) | 20 of 20; pass | the same |
+| Gate-level bench | 24 of 24 | 24 of 24 |
+| Function | bench 18 of 18; lines 100.0% and branches 99.65% with the extra bench, 99.6% and 98.4% by the release bench alone; mutants: control 100%, all 96.7% (one survivor, see Open); faults 4 of 4 | bench 18/18, 99.6%/98.4%, mutants pass, faults 2/2 |
+
+Figures come from run r28: `make synth eco` on the commit that records r28,
+sign-off's function checks (`make function`, out folder `function`), its
+layout, timing and logic checks (`--only`, out folder `layout_a`), and our
+own checks (`make netlist-checks`, `make clock-report`, `make
+outline-compare`, `make hold-list`).
+
+Closed for release 3.0:
+
+- RTL: release 2.1's and 2.2's patches folded into `rtl/`, the parser's
+  in-frame state, and the hunt's window and marks.
+- Bench patch `bench/parser_hunt.patch`: the two parser cases at the end of
+  `errors`, the line pause cases at the end of `big_frames`, both failing on
+  release 2.2's RTL and passing on 3.0's; the Local Fault prediction with
+  the hunt deciding at the word where a header ends; the locked case
+  `pause_full` now expects the cut that the interface gives (`tb/pending`,
+  row `bench:pause-full`); four faults, one for each change since release
+  2.0, each failing the bench.
+- Bench patch `bench/credit_bound.patch`: every line TX credit is checked
+  against the bound of *Interface*, *Credits* (L = 2, R = 10) in every run,
+  with 5 cycles or more to spare, and fails with `+credit_r=1`.
+- The interface's *Errors* and *Delineation* (the `in_sync` timing from the
+  pins), the specification's *Demapper*, *Local Fault* and *Floorplan*, the
+  unit interfaces and the integration notes (release 3.0 entry, spare
+  cells, scan shift count).
+- The layout with the same outline, pins and bumps, and the figures above.
+
+Open:
+
+- The release runs (`make signoff` on a clean checkout and the `--release`
+  run) have not run, so release 3.0 is not signed off.
+- Mutant 23 of sign-off's draw in r28 survived (bit 0 of the far write
+  pointer of client 3's ingress FIFO stuck at 0 after a push). The ingress
+  FIFO capacity case added at the end of `errors` fails on a copy of the RTL
+  with that fault in client 3's FIFO alone, but sign-off's draw was not run
+  again; see `runs/r28_release_3_0.rst`.
+- Not run on release 3.0's layout: the routed-netlist latency (`make
+  netlist-latency`, part of `make signoff`), the test-mode power and bump
+  studies, the equivalence checker of the synthesis team, drc seeds beyond
+  the default draw, and `make exceptions` (sign-off's exceptions check
+  passes).
 
 ### Release 2.2: the egress start fault, on the spare cells
 
@@ -55,12 +146,13 @@ egress FIFO on release 2.1's routed database, gating the FIFO's valid at the
 encoder's slot select with the FIFO's own pointer comparisons, and no cell
 is added, removed, resized or moved (run r26, `runs/r26_egress_start.rst`).
 
-Release 2.1's RTL, bench and model patches in `eco/lf/` stay as they are;
-release 2.2's are `eco/start/`, applied after them by `make start-src`, and
-its layout is `make start-eco`. `make signoff` builds release 2.0's
-database, release 2.1's change, release 2.2's change, our own checks of it
-and the sign-off run of `signoff/lumbyn_gfp_start.toml`. Release 2.1 stays
-buildable from commit f078f07.
+Release 2.1's RTL, bench and model patches are in `eco/lf/` and release
+2.2's in `eco/start/`. At commit 2314336, `make start-src` applies them,
+`make start-eco` makes release 2.2's layout, and `make signoff` builds
+release 2.0's database, release 2.1's change, release 2.2's change, our own
+checks of it and the sign-off run of `signoff/lumbyn_gfp_start.toml`, which
+stays in the tree. Release 2.2 is buildable from commit 2314336 and release
+2.1 from commit f078f07.
 
 | Target | Release 2.2 (run r26) | Release 2.1 (run r23) |
 |---|---|---|
@@ -147,9 +239,10 @@ release. The commits after f078f07 record these runs, add `make
 resets-seeds` and list two faults found after the release in `tb/pending`
 (see Open); the design, flow and sign-off configuration are unchanged.
 
-The RTL of release 2.0 stays frozen at c9b3dd3; release 2.1's RTL, bench
-and model changes are patches in `eco/lf/`, applied to a copy by `make
-lf-src`, and its layout is `make lf-eco`. `make signoff` builds release
+The RTL of release 2.0 was frozen at c9b3dd3 until release 3.0; release
+2.1's RTL, bench and model changes are patches in `eco/lf/`, applied to a
+copy by `make lf-src`, and its layout is `make lf-eco` (at commit f078f07).
+There, `make signoff` builds release
 2.0's database, the change, our own checks of it and the sign-off run of
 `signoff/lumbyn_gfp_lf.toml`. Release 2.0 stays buildable from commit
 6e7b29c.
@@ -432,9 +525,9 @@ Known weaknesses:
 
 The test command is `make -j2 ci` (what `.ci/run` calls on a clean checkout). It
 renders every document, runs the sign-off command's function checks (lock,
-design, bench, coverage, mutants) on the locked configuration and on release
-2.2's (with its faults), release 2.2's resets run from eight seeds, the gate
-bench and the counter check,
+design, bench, coverage, mutants, faults) on the release configuration, the
+release bench's resets run from eight seeds, the gate bench and the counter
+check,
 synthesis, the flow through global
 placement with the floorplan and scan check and its moved-pin fault run,
 equivalence of the placed netlist with the RTL, and the early sign-off run on
@@ -469,22 +562,16 @@ placement and equivalence.
 | `make docs` | Every document rendered, failing on a warning |
 | `make handoff` | Views for the slice integrator into `build/handoff/` (after the sign-off run, whose parasitics it takes) |
 | `make pin-table` | The pin table of the integration notes, from the final DEF |
-| `make bench` | The testbench in Verilator, every run or those named |
-| `make resets-seeds`, `make lf-resets-seeds`, `make start-resets-seeds` | The bench's `resets` run from Verilator seeds 1 to 8 on release 2.0's RTL, release 2.1's or release 2.2's patched copy (`SEEDS_LIST` for others); 2.0 and 2.1 fail seeds 4, 5, 6 and 8 (a listed miss), 2.2 passes all eight and runs in CI |
-| `make start-src`, `make start-synth` | Release 2.2's patched copy of the sources (`eco/lf/` then `eco/start/`) in `build/start/src`, and its synthesis |
-| `make start-map`, `make start-map-timing` | Release 2.2's mapping onto the spare cells alone, and static timing of it and of release 2.1 at SS in func and capture with wires estimated from placement |
-| `make start-eco` | Release 2.2's metal-only change on release 2.1's final database: `build/flow/results/start_final.def` and `start_final.gds` |
-| `make start-checks`, `make start-studies` | Our own checks of release 2.2 (net proofs, scan flush, four-state TX pins, GDS layers against 2.1, reset, OCC, latency, clocks, figures, hold list), and the ring ports and capture exceptions after its sign-off run |
-| `make start-nets`, `make start-nets-fault` | SAT proofs of the comparison nets that release 2.2 reads and of its gated valids, and the same on two bad claims, which must fail |
-| `make port-search` | Lost reader slots under the interface's bound on one client's line words, in a cycle model of one store's port |
-| `make start-function` | `signoff run --only lock,design,bench,coverage,mutants,faults` on release 2.2's configuration |
+| `make rel-src` | The release sources in `build/release/src`: `rtl/`, and the locked bench and model with the patches of releases 2.1, 2.2 and 3.0 |
+| `make bench` | The release bench in Verilator, all twelve runs (`GATE_RUNS` for others) |
+| `make resets-seeds` | The release bench's `resets` run from Verilator seeds 1 to 8 (`SEEDS_LIST` for others) |
 | `make gate-bench` | The testbench with the clock-gate enable checks of `tests/gating/` bound into the units (`GATE_DUTY=1` prints each gate's enable duty) |
 | `make counter-check` | The split counters against a plain 32-bit count through eight wraps of the low half |
 | `make power-units` | Sign-off's power of a run (`POWER_RUN`) by unit and class, checked against its figures |
 | `make outline-compare` | Die, core, pin order, ring pairs, store rows and bump lattice against release 1.2's final DEF (reduced copy in `tests/cases/`) |
-| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants,faults` |
 | `make equivalence` | Equivalence of the synthesized netlist, or of `NETLIST=path` with scan held off |
-| `make signoff` | The level from a clean checkout: synthesis to GDS with the routed-design ECO (release 2.0), release 2.1's and release 2.2's changes, our own checks of release 2.2, and the whole sign-off run of `signoff/lumbyn_gfp_start.toml` (`SIGNOFF_ARGS=--record` to record its figures) |
+| `make signoff` | The level from a clean checkout: synthesis to GDS with the routed-design ECO, our own checks (scan flush, reset, OCC, figures, routed-netlist latency, clocks, outline) and the whole sign-off run of `signoff/lumbyn_gfp.toml` (`SIGNOFF_ARGS=--record` to record its figures) |
 | `make ci` | What CI runs |
 
 A flow stage is redone when the content of its inputs changes. `build/` should
