@@ -297,7 +297,8 @@ one word of that client, carrying idle frames if no frame is ready, and a
 client's words leave in the order of its stream.
 
 Each cycle at most one word leaves. It goes to a client that holds a credit
-and has its next word ready. A word that holds core-header bytes is chosen
+and has its next word ready. A word that holds core-header bytes of a frame,
+not of an idle frame, is chosen
 first, and otherwise the clients are taken in rotation, starting after the
 client of the last word sent. Several header words in one cycle are also
 taken in that rotation. A word leaves in every cycle in which some client
