@@ -220,6 +220,8 @@ def main():
     left = MARGIN + columns + LEGEND_GAP
     y = origin_y
     for name, rgb in GROUPS:
+        if counts[name] == 0:
+            continue
         image[y:y + 14, left:left + 22] = rgb
         rectangle(image, left, y, left + 21, y + 13, BLACK)
         text(image, left + 30, y, name)
