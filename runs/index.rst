@@ -244,7 +244,7 @@ table.
      - 0 (router and deck, default draw and eight seeds)
      - 74,313 cells, 58.8%, 37.31 mW
    * - r28 release 3.0: new layout from synthesis
-     - the commit that records it
+     - 760f96a
      - synthesis to the final database with the routed-design ECO,
        sign-off's function and layout checks with ``--only``: 22 and 6
        checks passed, none failed
@@ -253,6 +253,16 @@ table.
      - +17.4 (sign-off, FF)
      - none
      - 0 (router and deck, default draw)
+     - 72,899 cells, 58.3%, 37.11 mW
+   * - r29 release 3.0: clean-checkout and release runs
+     - 760f96a
+     - synthesis to GDS from clean checkouts, whole sign-off run and
+       release run: SIGNOFF PASS, same DEF and GDS as r28
+     - +39.1 (sign-off, SS)
+     - 0
+     - +17.4 (sign-off, FF)
+     - none
+     - 0 (router and deck, default draw and seeds 1 to 4)
      - 72,899 cells, 58.3%, 37.11 mW
 
 Records:
@@ -283,3 +293,4 @@ Records:
 * `Release 2.2: the egress start fault as a metal-only change on release 2.1 <r26_egress_start.rst>`_
 * `Release 2.2: the clean-checkout run and the release run <r27_release.rst>`_
 * `Release 3.0: parser starts and the hunt's last word, laid out from synthesis <r28_release_3_0.rst>`_
+* `Release 3.0: the clean-checkout run and the release run <r29_release.rst>`_

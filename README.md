@@ -31,9 +31,16 @@ routed view on M7 is in `doc/images/routed.png` (`make picture`).
 
 ### Release 3.0: parser starts and the hunt's last word, laid out anew
 
-**Release 3.0 is a candidate; its release runs have not run yet.** The
-figures below come from run r28 (`runs/r28_release_3_0.rst`) on the commit
-that records it.
+**Release 3.0 is commit 760f96a, signed off.** `make signoff` on a clean
+checkout of 760f96a ended in SIGNOFF PASS with 29 checks passed, and the
+release run on another clean checkout of it, with the locked limits,
+testbench and model compared, ended in SIGNOFF PASS with 30 checks passed,
+lock 3 of 3, goals 5 of 5, faults 4 of 4, mutants 100% and 18 of 18
+recorded figures within tolerance (run r29, `runs/signoff_clean_760f96a.txt`
+and `runs/signoff_release_760f96a.txt`). Both rebuilt r28's final DEF and
+GDS byte for byte, so the figures below, which come from r28 unless a row
+names r29, are those of the release. The commits after 760f96a change
+documents, the unit picture's legend and the run records only.
 
 Release 2.2's parser set a client's in-frame state for every start block,
 whether or not the start began a frame. A lane 4 start with a control code
@@ -68,7 +75,7 @@ metal-only stages of releases 2.1 and 2.2 (`eco/lf`, `eco/start`,
 | Slew, port budgets, clock slew and port skew | pass | pass |
 | Insertion at most 350 ps, skew at most 80 ps | clk_core 307.2/187.1 ps, skew 28.6/19.2 ps; clk_cli 236.5/141.3 ps, skew 18.8/15.4 ps (SS/FF, `make clock-report`) | 312.6/193.3, 31.7/22.6; 230.9/138.8, 19.7/17.3 |
 | Throughput | 1,000 and 1,000 | the same |
-| Latency at most 16 ns | 11,992 ps on the RTL | 11,992 ps RTL, 11,295 ps routed |
+| Latency at most 16 ns | 11,992 ps on the RTL, 11,295 ps on the routed netlist under full load (`make netlist-latency`, r29) | 11,992 ps RTL, 11,295 ps routed |
 | Ring ports | +3,893.4 ps setup, +31.7 ps hold at worst (`make ring-ports`) | +3,864.8 / +32.8 ps |
 | SLVT at most 28% | 2.7% (1,993 of 72,899 cells) | 2.9% |
 | Static drop at most 3% | 0.85% | 1.13% |
@@ -77,9 +84,10 @@ metal-only stages of releases 2.1 and 2.2 (`eco/lf`, `eco/start`,
 | Cells | 57,921 synthesized, 72,899 placed, 287 spare cells in 41 groups, none in use | 74,313 placed, 62 of 294 spares in use |
 | Scan | 16 chains, 16,919 flip-flops flushed (`make scan-check`), longest 1,268 | longest 1,273 |
 | OCC pulses, four-state reset | pass on the synthesized and routed netlists | pass |
-| Crossings, equivalence, rtl, lvs, drc (default draw) | 20 of 20; pass | the same |
+| Crossings, equivalence, rtl, lvs, drc | 20 of 20; pass; drc passes in the default draw and seeds 1 to 4 | the same |
+| The synthesis team's equivalence checker | EQUIVALENT on the placed and the final netlists, scan_en at 0 (`make equivalence`) | no answer on 2.1's |
 | Gate-level bench | 24 of 24 | 24 of 24 |
-| Function | bench 18 of 18; lines 100.0% and branches 99.65% with the extra bench, 99.6% and 98.4% by the release bench alone; mutants: control 100%, all 96.7% (one survivor, see Open); faults 4 of 4 | bench 18/18, 99.6%/98.4%, mutants pass, faults 2/2 |
+| Function | bench 18 of 18 with a per-credit check; lines 100.0% and branches 99.65% with the extra bench, 99.64% and 98.43% by the release bench alone (r29); mutants 100% in r29 (96.7% in r28, before the FIFO capacity case); faults 4 of 4 | bench 18/18, 99.6%/98.4%, mutants pass, faults 2/2 |
 
 Figures come from run r28: `make synth eco` on the commit that records r28,
 sign-off's function checks (`make function`, out folder `function`), its
@@ -107,20 +115,23 @@ Closed for release 3.0:
   cells, scan shift count).
 - The layout with the same outline, pins and bumps, and the figures above.
 
+- Release 3.0 at commit 760f96a: both release runs SIGNOFF PASS with r28's
+  DEF and GDS bytes (run r29), hand-off views from its database.
+- Mutant 23 of sign-off's draw, which survived in r28 (bit 0 of the far
+  write pointer of client 3's ingress FIFO stuck at 0 after a push), is
+  caught by the ingress FIFO capacity case in r29 (mutants 100%).
+
 Open:
 
-- The release runs (`make signoff` on a clean checkout and the `--release`
-  run) have not run, so release 3.0 is not signed off.
-- Mutant 23 of sign-off's draw in r28 survived (bit 0 of the far write
-  pointer of client 3's ingress FIFO stuck at 0 after a push). The ingress
-  FIFO capacity case added at the end of `errors` fails on a copy of the RTL
-  with that fault in client 3's FIFO alone, but sign-off's draw was not run
-  again; see `runs/r28_release_3_0.rst`.
-- Not run on release 3.0's layout: the routed-netlist latency (`make
-  netlist-latency`, part of `make signoff`), the test-mode power and bump
-  studies, the equivalence checker of the synthesis team, drc seeds beyond
-  the default draw, and `make exceptions` (sign-off's exceptions check
-  passes).
+- Not run on release 3.0's layout: the test-mode power and bump studies
+  (the integration notes keep release 2.0's, run r21), `make exceptions`
+  (sign-off's exceptions check passes), drc seeds beyond 1 to 4, and the
+  resets run from further random starts on the routed netlist.
+- The specification's power by unit and gating duty are still release 2.0's
+  estimates (runs r15 to r21).
+- R = 10 in *Interface*, *Credits* is the longest rebuild seen under full
+  load, not a proven limit; the bench's per-credit check holds it in every
+  run.
 
 ### Release 2.2: the egress start fault, on the spare cells
 
