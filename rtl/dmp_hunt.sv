@@ -558,6 +558,8 @@ module dmp_hunt
   logic [15:0] pli_last;
   logic [3:0]  area_high;
   logic        new_area;
+  logic        new_ends;
+  logic [3:0]  new_high;
   logic [7:0]  mark_area;
   logic [7:0]  mark_thend;
   logic [7:0]  mark_last;
@@ -582,8 +584,14 @@ module dmp_hunt
     if (carry_area[dec_tag]) begin
       mark_area = lane_range(4'd0, area_high);
     end
+    // The new frame's area runs from its type header to its last byte, or to
+    // lane 7 when it goes on into the next word. A frame of PLI 4 to 6 whose
+    // header ends in lanes 0 to 2 ends in this word, and the next header,
+    // which starts in lanes 5 to 7, is checked with the next word.
+    new_ends = !dec_last_pos[2] && pli_last <= 16'(7 - dec_last_pos);
+    new_high = new_ends ? {1'b0, dec_last_pos} + 4'd1 + pli_last[3:0] : 4'd8;
     if (new_area && dec_last_pos != 3'd7) begin
-      mark_area = mark_area | lane_range({1'b0, dec_last_pos} + 4'd1, 4'd8);
+      mark_area = mark_area | lane_range({1'b0, dec_last_pos} + 4'd1, new_high);
     end
 
     mark_thend = '0;
@@ -601,7 +609,7 @@ module dmp_hunt
     mark_last = '0;
     if (carry_area[dec_tag] && dec_near) begin
       mark_last[3'(dec_gap - 4'd4)] = 1'b1;
-    end else if (new_area && !dec_last_pos[2] && pli_last <= 16'(7 - dec_last_pos)) begin
+    end else if (new_area && new_ends) begin
       mark_last[3'({1'b0, dec_last_pos} + pli_last[3:0])] = 1'b1;
     end
   end
