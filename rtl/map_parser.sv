@@ -172,6 +172,7 @@ module map_parser
   logic [31:0] os_sent_value;
   logic [31:0] os_ref;
   logic        os_ref_valid;
+  logic        start_ok;
 
   always_comb begin
     n_in_frame = s_in_frame;
@@ -207,8 +208,11 @@ module map_parser
     // Abort left over from a refused entry
     // A frame whose entry the FIFO refused is still open at the builder, so we end it with
     // an errored eof at the client's next block. Only a refused write leads here, never a
-    // terminate that the FIFO took.
-    if (s_open && !s_fwd) begin
+    // terminate that the FIFO took. A start that can begin a frame writes its own entry
+    // instead: the builder ends an open frame as errored when a start reaches it, and has
+    // already ended it when the FIFO was cleared, so the abort never takes a start's slot.
+    start_ok = enable && (is_s0 || is_s4) && !code_err;
+    if (s_open && !s_fwd && !start_ok) begin
       write = 1'b1;
       entry.eof = 1'b1;
       entry.err = 1'b1;
@@ -254,16 +258,15 @@ module map_parser
     end
 
     // Frame start
-    // A start that finds the slot taken by an abort is skipped whole. That needs a FIFO
-    // that refused an entry of the frame before, or a start inside a frame. A start with a
-    // code error, or one inside a frame that lost its slot to the old frame's abort, begins
-    // no frame, so the client is outside one and the new frame's terminate is an error. A
-    // start that the FIFO refuses, or that meets an abort left over between frames, still
-    // begins a frame, which is then discarded whole without errors.
+    // A start inside a forwarded frame finds its slot taken by the old frame's abort and is
+    // skipped whole. That start, and one with a code error, begins no frame, so the client
+    // is outside one and the new frame's terminate is an error. A start that the FIFO
+    // refuses still begins a frame, which is then discarded whole without errors, and the
+    // abort is left over for the next block.
     if (is_s0 || is_s4) begin
       n_fwd = 1'b0;
       n_in_frame = !enable || (!code_err && !(s_in_frame && write));
-      if (enable && !code_err && !write) begin
+      if (start_ok && !write) begin
         write = 1'b1;
         entry.sof = 1'b1;
         if (is_s0) begin
