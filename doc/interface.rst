@@ -376,9 +376,12 @@ to PRESYNC. In HUNT, a correct header whose PLI is over 4 + 2,008 is passed
 over. If the next header, found by the PLI, is also correct the client goes to
 SYNC, and frames are delivered from that header on. The descrambler takes in
 the payload areas from the header that moved the client to PRESYNC on, although
-that frame is not delivered, so the first frame delivered after SYNC can fail
-its tHEC (counted in ``hec_errors`` and ``dmp_drops``) when that header was an
-idle frame's. A cHEC error in PRESYNC or SYNC returns the client to HUNT and
+that frame is not delivered, so a frame checked before six bytes of payload
+areas have been taken in from that header on can fail its tHEC (counted in
+``hec_errors`` and ``dmp_drops``). This is the first frame checked in SYNC when
+the PRESYNC frame is an idle or reserved frame or has a PLI of 4 or 5, and the
+second one too when the PRESYNC frame is an idle or reserved frame and the
+first has a PLI of 4 or 5. A cHEC error in PRESYNC or SYNC returns the client to HUNT and
 counts one in ``hec_errors``. No single-error correction is done. A client in
 SYNC shows in ``in_sync`` of the status register.
 
