@@ -64,7 +64,8 @@ Each word goes on to the deframer as soon as it has passed the hunt's five
 stages, with the lane masks of its payload area. A header that starts in
 lanes 5 to 7 is checked with the client's next word, but in PRESYNC and SYNC
 the PLI already gives its place, so the word in which it starts ends the old
-frame's area there without waiting. The deframer
+frame's area there without waiting, also when that frame's own header ends in
+the same word. The deframer
 descrambles the payload area, checks the tHEC and UPI, extracts the payload
 bytes at any offset and writes each frame to the client's egress store from a
 word boundary. An errored frame is dropped whole. A good frame is accepted
