@@ -1,6 +1,8 @@
-# Release 3.0: the RTL of release 2.2 with the parser's in-frame state taken
-# only from a start that begins a frame and the hunt passing each word on as
-# it comes, laid out from synthesis on
+# Release 3.1: the RTL of release 2.2 with the parser's in-frame state taken
+# only from a start that begins a frame, the hunt passing each word on as it
+# comes (release 3.0), the payload area of a short frame ended at its PLI and
+# a start written in place of a leftover abort (release 3.1), laid out from
+# synthesis on
 include = ["signoff/lumbyn_gfp.limits.toml", "signoff/power_sources.toml", "signoff/lumbyn_gfp.crossings.toml",
   "signoff/lumbyn_gfp.common.toml"]
 design = "build/release/design.json"
@@ -34,7 +36,7 @@ top = "lumbyn_gfp_extra_tb"
 files = ["build/release/src/model/gfp_model_pkg.sv", "build/release/src/tests/extra/lumbyn_gfp_extra_tb.sv"]
 plusargs = ["+test=lanes", "+test=queue", "+test=hunt", "+test=cover"]
 
-# Each of the four changes since release 2.0, taken out, must fail the bench
+# Each of the six changes since release 2.0, taken out, must fail the bench
 [[fault]]
 patch = "tests/faults/parser_start_follow.patch"
 fails = "bench"
@@ -49,4 +51,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/local_fault_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_area_to_lane7.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/abort_takes_start.patch"
 fails = "bench"
