@@ -7,11 +7,37 @@ insertion, so a slice can take the place of any other. The *Specification* and t
 *Interface* describe the design, and this note adds what the slice
 integrator needs at the boundary.
 
-Figures come from run r28, the routed layout of release 3.0, where a row
+Figures come from run r30, the routed layout of release 3.1, where a row
 names its run. Figures of earlier runs name theirs.
 
 Release history
 ---------------
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is a new layout, made from synthesis of release 3.0's RTL with
+two repairs. It replaces every view of release 3.0.
+
+* A frame of PLI 4 to 6 whose core header starts in lanes 5 to 7 of a client
+  word ends in the next word, and the following core header starts in lanes
+  5 to 7 there. Release 3.0 descrambled that header's first bytes as
+  payload, so the frame after the short one failed its tHEC and was dropped
+  (``hec_errors`` and ``dmp_drops``). Release 3.1 carries it, as *Interface*,
+  *Checks and drops* requires.
+* After ``rst_core_n``, a start block that is its client's first block once
+  the client's crossing FIFO has opened begins a frame that is carried, as
+  *Interface*, *Resets* states. Release 3.0 discarded that frame without a
+  count. A start inside a frame whose entry the FIFO refused now begins a
+  frame too: the start counts one block error and the old frame one in
+  ``map_drops``.
+* The outline, the pins and their order, the bump lattice and the power grid
+  are those of release 2.0, but every cell and wire is placed and routed
+  anew, so every mask changes. Release 3.1's GDS has the SHA-256 checksum
+  ``317940bdaa2ce4c153ff79cd87c4b6cca7c27bde3f840d7f38236bc217875fca``.
+* The block holds 294 spare cells in 42 groups, none in use (see `Spare
+  cells`_). The scan chains are stitched anew; chain 0 is still the longest
+  at 1,268 flip-flops, so the tester's shift count stays 1,268.
 
 Release 3.0
 ~~~~~~~~~~~
@@ -303,8 +329,8 @@ pairs.
 Spare cells
 -----------
 
-The block holds 287 spare cells for metal-only changes, 0.5% of its cells,
-in 41 groups of seven. A group stands in one row and holds, from west to east,
+The block holds 294 spare cells for metal-only changes, 0.4% of its cells,
+in 42 groups of seven. A group stands in one row and holds, from west to east,
 one each of ``TIELOx1``, ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AO22x1``,
 ``BUFx2`` and ``DFFHQNx1``, all RVT. The tie cell drives the group's net
 ``spare_<group>_low``, which holds every input of the other six cells, the
@@ -321,7 +347,7 @@ halos and channels. Beside the store rows a grid row has room only west and
 east of the stores, so most groups sit in the middle band.
 
 The table gives the location of each group's first cell, its tie cell, in die
-coordinates (release 3.0). The floorplan step writes every cell of every group,
+coordinates (release 3.1). The floorplan step writes every cell of every group,
 with its master and orientation, to ``spare_cells.csv`` among the flow's
 reports.
 
@@ -349,26 +375,27 @@ Group  x (um)   y (um)
 18     113.022  65.340
 19     137.970  65.340
 20     162.918  65.340
-21     13.230   79.110
-22     38.178   79.110
-23     63.126   79.110
-24     88.074   79.110
-25     113.022  79.110
-26     137.970  79.110
-27     162.918  79.110
-28     187.866  79.110
-29     13.230   93.150
-30     38.178   93.150
-31     63.126   93.150
-32     88.074   93.150
-33     113.022  93.150
-34     162.918  93.150
-35     187.866  93.150
-36     13.230   107.190
-37     175.662  107.190
-38     13.230   121.230
-39     175.662  121.230
-40     13.230   135.270
+21     187.866  65.340
+22     13.230   79.110
+23     38.178   79.110
+24     63.126   79.110
+25     88.074   79.110
+26     113.022  79.110
+27     137.970  79.110
+28     162.918  79.110
+29     187.866  79.110
+30     13.230   93.150
+31     38.178   93.150
+32     63.126   93.150
+33     88.074   93.150
+34     113.022  93.150
+35     162.918  93.150
+36     187.866  93.150
+37     13.230   107.190
+38     175.662  107.190
+39     13.230   121.230
+40     175.662  121.230
+41     13.230   135.270
 =====  =======  =======
 
 Clocks
@@ -391,21 +418,18 @@ or nothing was measured.
 =========  ======  ======  ===========================  =========
 Clock      Corner  Sinks   Insertion, latest sink (ps)  Skew (ps)
 =========  ======  ======  ===========================  =========
-clk_core   SS      13,786  312.6                        31.7
-clk_core   FF      13,786  193.3                        22.6
-clk_cli    SS      3,078   230.9                        19.8
-clk_cli    FF      3,078   138.7                        17.4
+clk_core   SS      13,655  304.8                        28.2
+clk_core   FF      13,655  187.9                        21.1
+clk_cli    SS      3,088   237.7                        18.9
+clk_cli    FF      3,088   143.8                        17.5
 =========  ======  ======  ===========================  =========
 
-clk_core reaches 1,342 ungated and 12,436 gated flip-flops and the eight
-store pins, and clk_cli 446 ungated and 2,632 gated flip-flops. The latest
-sink is a gated flip-flop in every case except clk_core at SS, where it is a
-store pin. The store pins of clk_core spread over 24.0 ps at SS and 16.0 ps
-at FF. At FF they lie inside the arrivals of its flip-flops, and at SS the
-latest store pin comes 1.7 ps after the latest flip-flop (312.6 against
-310.9 ps). At SS clk_core now arrives 33.4 ps later than in release 1.2
-(279.2 ps, run r13), and the timing views of release 2.0 carry the new
-arrivals.
+clk_core reaches 1,335 ungated and 12,312 gated flip-flops and the eight
+store pins, and clk_cli 456 ungated and 2,632 gated flip-flops (run r30).
+The latest sink is a gated flip-flop in every case. The store pins of
+clk_core arrive at 266.0 to 301.1 ps at SS and 163.5 to 181.5 ps at FF,
+inside the arrivals of its flip-flops. The timing views of release 3.1 carry
+these arrivals.
 
 Capture gives the same figures as mission mode, because both use the fast leg
 of the OCC. The clock pins were constrained as driven by a
@@ -662,7 +686,7 @@ chain 15, in the RTL and in the netlist alike, in their true polarity.
 The other chains hold every other flip-flop, the ring domain's included,
 except the spare flip-flops.
 The tester shifts all chains together for as many cycles as the longest chain
-has flip-flops (1,268 in release 3.0, chain 0, against 1,273 in releases 2.0
+has flip-flops (1,268 in releases 3.0 and 3.1, chain 0, against 1,273 in releases 2.0
 to 2.2). The other chain lengths come with the netlist. The last bit
 shifted into chain 15
 therefore lands in the core OCC and the bit before it in the client OCC, and

@@ -264,6 +264,17 @@ table.
      - none
      - 0 (router and deck, default draw and seeds 1 to 4)
      - 72,899 cells, 58.3%, 37.11 mW
+   * - r30 release 3.1: new layout from synthesis
+     - 5d9f441
+     - synthesis to the final database with the routed-design ECO,
+       sign-off's function, layout, timing and logic checks with
+       ``--only``: none failed in the end (gatesim run again)
+     - +36.3 (sign-off, SS)
+     - 0
+     - +18.3 (sign-off, FF)
+     - none
+     - 0 (router and deck, default draw)
+     - 73,874 cells, 58.6%, 37.03 mW
 
 Records:
 
@@ -294,3 +305,4 @@ Records:
 * `Release 2.2: the clean-checkout run and the release run <r27_release.rst>`_
 * `Release 3.0: parser starts and the hunt's last word, laid out from synthesis <r28_release_3_0.rst>`_
 * `Release 3.0: the clean-checkout run and the release run <r29_release.rst>`_
+* `Release 3.1: short frames at a word's end and starts after a refused entry <r30_release_3_1.rst>`_

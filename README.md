@@ -7,27 +7,116 @@ eight `fakeram_256x64` frame stores, at 1.0625 GHz on the line side and
 644.53125 MHz on the client side. Its register banks and store clocks are
 gated in the RTL, a client whose line is out of SYNC gets Local Fault in
 place of idles, and a frame toward a client starts only with its end or a
-second entry in hand. Release 3.0 lays all of this out anew from synthesis,
-with two parser faults and the hunt's hold on a client's last word
-repaired. The specification is in
+second entry in hand. Release 3.1 lays all of this out anew from synthesis,
+with the payload area of a short frame ended at its last byte and a start
+block written in place of an abort left over from a refused entry. The
+specification is in
 [doc/](doc/index.rst): the plan (`doc/plan.rst`), the interface document
 (`doc/interface.rst`), the unit interfaces, the design review table and the
 integration notes.
 
 ![Placed cells of lumbyn_gfp coloured by unit](doc/images/placement_units.png)
 
-The picture shows the placed cells of release 3.0's layout (run r28)
+The picture shows the placed cells of release 3.1's layout (run r30)
 coloured by unit (`make unit-picture`). The mapper runs west to east through
-the north half, from the parser and the ingress lanes under their stores to
-the packer in the north-east beside the line pins. The demapper runs back
-through the south half, from the cHEC hunt beside the line pins through the
-deframer in the middle band to the egress lanes, the encoder and the counters
-in the west. The magenta marks are the 486 clock gates, each beside the bank
-that it clocks, and the yellow marks the 41 groups of spare cells, none in
-use. The OCCs (red frames) sit beside the clock pins of their clocks. A
+the north half and the middle band, from the parser in the west and the
+ingress lanes around their stores to the packer in the north-east beside the
+line pins. The demapper runs back from the cHEC hunt in the south-east beside
+the line pins through the deframer in the east and the south middle to the
+egress lanes, the encoder and the counters in the south-west. The magenta
+marks are the 486 clock gates, each beside the bank that it clocks, and the
+yellow marks the 42 groups of spare cells, none in use. The OCCs (red frames) sit beside the clock pins of their clocks. A
 routed view on M7 is in `doc/images/routed.png` (`make picture`).
 
 ## Status
+
+### Release 3.1: short frames at a word's end and starts after a refused entry
+
+**Release 3.1 is a candidate, not yet signed off.** Its layout and all of
+sign-off's checks passed in run r30 (below); the two release runs on clean
+checkouts of the commit that adds this section are run r31.
+
+Release 3.0 had two faults that show at the ports. Its hunt marked the
+payload area of a frame whose header ends in the current word up to lane 7
+whatever the frame's PLI. A frame of PLI 4 to 6 whose header starts in lanes
+5 to 7 ends in the next word, where the following header starts in lanes 5
+to 7, so the descrambler took in that header's first bytes and the frame
+behind the short one failed its tHEC (`hec_errors` and `dmp_drops`). Its
+parser, after a frame entry that the crossing FIFO refused, wrote an abort
+at the client's next block even when that block was a start, and skipped
+the start. After `rst_core_n` a start that was the client's first block once
+its FIFO opened thus lost its frame without a count, although *Interface*,
+*Resets* carries a start sampled more than 20 ns after the pin rises.
+Release 3.1 ends the new frame's marks at its last byte, and a start that
+can begin a frame writes its own entry in place of the leftover abort (the
+builder ends an open frame when a start reaches it, and has ended it at a
+FIFO clear). A start inside a frame whose entry the FIFO refused now begins
+a frame as well; a start inside a forwarded frame still loses its slot to
+that frame's abort (*Interface*, *Errors* leaves both free).
+
+Both repairs are RTL changes, so release 3.1 is laid out anew from
+synthesis with release 2.0's outline, pins, bump lattice and grid (`make
+outline-compare` and `make power-sources` pass). The testbench is the locked
+one with the patches of releases 2.1, 2.2, 3.0 and 3.1 (`make rel-src`).
+
+| Target | Release 3.1 (run r30) | Release 3.0 (run r28) |
+|---|---|---|
+| A short frame (data PLI 4 to 11, ordered-set PLI 4 to 7) with its header in each lane 0 to 7, a frame of 80 payload bytes right behind (end of `errors`, 96 cases) | all 96 following frames whole on `cli_tx`, `dmp_drops` +96, `hec_errors` +0 | 12 lost (lane 5 with PLI 4 to 6, lane 6 with PLI 4 or 5, lane 7 with PLI 4, data and ordered-set), `hec_errors` +12 |
+| Start sampled 22.9 to 34.2 ns after `rst_core_n` rises as client 0's first block once its FIFO opens, lane 0 or 4 (end of `resets`, 16 starts) | 16 of 16 carried (`map_frames` 1) | 0 of 16 |
+| Start inside a frame whose entry the FIFO refused, each client (end of `resets`) | `blk_errors` +1, `map_drops` +1, `map_frames` +1 | +2, +1, +0 |
+| Power at most 50 mW | 37.03 mW | 37.11 mW |
+| Setup at SS, every mode | +36.3 ps (func and capture) | +39.1 ps |
+| Hold at FF, every mode | +18.3 ps; no endpoint under 10 ps by our own timing (`make hold-list`) | +17.4 ps |
+| Slew, port budgets, clock slew and port skew | pass | pass |
+| Insertion at most 350 ps, skew at most 80 ps | clk_core 304.8/187.9 ps, skew 28.2/21.1 ps; clk_cli 237.7/143.8 ps, skew 18.9/17.5 ps (SS/FF, `make clock-report`) | 307.2/187.1, 28.6/19.2; 236.5/141.3, 18.8/15.4 |
+| Throughput | 1,000 and 1,000 | the same |
+| Latency at most 16 ns | 11,992 ps on the RTL, 12,116 ps on the routed netlist under full load (`make netlist-latency`) | 11,992 / 11,295 ps |
+| Ring ports | +3,810.1 ps setup, +29.9 ps hold at worst (`make ring-ports`) | +3,893.4 / +31.7 ps |
+| SLVT at most 28% | 2.9% (2,159 of 73,874 cells) | 2.7% |
+| Static drop at most 3% | 1.07% | 0.85% |
+| Signals on M1 to M7 | no net above M7 | the same |
+| Outline, pin order, ring pairs, store rows, bump lattice | die 216.270 x 144.450 um as release 2.0, `make outline-compare` passes | the same |
+| Cells | 58,436 synthesized, 73,874 placed, 294 spare cells in 42 groups, none in use | 57,921, 72,899, 287 in 41 groups |
+| Scan | 16 chains, 16,919 flip-flops flushed (`make scan-check`), longest 1,268 | the same |
+| OCC pulses, four-state reset | pass on the synthesized and routed netlists | pass |
+| Crossings, equivalence, rtl, lvs, drc | 20 of 20; pass; drc passes in the default draw | the same |
+| The synthesis team's equivalence checker | EQUIVALENT on the final netlist, scan_en at 0 (`make equivalence`) | EQUIVALENT on the placed and final netlists |
+| Gate-level bench | 24 of 24 (out folder `gatesim_b`) | 24 of 24 |
+| Function | bench 18 of 18; lines 100.0% and branches 99.65% with the extra bench, 99.8% and 98.6% by the release bench alone; mutants 100%; faults 6 of 6 | bench 18/18, mutants 100% (r29), faults 4/4 |
+
+Figures come from run r30 (`runs/r30_release_3_1.rst`): `make synth eco` on
+commit 5d9f441's files, sign-off's function checks (`make function`), its
+layout, timing and logic checks (`--only`, out folders `layout_b`,
+`gatesim_b` and `rest_b`), and our own checks (`make netlist-checks`, `make
+netlist-latency`, `make clock-report`, `make outline-compare`, `make
+ring-ports`, `make equivalence` and the hold list of `make eco`).
+
+Closed for release 3.1:
+
+- RTL: the hunt's payload-area marks and the parser's leftover abort.
+- Bench patch `bench/short_frames_starts.patch`: the short-frame cases at
+  the end of `errors` and the start cases at the end of `resets`, failing on
+  release 3.0's RTL and passing on 3.1's; empty client slots (`raw_hold`).
+  Two faults, `short_area_to_lane7` and `abort_takes_start`, each restoring
+  release 3.0's behaviour, fail the bench.
+- *Interface*, *Delineation*: which frames can fail their tHEC after SYNC
+  (a frame checked before six bytes of payload areas from the PRESYNC
+  header on).
+- The specification's *Demapper*, the unit interfaces and the integration
+  notes (release 3.1 entry, spare cells, clock table, GDS checksum).
+- The layout with the same outline, pins and bumps, and the figures above.
+
+Open:
+
+- Not run on release 3.1's layout: the test-mode power and bump studies
+  (the integration notes keep release 2.0's, run r21), `make exceptions`
+  (sign-off's exceptions check passes), drc seeds beyond the default draw,
+  and the resets run from further random starts on the routed netlist.
+- The specification's power by unit and gating duty are still release 2.0's
+  estimates (runs r15 to r21).
+- R = 10 in *Interface*, *Credits* is the longest rebuild seen under full
+  load, not a proven limit; the bench's per-credit check holds it in every
+  run.
 
 ### Release 3.0: parser starts and the hunt's last word, laid out anew
 
@@ -573,7 +662,7 @@ placement and equivalence.
 | `make docs` | Every document rendered, failing on a warning |
 | `make handoff` | Views for the slice integrator into `build/handoff/` (after the sign-off run, whose parasitics it takes) |
 | `make pin-table` | The pin table of the integration notes, from the final DEF |
-| `make rel-src` | The release sources in `build/release/src`: `rtl/`, and the locked bench and model with the patches of releases 2.1, 2.2 and 3.0 |
+| `make rel-src` | The release sources in `build/release/src`: `rtl/`, and the locked bench and model with the patches of releases 2.1, 2.2, 3.0 and 3.1 |
 | `make bench` | The release bench in Verilator, all twelve runs (`GATE_RUNS` for others) |
 | `make resets-seeds` | The release bench's `resets` run from Verilator seeds 1 to 8 (`SEEDS_LIST` for others) |
 | `make gate-bench` | The testbench with the clock-gate enable checks of `tests/gating/` bound into the units (`GATE_DUTY=1` prints each gate's enable duty) |
