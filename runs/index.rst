@@ -275,6 +275,16 @@ table.
      - none
      - 0 (router and deck, default draw)
      - 73,874 cells, 58.6%, 37.03 mW
+   * - r31 release 3.1: clean-checkout and release runs
+     - 28c6f6f
+     - synthesis to GDS from clean checkouts, release run: SIGNOFF PASS,
+       same DEF and GDS as r30; clean-checkout run: see its record
+     - +36.3 (sign-off, SS)
+     - 0
+     - +18.3 (sign-off, FF)
+     - none
+     - 0 (router and deck, default draw and seeds 1 and 2)
+     - 73,874 cells, 58.6%, 37.03 mW
 
 Records:
 
@@ -306,3 +316,4 @@ Records:
 * `Release 3.0: parser starts and the hunt's last word, laid out from synthesis <r28_release_3_0.rst>`_
 * `Release 3.0: the clean-checkout run and the release run <r29_release.rst>`_
 * `Release 3.1: short frames at a word's end and starts after a refused entry <r30_release_3_1.rst>`_
+* `Release 3.1: the clean-checkout run and the release run <r31_release.rst>`_

@@ -32,9 +32,16 @@ routed view on M7 is in `doc/images/routed.png` (`make picture`).
 
 ### Release 3.1: short frames at a word's end and starts after a refused entry
 
-**Release 3.1 is a candidate, not yet signed off.** Its layout and all of
-sign-off's checks passed in run r30 (below); the two release runs on clean
-checkouts of the commit that adds this section are run r31.
+**Release 3.1 is commit 28c6f6f, signed off.** The release run on a clean
+checkout of 28c6f6f, with the locked limits, testbench and model compared,
+ended in SIGNOFF PASS with 30 checks passed, lock 3 of 3, goals 5 of 5,
+faults 6 of 6, mutants 100% and 18 of 18 recorded figures within tolerance
+(run r31, `runs/r31_release.rst` and `runs/signoff_release_28c6f6f.txt`).
+`make signoff` on a clean checkout of it ended in SIGNOFF PASS with 29
+checks passed (`runs/signoff_clean_28c6f6f.txt`), in a second start after
+the first was killed for lack of memory beside the release run. Both clones rebuilt r30's final DEF and GDS byte for byte, so
+the figures below, which come from r30, are those of the release. The
+commits after 28c6f6f change the README and run records only.
 
 Release 3.0 had two faults that show at the ports. Its hunt marked the
 payload area of a frame whose header ends in the current word up to lane 7
@@ -79,7 +86,7 @@ one with the patches of releases 2.1, 2.2, 3.0 and 3.1 (`make rel-src`).
 | Cells | 58,436 synthesized, 73,874 placed, 294 spare cells in 42 groups, none in use | 57,921, 72,899, 287 in 41 groups |
 | Scan | 16 chains, 16,919 flip-flops flushed (`make scan-check`), longest 1,268 | the same |
 | OCC pulses, four-state reset | pass on the synthesized and routed netlists | pass |
-| Crossings, equivalence, rtl, lvs, drc | 20 of 20; pass; drc passes in the default draw | the same |
+| Crossings, equivalence, rtl, lvs, drc | 20 of 20; pass; drc passes in the default draw and seeds 1 and 2 (r31) | the same |
 | The synthesis team's equivalence checker | EQUIVALENT on the final netlist, scan_en at 0 (`make equivalence`) | EQUIVALENT on the placed and final netlists |
 | Gate-level bench | 24 of 24 (out folder `gatesim_b`) | 24 of 24 |
 | Function | bench 18 of 18; lines 100.0% and branches 99.65% with the extra bench, 99.8% and 98.6% by the release bench alone; mutants 100%; faults 6 of 6 | bench 18/18, mutants 100% (r29), faults 4/4 |
@@ -105,13 +112,17 @@ Closed for release 3.1:
 - The specification's *Demapper*, the unit interfaces and the integration
   notes (release 3.1 entry, spare cells, clock table, GDS checksum).
 - The layout with the same outline, pins and bumps, and the figures above.
+- Release 3.1 at commit 28c6f6f: the release run SIGNOFF PASS with r30's DEF
+  and GDS bytes (run r31); drc seeds 1 and 2 pass; resets seeds 1 to 8 and
+  the gate bench pass; hand-off views from its database (GDS SHA-256 as in
+  the integration notes, LEF with 357 pins).
 
 Open:
 
 - Not run on release 3.1's layout: the test-mode power and bump studies
   (the integration notes keep release 2.0's, run r21), `make exceptions`
-  (sign-off's exceptions check passes), drc seeds beyond the default draw,
-  and the resets run from further random starts on the routed netlist.
+  (sign-off's exceptions check passes), drc seeds beyond 1 and 2, and the
+  resets run from further random starts on the routed netlist.
 - The specification's power by unit and gating duty are still release 2.0's
   estimates (runs r15 to r21).
 - R = 10 in *Interface*, *Credits* is the longest rebuild seen under full
