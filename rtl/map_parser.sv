@@ -173,6 +173,7 @@ module map_parser
   logic [31:0] os_ref;
   logic        os_ref_valid;
   logic        start_ok;
+  logic        os_due;
 
   always_comb begin
     n_in_frame = s_in_frame;
@@ -208,11 +209,15 @@ module map_parser
     // Abort left over from a refused entry
     // A frame whose entry the FIFO refused is still open at the builder, so we end it with
     // an errored eof at the client's next block. Only a refused write leads here, never a
-    // terminate that the FIFO took. A start that can begin a frame writes its own entry
-    // instead: the builder ends an open frame as errored when a start reaches it, and has
-    // already ended it when the FIFO was cleared, so the abort never takes a start's slot.
+    // terminate that the FIFO took. A start that can begin a frame, and a block that
+    // forwards an ordered set, write their own entry instead: the builder ends an open
+    // frame as errored when any entry with sof reaches it, and has already ended it when
+    // the FIFO was cleared, so the abort never takes the slot of a start or a set.
     start_ok = enable && (is_s0 || is_s4) && !code_err;
-    if (s_open && !s_fwd && !start_ok) begin
+    os_arrive = enable && (is_os0 || is_os4) && !code_err;
+    os_spaced = s_os_count == 4'(OS_SPACING);
+    os_due = enable && os_spaced && (os_arrive || (is_idle && !code_err && s_pend_valid));
+    if (s_open && !s_fwd && !start_ok && !os_due) begin
       write = 1'b1;
       entry.eof = 1'b1;
       entry.err = 1'b1;
@@ -284,8 +289,6 @@ module map_parser
     end
 
     // Ordered sets
-    os_arrive = enable && (is_os0 || is_os4) && !code_err;
-    os_spaced = s_os_count == 4'(OS_SPACING);
     os_slot = enable && !write && os_spaced && ((is_idle && !code_err) || os_arrive);
     send_pend = os_slot && s_pend_valid;
     send_new = os_slot && !s_pend_valid && os_arrive;
@@ -300,8 +303,10 @@ module map_parser
       entry.data = {os_sent_value, 32'h0};
     end
 
+    // A set's entry ends a frame left open by a refused entry, so no abort is left over
     os_sent = (send_pend || send_new) && ready;
     if (os_sent) begin
+      n_open = 1'b0;
       n_os_count = 4'd1;
       n_last_valid = 1'b1;
       n_last_os = os_sent_value;
