@@ -184,14 +184,15 @@ docs:
 	done
 
 # Testbench of the release
-# The locked testbench and model take the patches of releases 2.1, 2.2, 3.0
-# and 3.1 in that order, in a copy of rtl/, tb/, model/, sim/, tests/ and
+# The locked testbench and model take the patches of releases 2.1, 2.2, 3.0,
+# 3.1 and 3.2 in that order, in a copy of rtl/, tb/, model/, sim/, tests/ and
 # design.json in build/release/src, which sign-off reads. The copy is
 # rewritten only when its content changes. The RTL is rtl/ as it stands.
 REL_DIR     := $(BUILD_DIR)/release
 REL_SRC     := $(REL_DIR)/src
 REL_PATCHES := $(addprefix $(PROJECT_DIR)/,eco/lf/bench.patch eco/lf/model.patch eco/start/bench.patch \
-  eco/start/model.patch bench/parser_hunt.patch bench/credit_bound.patch bench/short_frames_starts.patch)
+  eco/start/model.patch bench/parser_hunt.patch bench/credit_bound.patch bench/short_frames_starts.patch \
+  bench/reset_sets.patch)
 
 .PHONY: rel-src bench function
 rel-src:

@@ -36,7 +36,7 @@ top = "lumbyn_gfp_extra_tb"
 files = ["build/release/src/model/gfp_model_pkg.sv", "build/release/src/tests/extra/lumbyn_gfp_extra_tb.sv"]
 plusargs = ["+test=lanes", "+test=queue", "+test=hunt", "+test=cover"]
 
-# Each of the six changes since release 2.0, taken out, must fail the bench
+# Each of the eight changes since release 2.0, taken out, must fail the bench
 [[fault]]
 patch = "tests/faults/parser_start_follow.patch"
 fails = "bench"
@@ -59,4 +59,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/abort_takes_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/abort_takes_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/set_leaves_abort.patch"
 fails = "bench"
