@@ -7,11 +7,34 @@ insertion, so a slice can take the place of any other. The *Specification* and t
 *Interface* describe the design, and this note adds what the slice
 integrator needs at the boundary.
 
-Figures come from run r30, the routed layout of release 3.1, where a row
+Figures come from run r32, the routed layout of release 3.2, where a row
 names its run. Figures of earlier runs name theirs.
 
 Release history
 ---------------
+
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 is a new layout, made from synthesis of release 3.1's RTL with
+one repair. It replaces every view of release 3.1.
+
+* After ``rst_core_n``, an ordered set that is its client's first block once
+  the client's crossing FIFO has opened is forwarded in its own block, ahead
+  of a frame that the client starts after it, as *Interface*, *Ordered sets*
+  and *Resets* state; so is a set held as pending at the client's first idle
+  block once the FIFO has opened. Release 3.1 forwarded such a set at the
+  client's next idle block, after that frame. The same holds after any other
+  entry that the FIFO refused.
+* The outline, the pins and their order, the bump lattice, the power grid
+  and the spare cells (294 in 42 groups, at the same places, none in use)
+  are those of release 3.1, but every other cell and wire is placed and
+  routed anew, so every mask changes. Release 3.2's GDS has the SHA-256
+  checksum
+  ``87872a012d35622ddf514490a9a138e298bd4a3bb76f5d7e7e605c6896e6cd63``.
+* The scan chains are stitched anew. Chain 0 is the longest at 1,257
+  flip-flops, so the tester's shift count is 1,257 (1,268 in releases 3.0
+  and 3.1).
 
 Release 3.1
 ~~~~~~~~~~~
@@ -33,7 +56,7 @@ two repairs. It replaces every view of release 3.0.
   ``map_drops``.
 * The outline, the pins and their order, the bump lattice and the power grid
   are those of release 2.0, but every cell and wire is placed and routed
-  anew, so every mask changes. Release 3.1's GDS has the SHA-256 checksum
+  anew, so every mask changes. Release 3.1's GDS had the SHA-256 checksum
   ``317940bdaa2ce4c153ff79cd87c4b6cca7c27bde3f840d7f38236bc217875fca``.
 * The block holds 294 spare cells in 42 groups, none in use (see `Spare
   cells`_). The scan chains are stitched anew; chain 0 is still the longest
@@ -347,7 +370,7 @@ halos and channels. Beside the store rows a grid row has room only west and
 east of the stores, so most groups sit in the middle band.
 
 The table gives the location of each group's first cell, its tie cell, in die
-coordinates (release 3.1). The floorplan step writes every cell of every group,
+coordinates (releases 3.1 and 3.2). The floorplan step writes every cell of every group,
 with its master and orientation, to ``spare_cells.csv`` among the flow's
 reports.
 
@@ -418,17 +441,18 @@ or nothing was measured.
 =========  ======  ======  ===========================  =========
 Clock      Corner  Sinks   Insertion, latest sink (ps)  Skew (ps)
 =========  ======  ======  ===========================  =========
-clk_core   SS      13,655  304.8                        28.2
-clk_core   FF      13,655  187.9                        21.1
-clk_cli    SS      3,088   237.7                        18.9
-clk_cli    FF      3,088   143.8                        17.5
+clk_core   SS      13,655  316.9                        31.9
+clk_core   FF      13,655  198.3                        28.7
+clk_cli    SS      3,088   239.5                        22.9
+clk_cli    FF      3,088   146.5                        20.6
 =========  ======  ======  ===========================  =========
 
 clk_core reaches 1,335 ungated and 12,312 gated flip-flops and the eight
-store pins, and clk_cli 456 ungated and 2,632 gated flip-flops (run r30).
-The latest sink is a gated flip-flop in every case. The store pins of
-clk_core arrive at 266.0 to 301.1 ps at SS and 163.5 to 181.5 ps at FF,
-inside the arrivals of its flip-flops. The timing views of release 3.1 carry
+store pins, and clk_cli 456 ungated and 2,632 gated flip-flops (run r32).
+The latest sink of clk_core at SS is a store pin (316.9 ps, against 315.8 ps
+for the latest gated flip-flop); at FF, and for clk_cli at both corners, it
+is a gated flip-flop. The store pins of clk_core arrive at 272.0 to 316.9 ps
+at SS and 164.3 to 187.7 ps at FF. The timing views of release 3.2 carry
 these arrivals.
 
 Capture gives the same figures as mission mode, because both use the fast leg
@@ -686,8 +710,8 @@ chain 15, in the RTL and in the netlist alike, in their true polarity.
 The other chains hold every other flip-flop, the ring domain's included,
 except the spare flip-flops.
 The tester shifts all chains together for as many cycles as the longest chain
-has flip-flops (1,268 in releases 3.0 and 3.1, chain 0, against 1,273 in releases 2.0
-to 2.2). The other chain lengths come with the netlist. The last bit
+has flip-flops (1,257 in release 3.2, chain 0, against 1,268 in releases 3.0
+and 3.1 and 1,273 in releases 2.0 to 2.2). The other chain lengths come with the netlist. The last bit
 shifted into chain 15
 therefore lands in the core OCC and the bit before it in the client OCC, and
 the earlier bits of chain 15 leave through ``scan_out[15]``. The count

@@ -163,9 +163,10 @@ Units
   ``fifo_wr_ready[3:0]``, ``ev_blk_err[3:0]`` (one-cycle events). A frame that
   meets a full or clearing FIFO, a block error or a missing terminate is ended
   with an entry that has ``err`` set (or ``err`` is set on its next entry).
-  After a refused entry, a client block that is a start able to begin a frame
-  writes its own entry in that place, and the builder ends the old frame when
-  the start reaches it.
+  After a refused entry, a client block that is a start able to begin a frame,
+  or that forwards an ordered set (the set's own block, or an idle block that
+  forwards the pending set), writes its own entry in that place, and the
+  builder ends the old frame when that entry reaches it.
   Ordered sets: forwarded only when at least ``OS_SPACING`` blocks of that
   client have passed since the last one forwarded; a set that comes sooner and
   differs from the last one forwarded is held as pending (newest wins) and

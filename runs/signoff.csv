@@ -2,19 +2,19 @@ name,figure,value
 lumbyn_gfp,bench_demapper_blocks_per_kcycle,1000
 lumbyn_gfp,bench_latency_ps,11992
 lumbyn_gfp,bench_mapper_blocks_per_kcycle,1000
-lumbyn_gfp,cell_area_um2,11642.9
+lumbyn_gfp,cell_area_um2,11685.4
 lumbyn_gfp,core_area_um2,29700.6
 lumbyn_gfp,die_area_um2,31240.2
 lumbyn_gfp,excepted_endpoints,26670
 lumbyn_gfp,exceptions,40
-lumbyn_gfp,hold_slack_ns,0.018303
+lumbyn_gfp,hold_slack_ns,0.01717
 lumbyn_gfp,max_delays_ns,20.4927
 lumbyn_gfp,period_ns,0.9412
-lumbyn_gfp,power_mw,37.0341
-lumbyn_gfp,setup_slack_ns,0.036307
-lumbyn_gfp,synth_cells,58436
+lumbyn_gfp,power_mw,37.0107
+lumbyn_gfp,setup_slack_ns,0.027306
+lumbyn_gfp,synth_cells,58697
 lumbyn_gfp,timed_endpoints,105208
-lumbyn_gfp,wire_length_um,415054
+lumbyn_gfp,wire_length_um,416715
 lumbyn_gfp_eco_accept,bench_demapper_blocks_per_kcycle,1000
 lumbyn_gfp_eco_accept,bench_latency_ps,11992
 lumbyn_gfp_eco_accept,bench_mapper_blocks_per_kcycle,1000

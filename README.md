@@ -7,17 +7,16 @@ eight `fakeram_256x64` frame stores, at 1.0625 GHz on the line side and
 644.53125 MHz on the client side. Its register banks and store clocks are
 gated in the RTL, a client whose line is out of SYNC gets Local Fault in
 place of idles, and a frame toward a client starts only with its end or a
-second entry in hand. Release 3.1 lays all of this out anew from synthesis,
-with the payload area of a short frame ended at its last byte and a start
-block written in place of an abort left over from a refused entry. The
-specification is in
+second entry in hand. Release 3.2 lays all of this out anew from synthesis,
+with a start block or an ordered set written in place of an abort left over
+from a refused entry. The specification is in
 [doc/](doc/index.rst): the plan (`doc/plan.rst`), the interface document
 (`doc/interface.rst`), the unit interfaces, the design review table and the
 integration notes.
 
 ![Placed cells of lumbyn_gfp coloured by unit](doc/images/placement_units.png)
 
-The picture shows the placed cells of release 3.1's layout (run r30)
+The picture shows the placed cells of release 3.2's layout (run r32)
 coloured by unit (`make unit-picture`). The mapper runs west to east through
 the north half and the middle band, from the parser in the west and the
 ingress lanes around their stores to the packer in the north-east beside the
@@ -30,9 +29,96 @@ routed view on M7 is in `doc/images/routed.png` (`make picture`).
 
 ## Status
 
+### Release 3.2: ordered sets after a refused entry
+
+**Release 3.2 is a candidate, not yet signed off by a release run.** Its
+figures come from run r32 (`runs/r32_release_3_2.rst`) on the files of
+commit 59483f1, which the release candidate commit carries unchanged but for
+documents and run records.
+
+Release 3.1's parser, after a frame entry that the crossing FIFO refused,
+still wrote the leftover abort at the client's next block when that block
+was an ordered set or an idle block due to forward the pending set, so the
+set was held as pending and left at the client's next idle block. After
+`rst_core_n` a set sampled once the client's FIFO had opened therefore left
+on `line_tx` after a frame that the client started right behind it, against
+*Interface*, *Ordered sets* and *Resets*. Release 3.2 writes the set's own
+entry in that place, as it already did for a start; the builder ends the
+open frame when any entry with `sof` reaches it, and has ended it at a FIFO
+clear. The set's entry also clears the parser's record of the open frame, so
+no abort follows it (*Specification*, unit interfaces, `map_parser`).
+
+The repair is an RTL change, so release 3.2 is laid out anew from synthesis
+with release 2.0's outline, pins, bump lattice and grid, and release 3.1's
+spare cells in the same places (`make outline-compare` and `make
+power-sources` pass). The testbench is the locked one with the patches of
+releases 2.1, 2.2, 3.0, 3.1 and 3.2 (`make rel-src`).
+
+| Target | Release 3.2 (run r32) | Release 3.1 (run r30) |
+|---|---|---|
+| Ordered set sampled 22.9 to 33.1 ns after `rst_core_n` rises as client 0's first block once its FIFO opens, lane 0 or 4, a start in the next slot (end of `resets`, 16 sets) | 16 of 16 on `line_tx` ahead of the frame, `map_frames` 2, `map_drops` 0 | 0 of 16: the set after the frame |
+| The same with one idle block between the set and the start (8 sets) | 8 of 8 in order, `map_drops` 0 | 8 of 8 in order |
+| Set held as pending at the full FIFO during the reset, idle block sampled 33.9 to 39.0 ns after the rise, then a start (8 sets) | 8 of 8 ahead of the frame | 0 of 8 |
+| Power at most 50 mW | 37.01 mW | 37.03 mW |
+| Setup at SS, every mode | +27.3 ps (func; capture +38.8 ps) | +36.3 ps |
+| Hold at FF, every mode | +17.2 ps; no endpoint under 10 ps by our own timing (`make hold-list`) | +18.3 ps |
+| Slew, port budgets, clock slew and port skew | pass | pass |
+| Insertion at most 350 ps, skew at most 80 ps | clk_core 316.9/198.3 ps, skew 31.9/28.7 ps; clk_cli 239.5/146.5 ps, skew 22.9/20.6 ps (SS/FF, `make clock-report`) | 304.8/187.9, 28.2/21.1; 237.7/143.8, 18.9/17.5 |
+| Throughput | 1,000 and 1,000 | the same |
+| Latency at most 16 ns | 11,992 ps on the RTL, 12,116 ps on the routed netlist under full load (`make netlist-latency`) | the same |
+| Ring ports | +3,864.6 ps setup, +26.3 ps hold at worst (`make ring-ports`) | +3,810.1 / +29.9 ps |
+| SLVT at most 28% | 3.3% (2,491 of 75,252 cells) | 2.9% |
+| Static drop at most 3% | 0.84% | 1.07% |
+| Signals on M1 to M7 | no net above M7 | the same |
+| Outline, pin order, ring pairs, store rows, bump lattice | die 216.270 x 144.450 um as release 2.0, `make outline-compare` passes | the same |
+| Cells | 58,697 synthesized, 75,252 placed, 294 spare cells in 42 groups, none in use | 58,436, 73,874, the same spares |
+| Scan | 16 chains, 16,919 flip-flops flushed (`make scan-check`), longest 1,257 | longest 1,268 |
+| OCC pulses, four-state reset | pass on the synthesized and routed netlists | pass |
+| Crossings, equivalence, rtl, lvs, drc | 20 of 20; pass; drc passes in the default draw | 20 of 20; pass; default draw and seeds 1 and 2 |
+| The synthesis team's equivalence checker | EQUIVALENT on the final netlist, scan_en at 0 (`make equivalence`) | the same |
+| Gate-level bench | 24 of 24 (out folder `gatesim_c`) | 24 of 24 |
+| Function | bench 18 of 18; lines 100.0% and branches 99.65% with the extra bench, 99.9% and 99.1% by the release bench alone; mutants 100%; faults 8 of 8 | bench 18 of 18; 100.0%/99.65%, 99.8%/98.6% alone; mutants 100%; faults 6 of 6 |
+
+Figures come from run r32 (`runs/r32_release_3_2.rst`): `make synth eco` on
+the RTL of commit 86b8b18 (that of 59483f1), sign-off's function checks
+(`make function`, out folder `function`), its layout, timing and logic
+checks (`--only`, out folders `layout_c` and `gatesim_c`), and our own
+checks (`make netlist-checks`, `make netlist-latency`, `make clock-report`,
+`make outline-compare`, `make ring-ports`, `make equivalence` and the hold
+list of `make eco`).
+
+Closed for release 3.2:
+
+- RTL: the parser's leftover abort gives way to a block that forwards an
+  ordered set, and the set's entry ends the open frame.
+- Bench patch `bench/reset_sets.patch`: the set cases at the end of
+  `resets`, failing on release 3.1's RTL and passing on 3.2's; rst_core_n in
+  the reset episodes of releases 3.1 and 3.2 falls 20 ps or more away from a
+  clk_cli edge. Two faults, `abort_takes_set` (release 3.1's abort) and
+  `set_leaves_abort` (the open frame kept after a set), fail the bench.
+- The unit interfaces and the integration notes (release 3.2 entry, clock
+  table, GDS checksum, shift count 1,257).
+- The layout with the same outline, pins, bumps and spare cells, and the
+  figures above.
+
+Open:
+
+- The release runs of release 3.2.
+- Not run on release 3.2's layout: the test-mode power and bump studies
+  (the integration notes keep release 2.0's, run r21), `make exceptions`
+  (sign-off's exceptions check passes), drc seeds beyond the default draw,
+  and the resets run from further random starts on the routed netlist.
+- The specification's power by unit and gating duty are still release 2.0's
+  estimates (runs r15 to r21).
+- R = 10 in *Interface*, *Credits* is the longest rebuild seen under full
+  load, not a proven limit; the bench's per-credit check holds it in every
+  run.
+- The routed-netlist latency (12,116 ps, as in release 3.1) is 0.8 ns above
+  release 3.0's with the same RTL latency; its cause was not looked into.
+
 ### Release 3.1: short frames at a word's end and starts after a refused entry
 
-**Release 3.1 is commit 28c6f6f, signed off.** The release run on a clean
+**Release 3.1 is commit 28c6f6f, signed off**; release 3.2 replaces it. The release run on a clean
 checkout of 28c6f6f, with the locked limits, testbench and model compared,
 ended in SIGNOFF PASS with 30 checks passed, lock 3 of 3, goals 5 of 5,
 faults 6 of 6, mutants 100% and 18 of 18 recorded figures within tolerance
