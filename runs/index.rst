@@ -318,3 +318,4 @@ Records:
 * `Release 3.1: short frames at a word's end and starts after a refused entry <r30_release_3_1.rst>`_
 * `Release 3.1: the clean-checkout run and the release run <r31_release.rst>`_
 * `Release 3.2: ordered sets after a refused entry <r32_release_3_2.rst>`_
+* `Release 3.2: the clean-checkout run and the release run <r33_release.rst>`_

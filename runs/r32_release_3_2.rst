@@ -121,7 +121,7 @@ SLVT share                                 3.3%                 2.9%
 clk_core insertion, skew (SS)              316.9, 31.9 ps       304.8, 28.2 ps
 clk_cli insertion, skew (SS)               239.5, 22.9 ps       237.7, 18.9 ps
 Ring ports, worst setup and hold           +3,864.6, +26.3 ps   +3,810.1, +29.9 ps
-Latency, RTL and routed netlist            11,992, 12,116 ps    11,992, 12,116 ps
+Latency, RTL and routed netlist            11,992, 11,596 ps    11,992, 12,116 ps
 Longest scan chain                         1,257                1,268
 Spare cells, groups                        294, 42              294, 42
 =========================================  ===================  ===================
@@ -134,11 +134,21 @@ SLVT 3.3%), the clock report, the outline comparison with release 1.2's DEF
 bump lattice the same), the power sources (the bump lattice file is
 unchanged), the hold list of ``make eco`` (no endpoint under 10 ps in any
 mode), the ring ports (``RING_SPEF`` from ``layout_c``) and the
-routed-netlist latency under full load (12,116 ps). The spare cells' file
+routed-netlist latency under full load (11,596 ps with the final bench). The spare cells' file
 of the floorplan step is byte for byte r30's. The synthesis team's
 equivalence checker gave EQUIVALENT on the final netlist with scan_en at 0
 (``make equivalence``). The final DEF has md5 f601cd1f and the GDS SHA-256
 87872a012d35622ddf514490a9a138e298bd4a3bb76f5d7e7e605c6896e6cd63.
+
+The routed-netlist latency was 12,116 ps when measured with the bench
+before its last change, and 11,596 ps with the final bench on the same
+netlist (``6_final.v`` byte for byte the same, ``make netlist-latency``
+again, 3 min). The workload's traffic differed (client 0 sent 40 frames in
+the first and 35 in the second), so that figure follows the bench's random
+stream in the simulator of our own check. The RTL figure of sign-off's
+bench stayed at 11,992 ps in both function runs. Release 3.0's 11,295 ps
+and release 3.1's 12,116 ps came with different bench patches as well; no
+run was made to show that this is the whole of their difference.
 
 The clock insertion of clk_core at SS rose by 12.1 ps and setup fell by
 9.0 ps against r30, both within their limits; the latest clk_core sink at

@@ -31,10 +31,17 @@ routed view on M7 is in `doc/images/routed.png` (`make picture`).
 
 ### Release 3.2: ordered sets after a refused entry
 
-**Release 3.2 is a candidate, not yet signed off by a release run.** Its
-figures come from run r32 (`runs/r32_release_3_2.rst`) on the files of
-commit 59483f1, which the release candidate commit carries unchanged but for
-documents and run records.
+**Release 3.2 is commit 031a1a0. `make signoff` on a clean checkout of it
+ended in SIGNOFF PASS with 29 checks passed, faults 8 of 8 and record 18 of
+18 (run r33, `runs/r33_release.rst` and `runs/signoff_clean_031a1a0.txt`).
+The release run, with the locked limits, testbench and model compared, was
+killed for lack of memory during faults after 28 checks had passed, lock 3
+of 3 and goals 5 of 5 among them (`runs/signoff_release_031a1a0.txt`); it
+has not been run to its end, so the release is not yet signed off by a
+release run.** Both clones rebuilt r32's final DEF and GDS byte for byte, so
+the figures below, which come from r32 (`runs/r32_release_3_2.rst`) on the
+files of commit 59483f1, are those of 031a1a0. The commits after 031a1a0
+change the README and run records only.
 
 Release 3.1's parser, after a frame entry that the crossing FIFO refused,
 still wrote the leftover abort at the client's next block when that block
@@ -65,7 +72,7 @@ releases 2.1, 2.2, 3.0, 3.1 and 3.2 (`make rel-src`).
 | Slew, port budgets, clock slew and port skew | pass | pass |
 | Insertion at most 350 ps, skew at most 80 ps | clk_core 316.9/198.3 ps, skew 31.9/28.7 ps; clk_cli 239.5/146.5 ps, skew 22.9/20.6 ps (SS/FF, `make clock-report`) | 304.8/187.9, 28.2/21.1; 237.7/143.8, 18.9/17.5 |
 | Throughput | 1,000 and 1,000 | the same |
-| Latency at most 16 ns | 11,992 ps on the RTL, 12,116 ps on the routed netlist under full load (`make netlist-latency`) | the same |
+| Latency at most 16 ns | 11,992 ps on the RTL, 11,596 ps on the routed netlist under full load (`make netlist-latency` with the final bench, r32 and r33); 12,116 ps on the same netlist with the bench before its last change | 11,992 / 12,116 ps |
 | Ring ports | +3,864.6 ps setup, +26.3 ps hold at worst (`make ring-ports`) | +3,810.1 / +29.9 ps |
 | SLVT at most 28% | 3.3% (2,491 of 75,252 cells) | 2.9% |
 | Static drop at most 3% | 0.84% | 1.07% |
@@ -103,7 +110,8 @@ Closed for release 3.2:
 
 Open:
 
-- The release runs of release 3.2.
+- The release run of release 3.2 to its end (killed during faults in r33),
+  and .ci/run on a clean clone of 031a1a0.
 - Not run on release 3.2's layout: the test-mode power and bump studies
   (the integration notes keep release 2.0's, run r21), `make exceptions`
   (sign-off's exceptions check passes), drc seeds beyond the default draw,
@@ -113,8 +121,12 @@ Open:
 - R = 10 in *Interface*, *Credits* is the longest rebuild seen under full
   load, not a proven limit; the bench's per-credit check holds it in every
   run.
-- The routed-netlist latency (12,116 ps, as in release 3.1) is 0.8 ns above
-  release 3.0's with the same RTL latency; its cause was not looked into.
+- The routed-netlist latency follows the bench's random stream in the
+  simulator of our own check: on the same netlist the bench before and
+  after its last change gave 12,116 and 11,596 ps, with different workload
+  traffic (40 and 35 frames of client 0), while the RTL figure stayed at
+  11,992 ps. Release 3.1's rise of 0.8 ns over release 3.0's came with a
+  bench patch too; that was not rerun to show it.
 
 ### Release 3.1: short frames at a word's end and starts after a refused entry
 
